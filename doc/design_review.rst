@@ -1,0 +1,138 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, by working concrete cases
+through it. Every finding below came with a failing case, and the plan was fixed before the RTL was
+written. R1 to R13 come from the first review. R14 to R18 come from a second reading of the plan, and were
+settled in the specification before the units they concern were built. Entries from R19 on were found
+while the design was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The cut over column 2 at ``N = 3`` carries 900 to 1,030 signals once the tree's doubled-back legs
+       and the broadcast's return are counted, against about 850 tracks at half use.
+     - serious
+     - Every signal crosses each spine cut once. Partial sums only move toward the centre, and the centre
+       drives one broadcast bus per half into a tap register at each column. The spine is sized from the
+       worst column-boundary cut at 56 tracks per um.
+     - Global-route congestion of the placed top, read at every column boundary.
+   * - R2
+     - With X 1 dB stronger than Y, ``h_xx = [0, 0.9, 0]`` and ``h_xy = [0, 0.1, 0]``, a penalty that
+       drops row 2's dependence on the taps raises ``|rho_0|`` from 0.018 to 0.021 in one step.
+     - serious
+     - The penalty is the full stochastic gradient, with the row-2 term, formed from the windows of symbols
+       3 to 5 and the pair's outputs.
+     - Model and bench case ``penalty_imbalance``: ``|rho_0|`` must fall.
+   * - R3
+     - Accumulators that reset to zero give ``y = 0``, ``e = 0`` and ``G = 0`` for ever, and nothing can
+       restart adaptation.
+     - serious
+     - A centre-spike reset value (two half taps for even ``N``), and ring actions to write any
+       accumulator and to restart all of them.
+     - Readback of the spike after reset, and case ``tap_write_restart``.
+   * - R4
+     - After a full-length reset with ``in_vld`` low, registers behind valid-gated clocks keep their
+       power-up values, so taps and accumulators are X in a four-state simulation.
+     - serious
+     - Every clock gate's enable includes its domain's reset. The core reset's minimum length covers the
+       accumulators through the tile tap registers.
+     - Reset from a random start state with no traffic, then tap readback, and the four-state simulation.
+   * - R5
+     - With toggle handshakes, config writes made while the core is in reset are lost, and a snapshot
+       pending across a core reset returns old data as valid.
+     - serious
+     - Each reset is synchronized into the other domain, both sides of every handshake are held at rest in
+       either reset, the ring resends its complete set after either reset, and either reset cancels a
+       pending snapshot.
+     - Bench reset runs, with the reset started in each ring cycle of a transfer.
+   * - R6
+     - ``G >> 11`` is -1 for every negative ``G``, so taps only fall. Truncated gradients and leaky
+       averages add further negative bias.
+     - moderate
+     - Round half up at every reduction, and ``mu`` at most 11.
+     - Case ``zero_gradient``: the taps must not move.
+   * - R7
+     - Switching adaptation off while stages 7 to 13 hold gradients, then on again, drains seven stale
+       gradients into the accumulators.
+     - moderate
+     - A gradient valid formed at the error stage and carried on an ungated chain gates the gradient
+       stages and the accumulators.
+     - Case ``adapt_toggle`` against the model.
+   * - R8
+     - At ``y = -128 - j128`` and ``R = 1`` an 8-bit error wraps to the wrong sign, and a gradient of
+       -128 negates to itself in the row-2 fold.
+     - moderate
+     - Symmetric saturation of every reduced value, symbols included, and an exact 24-bit error product.
+     - Case ``saturation`` against the model.
+   * - R9
+     - A tap read one ring cycle after a snapshot request returns the previous snapshot as valid.
+     - moderate
+     - Snapshot reads answer not-ready from the request until the acknowledge returns, and the interface
+       specification gives the minimum gap.
+     - Bench ring run: request and read back to back, then a retry.
+   * - R10
+     - Measured at the ports, the loop reads 22 cycles against a limit of 20, although the loop itself
+       is 17.
+     - moderate
+     - The bench prints the port figure and ``loop_cycles`` as that figure minus the 5 forward stages from
+       the tap register to the output port, and checks that all 16 outputs change together.
+     - Bench workload run, figure ``loop_cycles``.
+   * - R11
+     - Tile origins at a 54.6 um column pitch put 14 of 16 tiles off the 0.144 um pitch of the top's M3
+       and M5 tracks.
+     - moderate
+     - Tile origins on multiples of 0.144 um.
+     - Floorplan check, and router violations at tile pins.
+   * - R12
+     - The tile's M6 between the top's M7 landings is in neither level's IR run.
+     - moderate
+     - The M7 strap pitch over the tiles is at most 12 um, and the tile's IR run is fed only at the
+       landings.
+     - Both IR runs, with their sources stated in the run record.
+   * - R13
+     - The reset's assertion latency was not stated, and vectors are accepted until it takes effect.
+     - minor
+     - The interface specification gives each reset's assertion latency and minimum length.
+     - Bench reset runs, including an access in the first cycle after each reset ends.
+   * - R14
+     - A configuration write during a transfer: the pending flag, already set, is cleared by the
+       acknowledge of the earlier set, so the second write never reaches the core.
+     - serious
+     - The set is copied into a transfer register when the request starts, and the flag is cleared then.
+       A write in the same cycle sets it again.
+     - Bench ring run: config writes in consecutive ring cycles, checked at the core.
+   * - R15
+     - Six tap writes in consecutive ring cycles overwrite one another while the handshake is busy, and a
+       config set that carries the last action rewrites an old tap after every later write or reset.
+     - serious
+     - Actions travel on a one-time handshake of their own, never resent and cancelled by either reset.
+       While one is outstanding, further actions are answered not-ready and not executed.
+     - Bench ring run: back-to-back tap writes, retried, then read back.
+   * - R16
+     - A core reset clears the held snapshot words while the ring, which learns of the reset 10 to 20 ns
+       later, still answers reads as ready.
+     - serious
+     - The snapshot words have no reset, and their clock opens only for an accepted snapshot.
+     - Bench reset run: reads in the window after ``rst_n`` falls return the snapshot.
+   * - R17
+     - Gradients already marked valid in stages 8 to 13 reach the accumulators after adaptation is
+       switched off, and are added to a tap written in the same transfer.
+     - moderate
+     - The accumulators AND the gradient valid with ``ADAPT`` again, so updates stop in the cycle in
+       which the core takes the new set.
+     - Case ``adapt_toggle``, and a tap write after switching off.
+   * - R18
+     - The binary point of the output symbols was not defined, so the output and ``R`` could differ by 4
+       and 16 between readers.
+     - moderate
+     - One output step equals one input step (7 fraction bits dropped), and ``R`` is in units of an output
+       step squared.
+     - Model unit test: a unit tap on a sample of 20 gives 20.

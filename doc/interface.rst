@@ -1,0 +1,375 @@
+Satinwood-MIMO interface
+========================
+
+Satinwood-MIMO equalizes one 8.8 GBd subcarrier. Every core clock cycle it takes one vector of 16
+T/2-spaced samples per polarization and, 8 cycles later, gives 8 symbols per polarization. It never stalls.
+Configuration, tap writes and tap readback use a daisy-chained register ring on its own clock. This
+document gives what is seen at the ports and in the registers. The numerics are in the plan, section
+"Numerics".
+
+The block is built with ``N_TAPS = 3`` unless the plan says otherwise. Widths below are given for
+general ``N`` (``N = N_TAPS``) where they depend on it.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - north
+     - core clock, 909 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - north
+     - core reset, active low, asynchronous to ``clk``
+   * - ``in_vld``
+     - in
+     - 1
+     - west
+     - the vector on ``in_x`` and ``in_y`` is valid
+   * - ``in_x``, ``in_y``
+     - in
+     - 192 each
+     - west
+     - 16 samples of polarization X and Y
+   * - ``out_vld``
+     - out
+     - 1
+     - east
+     - the vector on ``out_x`` and ``out_y`` is valid
+   * - ``out_x``, ``out_y``
+     - out
+     - 128 each
+     - east
+     - 8 symbols of output X (row 1) and output Y (row 2)
+   * - ``ring_clk``
+     - in
+     - 1
+     - north
+     - ring clock, 100 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - north
+     - ring reset, active low, asynchronous to ``ring_clk``
+   * - ``ring_id``
+     - in
+     - 3
+     - north
+     - position of this block on the ring, static
+   * - ``ring_i_vld``, ``ring_i_cmd``, ``ring_i_addr``, ``ring_i_data``
+     - in
+     - 1, 2, 16, 32
+     - north
+     - ring word from the previous node
+   * - ``ring_o_vld``, ``ring_o_cmd``, ``ring_o_addr``, ``ring_o_data``
+     - out
+     - 1, 2, 16, 32
+     - north
+     - ring word to the next node
+   * - ``scan_en``
+     - in
+     - 1
+     - north
+     - scan shift enable, and test enable of every clock gate
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 20 each
+     - north
+     - scan chains
+
+Sample and symbol format
+------------------------
+
+A sample is 12 bits, I in bits 5:0 and Q in bits 11:6, each a two's complement integer from -32 to
++31. Sample ``j`` of a vector is ``in_x[12*j +: 12]``, and sample 0 is the earliest in time.
+
+A symbol is 16 bits, I in bits 7:0 and Q in bits 15:8, each a two's complement integer from -127 to
++127. The value -128 never appears. Symbol ``k`` of output X is ``out_x[16*k +: 16]``, and symbol 0 is
+the earliest. One output step equals one input step. A unit tap (127/128) gives a symbol that is the
+input sample times 127/128, rounded.
+
+Datapath timing
+---------------
+
+The ports are sampled and driven on the rising edge of ``clk``. A vector presented with ``in_vld`` high
+in cycle ``c`` appears on ``out_x`` and ``out_y`` in cycle ``c + 8``, with ``out_vld`` high. ``out_vld``
+is low in every other cycle, so it is ``in_vld`` delayed by exactly 8 cycles. Invalid cycles are
+bubbles: the window history, the gradients, the correlation and the accumulators change only on valid
+vectors. Output data in cycles with ``out_vld`` low carry no meaning.
+
+Adaptation changes the taps. A valid vector presented in cycle ``c`` changes taps that are in use from
+cycle ``c + 17``. The first output computed with them is that of the vector presented in cycle ``c + 14``,
+which leaves in cycle ``c + 22``. All 16 outputs change in that same cycle.
+
+Configuration ring
+------------------
+
+Ring word
+~~~~~~~~~
+
+Each node registers the incoming word once on ``ring_clk`` and sends it on, so a word takes one ring cycle
+to pass a node.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Meaning
+   * - ``vld``
+     - 1
+     - the word is present
+   * - ``cmd``
+     - 2
+     - 0 write request, 1 read request, 2 answered, 3 answered not-ready
+   * - ``addr``
+     - 16
+     - bits 15:13 select the block, bits 12:0 the register
+   * - ``data``
+     - 32
+     - write data, or read data once answered
+
+A request (command 0 or 1) whose ``addr[15:13]`` equals ``ring_id`` is addressed to this block. The block
+executes it and sends it on with command 2 (answered). A read returns its data in ``data``, and a write
+keeps its data. A request that the block can't execute now leaves with command 3 (not-ready) and no effect.
+A read answered not-ready carries ``data`` = 0. The sender retries such a request. Words that are not
+valid, not addressed to this block, or already answered pass unchanged.
+
+Every request addressed to this block is answered in the ring cycle in which it passes. Reads of an
+unmapped or write-only address and writes to an unmapped or read-only address are answered with command 2
+and have no effect. A read of such an address returns 0.
+
+Register map
+~~~~~~~~~~~~
+
+Offsets are ``addr[12:0]``. Tap index ``t`` runs from 0 to ``2N - 1``. Index ``t < N`` is ``h_xx[t]`` and
+index ``t >= N`` is ``h_xy[t - N]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``CTRL``
+     - RW
+     - 0x0
+     - bit 0 ``ADAPT`` (adaptation on), bit 1 ``PENALTY`` (correlation penalty on)
+   * - 0x001
+     - ``MODULUS``
+     - RW
+     - 0x0200
+     - bits 15:0 ``R``, the CMA modulus, unsigned, in units of a symbol step squared
+   * - 0x002
+     - ``ERROR_SHIFT``
+     - RW
+     - 6
+     - bits 4:0, right shift of the CMA error product, 0 to 23
+   * - 0x003
+     - ``STEP``
+     - RW
+     - 0x4866
+     - bits 3:0 ``MU_CO``, 7:4 ``MU_CR``, 11:8 ``BETA``, 15:12 ``LEAK``
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - see below
+     - bit 0 ``CORE_RESET``, bit 1 ``CONFIG_PENDING``, bit 2 ``ACTION_BUSY``, bit 3 ``SNAPSHOT_READY``,
+       bit 4 ``SNAPSHOT_BUSY``
+   * - 0x005
+     - ``INFO``
+     - RO
+     - ``N``
+     - bits 7:0 ``N_TAPS``
+   * - 0x010
+     - ``RESTART``
+     - WO
+     - 
+     - any write restarts every accumulator at the reset spike
+   * - 0x011
+     - ``SNAPSHOT``
+     - WO
+     - 
+     - any write requests a snapshot of all accumulators
+   * - 0x100 + ``t``
+     - ``TAP_WRITE[t]``
+     - WO
+     - 
+     - bits 15:0 accumulator I, 31:16 accumulator Q of tap ``t``
+   * - 0x200 + ``t``
+     - ``TAP_READ[t]``
+     - RO
+     - 
+     - snapshot of accumulator ``t``: bits 15:0 I, 31:16 Q
+
+Unused bits read as 0. A write of a value above the field's range stores the largest value of the range:
+``ERROR_SHIFT`` stores at most 23, and ``MU_CO``, ``MU_CR`` and ``BETA`` store at most 11. ``LEAK`` takes
+0 to 15. A write to ``TAP_WRITE`` stores the value as given, including -32768. The accumulator then
+saturates to -32767 at its next update, and the tap in use is limited as usual.
+
+``STATUS`` bits:
+
+- ``CORE_RESET`` is the core reset as seen in the ring domain.
+- ``CONFIG_PENDING`` is set while a configuration set waits for or is in transfer to the core.
+- ``ACTION_BUSY`` is set from an accepted ``RESTART`` or ``TAP_WRITE`` until the core has applied it.
+- ``SNAPSHOT_READY`` is set once a snapshot has completed and no reset or new request has followed it.
+- ``SNAPSHOT_BUSY`` is set from an accepted ``SNAPSHOT`` until its acknowledge returns.
+
+Configuration registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``CTRL``, ``MODULUS``, ``ERROR_SHIFT`` and ``STEP`` live in the ring domain. A write takes effect in the
+ring register at once, and a read returns the ring register. The core uses its own copy. The complete set
+of four registers is carried to the core by a four-phase handshake:
+
+1. A pending flag is set by every configuration write, and it stays set while either domain is in reset.
+2. When the flag is set, no transfer is in progress and neither domain is in reset, the ring copies all
+   four registers into a transfer register, clears the flag and raises the request. A configuration write
+   in that same ring cycle writes the ring register and sets the flag again, so it is sent by the next
+   transfer.
+3. The core takes the transfer register into its copy, all four registers in one core cycle, and raises
+   its acknowledge.
+4. The ring lowers its request on the acknowledge, the core lowers the acknowledge, and the transfer ends.
+   The ring then starts another transfer if the flag is set.
+
+The transfer register does not change while the request is high, so the core never sees a mix of two
+sets. With no transfer in flight, the core takes a set within 2 ring cycles of the write, and in every
+case within 8. A set that was written before another is never used after it. After either reset ends, the ring sends its complete set once, so the
+core's configuration never depends on how many transfers took place before the reset.
+
+Actions
+~~~~~~~
+
+``RESTART`` and ``TAP_WRITE`` are one-time actions. They are carried by a handshake of their own and are
+never sent again:
+
+- An action is accepted (command 2) when no action is outstanding and neither domain is in reset. It then
+  sets ``ACTION_BUSY``.
+- While an action is outstanding, or while the core is in reset, a further action is answered not-ready
+  (command 3) and is not executed.
+- The core applies the action in one cycle, in place of that cycle's update. A ``TAP_WRITE`` sets its
+  accumulator to the written value and leaves the others unchanged. A ``RESTART`` sets every accumulator
+  to the reset spike. No accumulator takes the gradient or penalty of that cycle, and the gradient is
+  lost.
+- ``ACTION_BUSY`` clears when the handshake has returned to rest, within 8 ring cycles of the request.
+- Either reset cancels an outstanding action. An action whose request had not reached the core is not
+  applied.
+
+Software that loads several taps writes each one and retries every word answered not-ready.
+
+Snapshot and tap readback
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write to ``SNAPSHOT`` is accepted when no snapshot is busy and the core is not in reset. It clears
+``SNAPSHOT_READY`` and sets ``SNAPSHOT_BUSY``. The core copies all ``2N`` accumulators into the snapshot
+words in one cycle, and acknowledges. The copy holds the accumulator values of that cycle, before its
+update or action. When the acknowledge reaches the ring, ``SNAPSHOT_READY`` sets. ``SNAPSHOT_BUSY``
+clears when the handshake has returned to rest, within 8 ring cycles of the request.
+
+A read of ``TAP_READ[t]`` is answered with the snapshot word when ``SNAPSHOT_READY`` is set and the core is
+not in reset. Otherwise it is answered not-ready. A read can't return data older than the last accepted
+request. A ``TAP_READ`` that passes the node at least 4 ring cycles after the accepted ``SNAPSHOT`` word is
+answered with data, unless a reset came between. An earlier one is answered not-ready. A sender that polls
+``STATUS`` or retries reads needs no gap of its own.
+
+The snapshot words have no reset, and their clock opens only for an accepted snapshot. A core reset
+therefore leaves them unchanged, but reads are answered not-ready from the core reset until a new
+snapshot has completed.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Configuration write while a transfer is in flight
+     - The write sets the pending flag. The set in flight is delivered unchanged, and the new value follows
+       in the next transfer.
+   * - Two configuration writes in consecutive ring cycles
+     - Both are delivered. The core may skip the set with the first value only.
+   * - ``TAP_WRITE`` or ``RESTART`` against the running update
+     - The action replaces that cycle's update. The update of every other cycle is applied as usual, so the
+       result is the action followed by the later updates.
+   * - ``TAP_WRITE`` while an action is outstanding
+     - Answered not-ready and not executed.
+   * - ``SNAPSHOT`` against the running update
+     - The snapshot holds the values before that cycle's update.
+   * - ``SNAPSHOT`` and an action applied in the same core cycle
+     - The snapshot holds the values before the action.
+   * - ``TAP_READ`` after ``RESTART``
+     - Returns the snapshot, which may be older than the restart. A new ``SNAPSHOT`` gives the restarted
+       values.
+   * - Configuration write and action in flight together
+     - Their order at the core is free. Each is applied once.
+   * - ``ADAPT`` cleared by a configuration transfer
+     - Updates stop in the core cycle in which the core takes the set. Gradients already in flight are
+       discarded.
+
+Resets
+------
+
+Both resets are asynchronous inputs. Each is synchronized by two flip-flops of its own clock and then
+distributed through registered stages. Until it takes effect the domain works normally.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Takes effect
+     - Minimum length
+     - Ends
+   * - ``rst_n``
+     - top logic at the 3rd ``clk`` edge after ``rst_n`` falls, tiles at the 4th
+     - 64 ``clk`` cycles
+     - top logic works from the 3rd ``clk`` edge after ``rst_n`` rises, tiles from the 4th
+   * - ``ring_rst_n``
+     - at the 3rd ``ring_clk`` edge after ``ring_rst_n`` falls
+     - 8 ``ring_clk`` cycles
+     - at the 3rd ``ring_clk`` edge after ``ring_rst_n`` rises
+
+What a core reset does:
+
+- The valid pipeline empties, so ``out_vld`` stays low for vectors presented from 2 cycles before it takes
+  effect until it ends. ``in_vld`` is ignored while the core is in reset.
+- The window history and the correlation averages clear to 0, the accumulators go to the reset spike, and
+  the taps in use follow them within the minimum length.
+- The core's configuration returns to the reset values of the table. The ring sees the core reset through
+  its own synchronizer, sets the pending flag and sends its set again once the reset ends.
+- An outstanding action or snapshot is cancelled. Reads of ``TAP_READ`` are answered not-ready until a new
+  snapshot completes. ``STATUS.CORE_RESET`` reads 1.
+- The ring's registers keep their values, and the ring keeps passing words.
+
+What a ring reset does:
+
+- The ring drops every word: ``ring_o_vld`` is 0 while the ring is in reset.
+- The ring registers return to their reset values, and the pending flag is set. The core keeps its
+  configuration until the ring's first transfer after the reset, which carries the reset values.
+- An outstanding action or snapshot is cancelled, and ``SNAPSHOT_READY`` clears.
+- The datapath keeps running with its taps and its configuration.
+
+An access in the first cycle after a reset ends is executed normally. A vector presented in the first
+cycle in which the core is out of reset is processed. A ring word in the first ring cycle out of reset is
+executed, and an action or snapshot that needs the core waits for ``STATUS.CORE_RESET`` to clear.
+
+Scan
+----
+
+``scan_en`` high shifts every chain by one bit per clock edge. Chains 0 to 15 run through the tiles,
+chain ``r * 8 + k`` through tile (``r + 1``, ``k``). Chains 16 to 18 hold the top's ``clk`` registers and
+chain 19 its ``ring_clk`` registers. Each chain holds registers of one clock. In functional use
+``scan_en`` is 0.

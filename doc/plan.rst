@@ -1,0 +1,424 @@
+Satinwood-MIMO plan
+===================
+
+Satinwood-MIMO is the adaptive 2x2 polarization equalizer for one 8.8 GBd subcarrier of the metro
+coherent DSP. It runs at 1.1 GHz (909 ps) and takes 16 T/2-spaced samples per polarization per cycle, so
+each cycle gives 8 symbols per polarization. It is an ASAP7 hard macro with no memories, built as a top
+level, ``satinwood_mimo``, around 16 copies of one hardened tile, ``mimo_tile``.
+
+Tile (r, k) gives symbol k (0 to 7) of output row r. Row 1 is output X and row 2 output Y. Each tile runs
+a T/2-spaced FIR with ``N = N_TAPS`` complex taps per filter over both input polarizations, then the CMA
+error and the partial gradients of its own taps. Row 1's taps are adapted by CMA. Row 2's taps are
+derived from them at every update, so the response stays paraunitary and both outputs can't lock onto
+one polarization. The top holds the input windows, the output registers, the gradient tree, a
+cross-correlation penalty, the tap accumulators and their broadcast, and the configuration ring.
+
+The ports, registers, ring protocol and resets are given in the interface specification. This document
+gives the numerics, the pipeline, the floorplan, the clocks and the power plan.
+
+Numerics
+--------
+
+Rounding and saturation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Two operations reduce every width in the design:
+
+- ``rnd(x, s)`` rounds half up: ``floor((x + 2^(s-1)) / 2^s)`` for ``s > 0``, and ``x`` for ``s = 0``.
+- ``sat(x, w)`` saturates symmetrically to ``w`` bits: it clamps ``x`` to ``-(2^(w-1) - 1)`` ...
+  ``2^(w-1) - 1``.
+
+Floor truncation would push every tap steadily negative, and a wrapped error would reverse the update at
+full-scale outputs. Symmetric saturation makes every negation and conjugation exact. Complex values are
+written ``a = a.i + j a.q``, and ``conj(a) = a.i - j a.q``. A complex product is
+``(a.i b.i - a.q b.q) + j (a.i b.q + a.q b.i)``, formed at full width.
+
+Formats
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Bits (I and Q each)
+     - Meaning
+   * - sample ``x``
+     - 6, -32 to +31
+     - integer input step
+   * - tap in use ``h``
+     - 8, -127 to +127
+     - sign and 7 fraction bits, value ``h / 128``
+   * - accumulator ``a``
+     - 16, -32767 to +32767
+     - tap in use is ``a`` / 256
+   * - filter sum ``S``
+     - ``15 + ceil(log2(2N))``
+     - full width, in units of 1/128 input step
+   * - symbol ``y``
+     - 8, -127 to +127
+     - integer output step, equal to an input step
+   * - squared modulus ``|y|^2``
+     - 15, unsigned
+     - ``y.i^2 + y.q^2``
+   * - modulus ``R``
+     - 16, unsigned
+     - the ``MODULUS`` register
+   * - CMA difference ``d``
+     - 18
+     - ``R - |y|^2``
+   * - error product ``E``
+     - 24 (real)
+     - ``y.i d`` and ``y.q d``
+   * - error ``e``
+     - 8, -127 to +127
+     - ``sat(rnd(E, ERROR_SHIFT), 8)``
+   * - partial gradient ``g``
+     - 8, -127 to +127
+     - ``sat(rnd(e conj(x), 5), 8)``
+   * - gradient total ``G``
+     - 12
+     - sum of 16 partial gradients, exact
+   * - correlation ``c``, average ``rho``
+     - 16, -32767 to +32767
+     - see below
+   * - penalty ``P``
+     - 16, -32767 to +32767
+     - see below
+
+Filter
+~~~~~~
+
+Symbol ``k`` uses samples ``2k + 2 - N`` to ``2k + 1`` of each polarization, oldest first, as
+``n = 0`` to ``N - 1``. A negative index is a sample of the previous valid vector, counted back from its
+sample 15, so the top keeps the last ``N - 2`` samples of each polarization (none for ``N = 2``). Each
+sample feeds at most two symbols.
+
+Tile (1, k) filters with ``co = X`` and ``cr = Y``. Tile (2, k) gets the windows swapped, so
+``co = Y`` and ``cr = X``. All 16 tiles are the same netlist.
+
+::
+
+    S = sum over n of tap_co[n] * win_co[n] + tap_cr[n] * win_cr[n]
+    y = sat(rnd(S, 7), 8)
+
+Row 1 uses ``tap_co = h_xx`` and ``tap_cr = h_xy``. Row 2 uses the derived taps::
+
+    h_yy[n] = conj(h_xx[N-1-n])
+    h_yx[n] = -conj(h_xy[N-1-n])
+
+The taps in use are ``h = max(floor(a / 256), -127)`` of each accumulator, I and Q alike.
+
+CMA error and partial gradients
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    d        = R - (y.i^2 + y.q^2)
+    E        = y * d                  (I and Q each, exact)
+    e        = sat(rnd(E, ERROR_SHIFT), 8)
+    g_co[n]  = sat(rnd(e * conj(win_co[n]), 5), 8)
+    g_cr[n]  = sat(rnd(e * conj(win_cr[n]), 5), 8)
+
+The error can't wrap. ``E`` is exact in 24 bits, and saturation keeps its sign at every shift. At
+``y = -127 - j127`` and ``R = 0``, ``E`` is +4,096,766 in I and Q, and ``e`` is positive.
+
+Gradient tree and the row-2 fold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Row 2's outputs are functions of the same taps, so their gradients are folded into the update of row 1's
+taps. For ``m = 0`` to ``N - 1``::
+
+    G_xx[m] = sum over k of g_co(1,k)[m] + conj(g_co(2,k)[N-1-m])
+    G_xy[m] = sum over k of g_cr(1,k)[m] - conj(g_cr(2,k)[N-1-m])
+
+Every tile's error and gradient logic contributes, so the update averages over 16 gradients. The sums
+are exact: 16 values of at most 127 need 12 bits.
+
+Cross-correlation penalty
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On each valid vector the top correlates output X of symbol 4 with output Y of symbols 5, 4 and 3 (lags
+``d = -1, 0, +1``). Here ``X_k[n]`` and ``Y_k[n]`` are the window samples of symbol ``k``, and
+``yx = y(1,4)``, ``yy_d = y(2, 4-d)``::
+
+    c_d    = yx * conj(yy_d)                            (exact, 16 bits)
+    rho_d  = sat(rho_d + rnd(c_d - rho_d, LEAK), 16)    (every valid vector)
+    r_d    = sat(rnd(rho_d, 8), 8)                      (after that vector's update)
+
+The penalty is the stochastic gradient of the sum of ``|rho_d|^2`` over the row-1 taps. Row 2 depends
+on the same taps, so both terms are kept::
+
+    T_xx[m]_d = conj(X_4[m]) * yy_d + conj(yx) * Y_(4-d)[N-1-m]
+    T_xy[m]_d = conj(Y_4[m]) * yy_d - conj(yx) * X_(4-d)[N-1-m]
+    P[t]      = sat(rnd(sum over d of r_d * T[t]_d, 9), 16)
+
+Keeping only the first term pushes one set of taps the wrong way whenever the input powers differ. The
+penalty is formed for one tap per valid vector, in turn. A counter ``t`` starts at 0 after a core reset,
+selects tap ``t`` for the current vector, and steps to ``(t + 1) mod 2N`` after each valid vector. Tap
+index ``t < N`` is ``h_xx[t]`` and ``t >= N`` is ``h_xy[t - N]``.
+
+Update
+~~~~~~
+
+The update of each accumulator, for ``mu = MU_CO`` on ``h_xx`` and ``mu = MU_CR`` on ``h_xy``::
+
+    a = sat(a + rnd(G, mu) - p, 16)
+    p = rnd(P[t], BETA)  for the vector's penalty tap t, when PENALTY is set, else 0
+
+It happens in each cycle in which the gradient valid reaches the accumulators and ``ADAPT`` is set in
+the core's configuration. The gradient valid is the sample valid AND ``ADAPT``, formed where the error is
+computed and carried on an ungated valid chain. The accumulators AND it with ``ADAPT`` again, so updates
+stop in the cycle in which the core takes ``ADAPT`` = 0, and gradients in flight are discarded.
+
+An action replaces that cycle's update. The accumulators reset to a spike, because all-zero taps are a
+fixed point of CMA. For odd ``N``, ``a_xx[(N-1)/2].i = 0x7F00``. For even ``N``, ``a_xx[N/2-1].i`` and
+``a_xx[N/2].i`` are 0x4000, so the two outputs stay half a symbol apart at most. Every other accumulator,
+I and Q, is 0.
+
+Step size
+~~~~~~~~~
+
+The update is a delayed LMS. A sample at the input port changes the taps in use 17 cycles later. For a
+delayed LMS with delay ``D``, the loop is stable while ``mu_eff * lambda_max < 2 sin(pi / (2 (2D + 1)))``,
+about ``0.18 / D`` at ``D = 17``, with ``mu_eff`` the step in tap units per unit of ``e conj(x)``
+and ``lambda_max`` the largest eigenvalue of the input's covariance. At the default scale (QPSK of
+amplitude 16 per component, ``R = 512``, ``ERROR_SHIFT`` = 6), the CMA term gives a stable loop for
+``MU_CO`` and ``MU_CR`` of 4 and more. The tree's full scale is ``2^11``, so ``mu`` of 11 turns the largest
+gradient into one accumulator step, and ``mu`` is limited to 11.
+
+Pipeline and latency
+--------------------
+
+Stages are register stages counted from the input register that captures the port. A result is in use
+in the cycle after its stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - I/O path
+     - Loop path
+     - Place
+   * - 1
+     - input register
+     - same
+     - west strip
+   * - 2
+     - column window register
+     - same
+     - spine
+   * - 3
+     - window register
+     - same
+     - tile
+   * - 4
+     - complex products
+     - same
+     - tile
+   * - 5
+     - full-width sum
+     - same
+     - tile
+   * - 6
+     - round, saturate, symbol register
+     - same
+     - tile
+   * - 7
+     - collection register
+     - ``d = R - |y|^2``
+     - spine, tile
+   * - 8
+     - output register
+     - error product ``E``
+     - east strip, tile
+   * - 9
+     - 
+     - error ``e``
+     - tile
+   * - 10
+     - 
+     - partial gradients ``g``
+     - tile
+   * - 11
+     - 
+     - tree level 1: both rows of a column pair
+     - spine
+   * - 12
+     - 
+     - tree level 2: each half
+     - spine
+   * - 13
+     - 
+     - tree level 3: total, ``rnd(G, mu)``
+     - spine centre
+   * - 14
+     - 
+     - accumulators
+     - spine centre
+   * - 15
+     - 
+     - broadcast register, row 2 derived
+     - spine centre
+   * - 16
+     - 
+     - column tap register
+     - spine
+   * - 17
+     - 
+     - tile tap register
+     - tile
+
+The I/O latency is 8 cycles against the specification's 9. The loop is 17 cycles against its 20. The
+penalty path runs beside stages 8 to 13: ``c_d`` and the terms ``T`` at 8, ``rho`` at 9, the products
+``r_d T`` at 10, ``P`` at 11, ``p`` at 12 and a delay register at 13. It joins at stage 14 with the
+gradient of the same vector.
+
+At the ports the loop shows as the first output changed by a sample through the taps. It appears 22 cycles
+after the sample, which is the loop plus the 5 forward stages from the tap register to the output port
+(stages 4 to 8). The testbench prints the port figure, and prints ``loop_cycles`` as that figure minus 5.
+
+Tile ports
+----------
+
+All tile ports are on the tile's spine-facing edge. Widths are for general ``N``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst``
+     - in
+     - 1
+     - synchronous reset, active high, registered at the top
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1 each
+     - the tile's scan chain
+   * - ``win_vld``
+     - in
+     - 1
+     - the windows are valid
+   * - ``win_co``, ``win_cr``
+     - in
+     - ``12N`` each
+     - window samples, ``n = 0`` in bits 11:0
+   * - ``tap_vld``
+     - in
+     - 1
+     - the taps changed
+   * - ``tap_co``, ``tap_cr``
+     - in
+     - ``16N`` each
+     - taps in use, tap ``n`` in bits ``16n +: 16``, I in the low byte
+   * - ``cfg_adapt``, ``cfg_modulus``, ``cfg_error_shift``
+     - in
+     - 1, 16, 5
+     - the core's ``ADAPT``, ``R`` and ``ERROR_SHIFT``, quasi-static
+   * - ``sym_vld``, ``sym``
+     - out
+     - 1, 16
+     - the symbol, from stage 6
+   * - ``grd_vld``
+     - out
+     - 1
+     - the gradient valid, from stage 10
+   * - ``grd_co``, ``grd_cr``
+     - out
+     - ``16N`` each
+     - partial gradients, ``n`` in bits ``16n +: 16``, I in the low byte
+
+At ``N = 3`` that is 313 signal pins.
+
+The tile's window register (stage 3) loads on ``win_vld``, and its tap register (stage 17) on ``tap_vld``.
+Both load in every cycle of ``rst``. The window is delayed inside the tile to meet the error at stage 9.
+The gradient valid is formed at stage 8 as the stage-7 valid AND ``cfg_adapt``.
+
+Top structure
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Holds
+   * - input stage
+     - input registers, window history, column window registers (stages 1 and 2)
+   * - tiles
+     - 16 ``mimo_tile`` instances, row 1 ``u_tile_1_k``, row 2 ``u_tile_2_k``
+   * - output stage
+     - collection and output registers (stages 7 and 8)
+   * - gradient tree
+     - stages 11 to 13 with the row-2 fold and the step shift
+   * - correlation
+     - window delay to stage 7, ``c``, ``rho``, ``T``, ``P`` and ``p``
+   * - tap accumulators
+     - stage 14, actions, snapshot words, the reset spike
+   * - tap broadcast
+     - stages 15 and 16, row 2 derivation
+   * - ring node
+     - ring word register, configuration registers, transfer registers, handshakes' ring side
+   * - core configuration
+     - the core's copy of the configuration and the handshakes' core side
+   * - reset control
+     - synchronizers and distribution of both resets, and each reset's copy in the other domain
+
+Clock gates and synchronizers are wrapper modules, ``clock_gate`` and ``sync_2ff``. Every clock gate
+takes ``scan_en`` as its test enable, and its enable includes its domain's reset, because the flip-flops
+have only synchronous resets and a closed gate would hold a register through reset. The snapshot words
+are the exception. Their gate opens only for an accepted snapshot, and they have no reset.
+
+Resets
+------
+
+Each reset is synchronized by two plain flip-flops of its own clock and then distributed through
+registered stages, because ASAP7 has no scan flip-flop with an asynchronous reset.
+
+- ``rst_n``: two synchronizer stages, then ``core_reset`` for the top's logic, then one register a column
+  that drives the tiles' ``rst``.
+- ``ring_rst_n``: two synchronizer stages, then ``ring_reset``.
+- ``core_reset`` is synchronized into the ring domain, and ``ring_reset`` into the core domain, by
+  ``sync_2ff``. Both sides of every handshake are held at rest while either domain is in reset.
+
+The core reset's minimum length of 64 cycles covers its synchronizer and distribution (4 cycles), the
+stages from the accumulators to the tile tap registers (3 cycles), and 4 ring cycles (44 core cycles), in
+which the ring sees the reset and brings its handshakes to rest. The ring reset's 8 ring cycles cover its
+own 3 stages and the core's synchronizer of it.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - ``clk``
+     - 909 ps
+     - 10 ns
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 10 ns
+     - 10 ns
+
+The uncertainty is 27 ps for setup and 8 ps for hold in every mode. The clocks are asynchronous, and
+every crossing goes through ``sync_2ff`` or is qualified by one. The data that crosses (transfer register,
+action register, snapshot words) is held stable by its four-phase handshake from before the request is
+seen until after the acknowledge is seen.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop, swapped and stitched by the flow after placement. Each tile has one
+chain. The top has three chains of ``clk`` registers and one of ``ring_clk`` registers. All chains come
+out at the north edge. No chain ends on a synchronizer's first stage. In ``shift`` mode both clocks run at
+100 MHz and ``scan_en`` is held at 1.
