@@ -1,0 +1,40 @@
+set top $env(TOP)
+set out_dir $env(OUT_DIR)
+file mkdir $out_dir
+set_thread_count $env(SYNTH_THREADS)
+
+# LIBRARIES
+# The low-Vt files come first and alone carry the sequential cells, so every
+# flip-flop and clock gate is LVT and SLVT serves only logic.
+read_liberty {*}$env(LIBERTY_FILES)
+
+set_dont_use $env(DONT_USE)
+
+# DESIGN
+read_rtl -top $top {*}$env(RTL_FILES)
+
+# Registers keep their names and their polarity, and none are merged, so the
+# netlist pairs register by register with the RTL.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+link_design $top
+
+# Instantiated clock gates stay, also where an enable is constant.
+set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+if {[llength $clock_gates]} {
+  set_dont_touch $clock_gates
+}
+
+read_sdc -read_dir /opt/signoff $env(SDC_FILE)
+
+# SYNTHESIS
+synthesize -stages $out_dir/stages
+write_netlist $out_dir/synth.v
+
+# REPORTS
+report_cell_usage > $out_dir/cells.rpt
+report_design_area > $out_dir/area.rpt
+report_checks -path_count 10 -digits 1 > $out_dir/timing.rpt
+report_wns -digits 1 >> $out_dir/timing.rpt
+report_tns -digits 1 >> $out_dir/timing.rpt
