@@ -1,0 +1,55 @@
+include = "signoff/mimo_tile.limits.toml"
+design = "designs/mimo_tile.json"
+
+[files]
+synth = "build/mimo_tile/synth.v"
+def = "build/mimo_tile/final.def"
+gds = "build/mimo_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mimo_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mimo_tile.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the flow swaps every flip-flop for SDFH and stitches the tile's chain after placement"
+
+# Windows, taps, configuration and reset leave spine registers a few um from the
+# tile pins: clock to output of about 50 ps at the slow corner, a short wire, a
+# buffer for the two tiles of a column, and up to 30 ps of skew against the mean.
+[[timing.port]]
+name = ["rst", "win_*", "tap_*", "cfg_*", "scan_en", "scan_in"]
+modes = ["func"]
+input_ns = [0.0, 0.15]
+
+# The symbol goes straight into a collection register in the spine: a short
+# wire, its setup time and the same skew.
+[[timing.port]]
+name = ["sym*", "scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.15]
+
+# The gradients pass the first level of the tree, an adder across both rows of a
+# column pair, before their register in the spine.
+[[timing.port]]
+name = ["grd_*"]
+modes = ["func"]
+output_ns = [0.0, 0.40]
+
+# every port during scan shift
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
