@@ -1,4 +1,5 @@
 import cmath
+import copy
 import math
 import random
 import sys
@@ -110,6 +111,7 @@ class Case:
         self.event = event
         self.spare = []
         self.results = []
+        self.check = None
 
     def initial_state(self, n_taps):
         registers = dict(RESET_REGISTERS)
@@ -130,9 +132,17 @@ class Case:
 
     def simulate(self, n_taps):
         registers, accumulators = self.initial_state(n_taps)
+        candidates = self.candidate_cycles()
+
+        # Vectors look up the configuration up to 13 cycles ahead, so the shared run stops before that
+        shared = Core(n_taps, CoreConfig(registers), accumulators)
+        if candidates[0] is not None:
+            for line in self.stimulus[:max(candidates[0] - 16, 0)]:
+                shared.step(*line)
+
         self.results = []
-        for effective in self.candidate_cycles():
-            core = Core(n_taps, CoreConfig(registers), accumulators)
+        for effective in candidates:
+            core = copy.deepcopy(shared)
             if effective is not None:
                 _, offset, data = self.event
                 if offset == RESTART:
@@ -144,7 +154,7 @@ class Case:
                     changed = dict(registers)
                     store_register(changed, offset, data)
                     core.change_config(effective, CoreConfig(changed))
-            self.results.append(core.run(self.stimulus))
+            self.results.append(core.run(self.stimulus[core.cycle:]))
         return self.results
 
     def write(self):
@@ -207,7 +217,198 @@ def gaps(n_taps):
     return Case("gaps", 5, writes, with_gaps(rng, vectors, 0.3))
 
 
-GENERATORS = [workload, gaps]
+def cma_converge(n_taps):
+    # The plan's stable range starts at a step of 4, and smaller steps are tried only where 4 is too slow
+    for mu in (4, 3, 2):
+        rng = random.Random(303)
+        vectors = dual_polarization(rng, 800, 16, 16, math.radians(40), math.radians(60), 1.0)
+        writes = [(MODULUS, 512), (ERROR_SHIFT, 6), (STEP, step_register(mu, mu, 8, 4)), (CTRL, ADAPT)]
+        case = Case("cma_converge", 1, writes, all_valid(vectors))
+        case.simulate(n_taps)
+        if check_convergence(case, n_taps, quiet=True):
+            case.check = check_convergence
+            return case
+    raise AssertionError("the modulus error does not fall at any step size")
+
+
+def penalty_imbalance(n_taps):
+    # Each vector is constant, and X conj(Y) turns by a quarter turn from one vector to the next, so the
+    # leaky average keeps the part of the correlation that the taps cause and loses the rest. An extra
+    # quarter turn every 2N vectors lets each penalty tap see every phase.
+    phases = [(1, 1), (-1, 1), (-1, -1), (1, -1)]
+    vectors = []
+    for v in range(800):
+        phase = phases[(v + v // (2 * n_taps)) % 4]
+        vectors.append(constant_vector((31 * phase[0], 31 * phase[1]), (28, 27)))
+    writes = [(MODULUS, 512), (ERROR_SHIFT, 23), (STEP, step_register(0, 0, 0, 5)), (CTRL, ADAPT | PENALTY)]
+    writes += [(TAP_WRITE + t, tap_word((min(320 // n_taps, 127) * 256, 0))) for t in range(n_taps)]
+    writes += [(TAP_WRITE + n_taps + t, tap_word((60 // n_taps * 256, 0))) for t in range(n_taps)]
+    case = Case("penalty_imbalance", 3, writes, all_valid(vectors))
+    case.check = check_penalty
+    return case
+
+
+def saturation(n_taps):
+    rng = random.Random(404)
+    extremes = (-32, 31)
+    vectors = []
+    for v in range(300):
+        if v % 50 < 10:
+            vectors.append(constant_vector((-32, -32), (-32, -32)))
+        elif v % 50 < 20:
+            vectors.append(constant_vector((31, 31), (-32, 31)))
+        else:
+            vectors.append(([(rng.choice(extremes), rng.choice(extremes)) for _ in range(SAMPLES)],
+                            [(rng.choice(extremes), rng.choice(extremes)) for _ in range(SAMPLES)]))
+
+    # MU_CR of 15 and BETA of 13 are stored as 11, and the last tap is written with -32768
+    writes = [(MODULUS, 0), (ERROR_SHIFT, 0), (STEP, step_register(0, 15, 13, 0)), (CTRL, ADAPT | PENALTY)]
+    writes += [(TAP_WRITE + t, tap_word((0x7F00, 0x7F00))) for t in range(n_taps)]
+    writes += [(TAP_WRITE + n_taps + t, tap_word((-0x7F00, 0x7F00))) for t in range(n_taps - 1)]
+    writes += [(TAP_WRITE + 2 * n_taps - 1, tap_word((-0x8000, 0x7FFF)))]
+    case = Case("saturation", 7, writes, all_valid(vectors))
+    case.check = check_saturation
+    return case
+
+
+def adapt_off(n_taps):
+    rng = random.Random(505)
+    vectors = dual_polarization(rng, 320, 16, 16, math.radians(30), math.radians(-50), 1.0)
+    writes = [(STEP, step_register(4, 4, 6, 4)), (CTRL, ADAPT | PENALTY)]
+    return Case("adapt_off", 4, writes, all_valid(vectors), event=(120, CTRL, PENALTY))
+
+
+def adapt_on(n_taps):
+    rng = random.Random(606)
+    vectors = dual_polarization(rng, 320, 16, 16, math.radians(-20), math.radians(75), 1.0)
+    writes = [(STEP, step_register(4, 4, 6, 4)), (CTRL, PENALTY)]
+    writes += [(TAP_WRITE + t, tap_word(value)) for t, value in
+               enumerate(offset_spike(n_taps, (0x6A40, 0x1180), (0x1C20, -0x0E60)))]
+    return Case("adapt_on", 6, writes, with_gaps(rng, vectors, 0.1), event=(120, CTRL, ADAPT | PENALTY))
+
+
+def restart_zero_gradient(n_taps):
+    # X = 8 and Y = j8 through the spike give |y|^2 = 64 against R = 56, so e is -1 in one part on both
+    # rows, e conj(x) is -8 and every partial gradient rounds to 0. rho_0 settles at -j32, and r_0 is 0.
+    vectors = [constant_vector((8, 0), (0, 8))] * 300
+    writes = [(MODULUS, 56), (ERROR_SHIFT, 6), (STEP, step_register(0, 0, 0, 6)), (CTRL, ADAPT | PENALTY)]
+    writes += [(TAP_WRITE + t, 0) for t in range(2 * n_taps)]
+    case = Case("restart_zero_gradient", 0, writes, all_valid(vectors), event=(100, RESTART, 1))
+    case.check = check_zero_gradient
+    return case
+
+
+def loop_latency(n_taps):
+    impulse_cycle = 120
+    for level in (16, 12, 8):
+        for impulse in (((31, -32), (-32, 31)), ((31, 31), (31, -32)), ((-32, 31), (31, 31))):
+            case = loop_case(n_taps, level, impulse, impulse_cycle)
+            if check_loop(case, n_taps, quiet=True):
+                case.check = check_loop
+                return case
+    raise AssertionError("no steady input and impulse give a clean loop measurement")
+
+
+def loop_case(n_taps, level, impulse, impulse_cycle):
+    # For even N the spike reads an odd and an even sample, so the steady input is on the odd samples
+    # only, and the first vector after reset sees no step from its zero history.
+    if n_taps % 2:
+        steady = constant_vector((level, 0), (0, level))
+    else:
+        steady = ([(2 * level, 0) if j % 2 else (0, 0) for j in range(SAMPLES)],
+                  [(0, 2 * level) if j % 2 else (0, 0) for j in range(SAMPLES)])
+    vectors = [steady] * 200
+    vectors[impulse_cycle] = constant_vector(*impulse)
+    writes = [(MODULUS, level * level), (ERROR_SHIFT, 6), (STEP, step_register(0, 0, 8, 4)), (CTRL, ADAPT)]
+    case = Case("loop_latency", 1, writes, all_valid(vectors))
+    case.spare = [PORT_LOOP_CYCLES, impulse_cycle]
+    return case
+
+
+GENERATORS = [workload, gaps, cma_converge, penalty_imbalance, saturation, adapt_off, adapt_on,
+              restart_zero_gradient, loop_latency]
+
+
+# CHECKS
+
+def offset_spike(n_taps, centre, cross):
+    accumulators = [(0, 0)] * (2 * n_taps)
+    accumulators[(n_taps - 1) // 2] = centre
+    accumulators[n_taps + (n_taps - 1) // 2] = cross
+    return accumulators
+
+
+def quarter_means(values):
+    quarter = len(values) // 4
+    return sum(values[:quarter]) / quarter, sum(values[-quarter:]) / quarter
+
+
+def check_convergence(case, n_taps, quiet=False):
+    """Mean |(|y|^2 - R)| of all 16 symbols in the first and last quarter of the vectors."""
+    modulus = case.initial_state(n_taps)[0][MODULUS]
+    trace = case.results[0].trace
+    errors = [sum(abs(y[0] ** 2 + y[1] ** 2 - modulus) for y in t["y_x"] + t["y_y"]) for t in trace]
+    quarter = len(errors) // 4
+    first = sum(errors[:quarter]) // (16 * quarter)
+    last = sum(errors[-quarter:]) // (16 * quarter)
+    case.spare = [first, last]
+    if not quiet:
+        print(f"  modulus error: first quarter {first}, last quarter {last}")
+    return 3 * last < 2 * first
+
+
+def check_penalty(case, n_taps, quiet=False):
+    trace = case.results[0].trace
+    assert all(e == (0, 0) for t in trace for e in t["errors"]), "the CMA term is not off"
+    first, last = quarter_means([math.hypot(*t["rho"][1]) for t in trace])
+    print(f"  mean |rho_0|: first quarter {first:.1f}, last quarter {last:.1f}")
+    accumulators = case.results[0].accumulators
+    print(f"  h_xy accumulators after: {[a[0] for a in accumulators[n_taps:]]} from {60 // n_taps * 256}")
+    assert last < 0.95 * first, "|rho_0| does not fall"
+    return True
+
+
+def check_saturation(case, n_taps, quiet=False):
+    trace = case.results[0].trace
+    outputs = [part for t in trace for y in t["y_x"] + t["y_y"] for part in y]
+    errors = [part for t in trace for e in t["errors"] for part in e]
+    gradients = [part for t in trace for _, g_co, g_cr in t["gradients"] for g in g_co + g_cr for part in g]
+    accumulators = [part for t in trace for a in t["accumulators"] for part in a]
+    counts = {"outputs at +127": outputs.count(127), "outputs at -127": outputs.count(-127),
+              "errors at +-127": sum(abs(e) == 127 for e in errors),
+              "gradients at +127": gradients.count(127), "gradients at -127": gradients.count(-127),
+              "accumulators at +32767": accumulators.count(32767),
+              "accumulators at -32767": accumulators.count(-32767)}
+    print("  " + ", ".join(f"{name} {count}" for name, count in counts.items()))
+    assert all(counts.values()), "a limit is never reached"
+    return True
+
+
+def check_zero_gradient(case, n_taps, quiet=False):
+    for core in case.results:
+        assert all(g == (0, 0) for t in core.trace for _, g_co, g_cr in t["gradients"] for g in g_co + g_cr)
+        assert all(t["penalty"] == (0, 0) for t in core.trace)
+        assert core.accumulators == spike(n_taps), "the taps moved"
+    nonzero = sum(e != (0, 0) for t in case.results[0].trace for e in t["errors"])
+    print(f"  {nonzero} nonzero errors, every partial gradient and penalty 0, taps at the spike")
+    assert nonzero, "the errors are all 0"
+    return True
+
+
+def check_loop(case, n_taps, quiet=False):
+    impulse_cycle = case.spare[1]
+    core = case.results[0] if case.results else case.simulate(n_taps)[0]
+    outputs = {cycle: (y_x, y_y) for cycle, y_x, y_y in core.outputs}
+    first_change = impulse_cycle + PORT_LOOP_CYCLES
+    steady = outputs[impulse_cycle + 7]
+    quiet_before = all(outputs[cycle] == steady for cycle in range(20, impulse_cycle + 8))
+    quiet_after = all(outputs[cycle] == steady for cycle in range(impulse_cycle + 10, first_change))
+    changed = outputs[first_change]
+    every_symbol = all(changed[row][k] != steady[row][k] for row in (0, 1) for k in range(8))
+    passed = quiet_before and quiet_after and every_symbol
+    if not quiet:
+        print(f"  impulse in cycle {impulse_cycle}, all 16 outputs change in cycle {first_change}")
+    return passed
 
 
 def main():
@@ -215,6 +416,8 @@ def main():
     for generator in GENERATORS:
         case = generator(n_taps)
         case.simulate(n_taps)
+        if case.check is not None:
+            assert case.check(case, n_taps)
         case.write()
         valid_count = sum(line[0] for line in case.stimulus)
         print(f"{case.name}: {len(case.stimulus)} cycles, {valid_count} vectors, {len(case.results)} candidates")

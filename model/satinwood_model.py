@@ -294,7 +294,7 @@ class Core:
         # Gradient valid formed at stage 8, update at the edge that ends c + 13
         gradient_valid = self.config_at(c + 7).adapt
         self.pending[c + 13] = (gradient_valid, totals_xx + totals_xy, tap, penalty)
-        self.trace.append({"cycle": c, "y_x": y_x, "y_y": y_y, "errors": errors_x + errors_y,
+        self.trace.append({"cycle": c, "accumulators": list(self.accumulators), "y_x": y_x, "y_y": y_y, "errors": errors_x + errors_y,
                            "gradients": gradients, "totals": totals_xx + totals_xy, "rho": list(self.rho),
                            "tap": tap, "penalty": penalty})
 
