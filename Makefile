@@ -1,0 +1,101 @@
+include tools/tools.mk
+
+LEVEL ?= mimo_tile
+BUILD := build/$(LEVEL)
+LEVEL_SETTINGS ?= flow/$(LEVEL).mk
+include $(LEVEL_SETTINGS)
+
+# KIT
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LIBERTY_LVT := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+  $(foreach group,INVBUF_LVT_SS_nldm_220122 SIMPLE_LVT_SS_nldm_211120 AO_LVT_SS_nldm_211120 OA_LVT_SS_nldm_211120,$(LIB_DIR)/asap7sc7p5t_$(group).lib.gz)
+LIBERTY_SLVT := $(foreach group,INVBUF_SLVT_SS_nldm_220122 SIMPLE_SLVT_SS_nldm_211120 AO_SLVT_SS_nldm_211120 OA_SLVT_SS_nldm_211120,$(LIB_DIR)/asap7sc7p5t_$(group).lib.gz)
+
+# Flip-flops without a scan twin, asynchronous flops and latches stay out, so
+# the flow can swap every register for SDFH, which synthesis leaves alone. The
+# smallest drive strengths are barred as in the kit's own flow, to ease routing.
+DONT_USE := DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFLQN*_ASAP7_75t_* \
+  DFFASRHQN*_ASAP7_75t_* DHL*_ASAP7_75t_* DLL*_ASAP7_75t_* SDFL*_ASAP7_75t_* \
+  *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
+SYNTH_DONT_USE := $(DONT_USE) SDFH*_ASAP7_75t_*
+
+# DESIGN
+DESIGN_JSON ?= designs/$(LEVEL).json
+RTL_FILES ?= $(shell python3 scripts/design_json.py $(DESIGN_JSON) files)
+SDC_FUNC ?= constraints/$(LEVEL).func.sdc
+
+export LEVEL PLATFORM_DIR DONT_USE UTILIZATION ASPECT OUTLINE PIN_ORDER PLACE_DENSITY
+export LIBERTY_FILES := $(LIBERTY_LVT) $(LIBERTY_SLVT)
+export SDC_FILE := $(SDC_FUNC)
+
+.PHONY: synth floorplan place report synth-tile floorplan-tile place-tile report-tile bench clean
+.DELETE_ON_ERROR:
+
+# SYNTHESIS
+synth: $(BUILD)/synth.v
+
+$(BUILD)/synth.v: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
+	@test -n "$(RTL_FILES)" || { echo "no RTL files for $(LEVEL)"; exit 1; }
+	mkdir -p $(BUILD)
+	TOP=$(LEVEL) RTL_FILES="$(RTL_FILES)" DONT_USE="$(SYNTH_DONT_USE)" $(call synthesize,$(BUILD))
+	@grep -E "FLOW-040" $(BUILD)/synth.log
+
+# LAYOUT STAGES
+# Each stage reads the database of the one before and saves its own, so a
+# change restarts the flow from the stage that it touches.
+STAGES := 1_floorplan 2_tapcell 3_power_grid 4_scan_swap 5_global_place 6_scan_stitch 7_repair_design 8_detail_place
+SCRIPT_1_floorplan := floorplan
+SCRIPT_2_tapcell := tapcell
+SCRIPT_3_power_grid := power_grid
+SCRIPT_4_scan_swap := scan_swap
+SCRIPT_5_global_place := global_place
+SCRIPT_6_scan_stitch := scan_stitch
+SCRIPT_7_repair_design := repair_design
+SCRIPT_8_detail_place := detail_place
+FLOW_COMMON := flow/open.tcl flow/save.tcl $(SDC_FUNC) $(LEVEL_SETTINGS)
+
+$(BUILD)/1_floorplan.odb: $(BUILD)/synth.v flow/floorplan.tcl $(FLOW_COMMON)
+	NETLIST=$< STAGE_OUT=$(basename $@) $(call place_route,flow/floorplan.tcl,$(basename $@).log)
+
+define stage_rule
+$(BUILD)/$(2).odb: $(BUILD)/$(1).odb flow/$(SCRIPT_$(2)).tcl $(FLOW_COMMON)
+	STAGE_IN=$$< STAGE_OUT=$$(basename $$@) $$(call place_route,flow/$(SCRIPT_$(2)).tcl,$$(basename $$@).log)
+endef
+$(foreach i,2 3 4 5 6 7 8,$(eval $(call stage_rule,$(word $(shell expr $(i) - 1),$(STAGES)),$(word $(i),$(STAGES)))))
+
+floorplan: $(BUILD)/4_scan_swap.odb
+place: $(BUILD)/8_detail_place.odb
+
+report: $(BUILD)/report.rpt
+$(BUILD)/report.rpt: $(BUILD)/8_detail_place.odb flow/report.tcl $(FLOW_COMMON)
+	STAGE_IN=$< STAGE_OUT=$(basename $@) $(call place_route,flow/report.tcl,$(basename $@).log)
+	@cat $@
+
+synth-tile floorplan-tile place-tile report-tile:
+	$(MAKE) $(@:-tile=) LEVEL=mimo_tile
+
+# BENCH
+# Every run of the bench on the RTL, in the two-state and the four-state simulator.
+BENCH_JSON ?= designs/satinwood_mimo.json
+BENCH_DIR := build/bench
+bench:
+	rm -rf $(BENCH_DIR) && mkdir -p $(BENCH_DIR)
+	top=$$(python3 scripts/design_json.py $(BENCH_JSON) bench-top) && \
+	files="$$(python3 scripts/design_json.py $(BENCH_JSON) bench-files)" && \
+	includes="$$(python3 scripts/design_json.py $(BENCH_JSON) bench-inc 2>/dev/null)"; \
+	period=$$(python3 scripts/design_json.py $(BENCH_JSON) period) && \
+	$(call verilate,$$top,$$files,$$includes,$(BENCH_DIR)/verilated) && \
+	python3 scripts/design_json.py $(BENCH_JSON) runs > $(BENCH_DIR)/runs.txt && \
+	failed=0; \
+	while IFS="$$(printf '\t')" read -r name plusargs; do \
+	  $(call run_verilated,$(BENCH_DIR)/verilated,$$plusargs +period_ns=$$period,$(BENCH_DIR)/$$name.two_state.log); \
+	  python3 scripts/bench_verdict.py $(BENCH_DIR)/$$name.two_state.log || failed=1; \
+	  $(call simulate,$$top,$$files,$$includes,$$plusargs +period_ns=$$period,$(BENCH_DIR)/$$name.four_state.log); \
+	  python3 scripts/bench_verdict.py $(BENCH_DIR)/$$name.four_state.log || failed=1; \
+	done < $(BENCH_DIR)/runs.txt; \
+	test $$failed = 0
+
+clean:
+	rm -rf $(BUILD) $(BENCH_DIR)
