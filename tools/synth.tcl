@@ -11,7 +11,12 @@ read_liberty {*}$env(LIBERTY_FILES)
 set_dont_use $env(DONT_USE)
 
 # DESIGN
-read_rtl -top $top {*}$env(RTL_FILES)
+# Hardened blocks stay instances of their own.
+set boxes {}
+foreach module $env(BLACKBOXES) {
+  lappend boxes -blackbox $module
+}
+read_rtl -top $top {*}$boxes {*}$env(RTL_FILES)
 
 # Registers keep their names and their polarity, and none are merged, so the
 # netlist pairs register by register with the RTL.
