@@ -300,7 +300,7 @@ def restart_zero_gradient(n_taps):
 
 def loop_latency(n_taps):
     impulse_cycle = 120
-    for level in (16, 12, 8):
+    for level in (16, 12, 8) if n_taps % 2 else (12, 8):
         for impulse in (((31, -32), (-32, 31)), ((31, 31), (31, -32)), ((-32, 31), (31, 31))):
             case = loop_case(n_taps, level, impulse, impulse_cycle)
             if check_loop(case, n_taps, quiet=True):
@@ -311,7 +311,7 @@ def loop_latency(n_taps):
 
 def loop_case(n_taps, level, impulse, impulse_cycle):
     # For even N the spike reads an odd and an even sample, so the steady input is on the odd samples
-    # only, and the first vector after reset sees no step from its zero history.
+    # only, at twice the level, and the first vector after reset sees no step from its zero history.
     if n_taps % 2:
         steady = constant_vector((level, 0), (0, level))
     else:

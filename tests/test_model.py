@@ -1,0 +1,200 @@
+import sys
+import traceback
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
+
+import gen_cases
+import satinwood_model
+from satinwood_model import (Core, CoreConfig, CTRL, STEP, TAP_WRITE, cmul, csat, cma_error, conj, cneg, fir, partial_gradients,
+                             rnd, row_taps, sat, spike, tap_in_use)
+
+
+# ROUNDING AND SATURATION
+
+def test_rnd_rounds_half_up():
+    assert rnd(37, 0) == 37
+    assert rnd(-37, 0) == -37
+    assert rnd(1, 1) == 1
+    assert rnd(-1, 1) == 0
+    assert rnd(-3, 1) == -1
+    assert rnd(15, 5) == 0
+    assert rnd(16, 5) == 1
+    assert rnd(-16, 5) == 0
+    assert rnd(-17, 5) == -1
+    assert rnd(-4096766, 23) == 0
+    assert rnd(4194304, 23) == 1
+
+
+def test_sat_is_symmetric():
+    assert sat(127, 8) == 127
+    assert sat(128, 8) == 127
+    assert sat(-127, 8) == -127
+    assert sat(-128, 8) == -127
+    assert sat(-32768, 16) == -32767
+    assert sat(40000, 16) == 32767
+    assert sat(0, 8) == 0
+
+
+# TAPS
+
+def test_reset_spike():
+    assert spike(3) == [(0, 0), (0x7F00, 0), (0, 0), (0, 0), (0, 0), (0, 0)]
+    assert spike(2) == [(0x4000, 0), (0x4000, 0), (0, 0), (0, 0)]
+    assert spike(4) == [(0, 0), (0x4000, 0), (0x4000, 0), (0, 0)] + [(0, 0)] * 4
+
+
+def test_tap_in_use_limits():
+    assert tap_in_use((32767, -32768)) == (127, -127)
+    assert tap_in_use((-32767, 255)) == (-127, 0)
+    assert tap_in_use((-1, 256)) == (-1, 1)
+
+
+def test_row_two_derivation():
+    accumulators = [(a * 256, b * 256) for a, b in ((1, 2), (3, -4), (-5, 6), (7, 8), (-9, 10), (11, -12))]
+    h_xx, h_xy, h_yy, h_yx = row_taps(accumulators, 3)
+    assert h_xx == [(1, 2), (3, -4), (-5, 6)]
+    assert h_xy == [(7, 8), (-9, 10), (11, -12)]
+    assert h_yy == [(-5, -6), (3, 4), (1, -2)]
+    assert h_yx == [(-11, -12), (9, 10), (-7, 8)]
+    assert [conj(h) for h in reversed(h_yy)] == h_xx
+    assert [cneg(conj(h)) for h in reversed(h_yx)] == h_xy
+
+
+# FILTER
+
+def test_fir_by_hand():
+    # S.i = 192 + 1270 + 224 + 50 = 1736 and S.q = -128 + 508 + 160 - 50 = 490
+    tap_co = [(64, 0), (127, 0), (0, -32)]
+    tap_cr = [(0, 0), (10, 5), (0, 0)]
+    win_co = [(3, -2), (10, 4), (-5, 7)]
+    win_cr = [(0, 0), (2, -6), (0, 0)]
+    assert fir(tap_co, tap_cr, win_co, win_cr) == (14, 4)
+
+
+def test_fir_saturates_symmetrically():
+    full = [(127, 127)] * 3
+    assert fir(full, full, [(-32, -32)] * 3, [(-32, -32)] * 3) == (0, -127)
+    assert fir(full, full, [(31, -32)] * 3, [(31, -32)] * 3) == (127, -6)
+
+
+def test_core_filters_symbol_window():
+    # Symbol 1 of row 1 reads X samples 1 to 3 and Y sample 2 through the taps of the hand example
+    accumulators = [(64 * 256, 0), (127 * 256, 0), (0, -32 * 256), (0, 0), (10 * 256, 5 * 256), (0, 0)]
+    samples_x = [(0, 0)] * 16
+    samples_y = [(0, 0)] * 16
+    samples_x[1:4] = [(3, -2), (10, 4), (-5, 7)]
+    samples_y[2] = (2, -6)
+    core = Core(3, CoreConfig(), accumulators).run([(1, samples_x, samples_y)])
+    cycle, y_x, _ = core.outputs[0]
+    assert cycle == 8
+    assert y_x[1] == (14, 4)
+
+
+# ERROR AND GRADIENTS
+
+def test_error_keeps_sign_at_full_scale():
+    for shift in range(24):
+        error = cma_error((-127, -127), 0, shift)
+        assert error[0] == error[1] >= 0
+    assert cma_error((-127, -127), 0, 0) == (127, 127)
+    assert cma_error((-127, -127), 0, 15) == (125, 125)
+
+
+def test_gradient_saturates_and_folds_exactly():
+    gradients = partial_gradients((127, 127), [(-32, -32), (31, -32)])
+    assert gradients == [(-127, 0), (-4, 127)]
+    assert cneg(conj((-127, -127))) == (127, -127)
+
+
+# TIMING
+
+def test_adaptation_reaches_outputs_after_22_cycles():
+    case = gen_cases.loop_latency(3)
+    core = case.simulate(3)[0]
+    impulse_cycle = case.spare[1]
+    outputs = {cycle: (y_x, y_y) for cycle, y_x, y_y in core.outputs}
+    assert outputs[impulse_cycle + 21] == outputs[impulse_cycle + 10]
+    assert all(outputs[impulse_cycle + 22][row][k] != outputs[impulse_cycle + 21][row][k]
+               for row in (0, 1) for k in range(8))
+
+
+def test_adapt_off_stops_updates():
+    vectors = gen_cases.dual_polarization(gen_cases.random.Random(1), 60, 16, 16, 0.6, 0.3, 1.0)
+    registers = {CTRL: 3, STEP: gen_cases.step_register(2, 2, 4, 4)}
+    core = Core(3, CoreConfig(registers))
+    core.change_config(30, CoreConfig({**registers, CTRL: 2}))
+    core.run(gen_cases.all_valid(vectors))
+    accumulators = [t["accumulators"] for t in core.trace]
+    assert accumulators[29] != accumulators[30] != spike(3)
+    assert all(value == accumulators[30] for value in accumulators[30:])
+
+
+# CASE CHECKS
+
+def fails(check, case):
+    try:
+        check(case, case.n_taps)
+    except AssertionError:
+        return True
+    return False
+
+
+def test_zero_gradient_check_catches_truncated_gradients():
+    def truncated(error, window):
+        return [csat((product[0] >> 5, product[1] >> 5), 8)
+                for product in (cmul(error, conj(x)) for x in window)]
+
+    case = gen_cases.restart_zero_gradient(3)
+    case.writes = [write for write in case.writes if write[0] < TAP_WRITE]
+    case.event = None
+    case.n_taps = 3
+    case.simulate(3)
+    assert not fails(gen_cases.check_zero_gradient, case)
+
+    exact = satinwood_model.partial_gradients
+    satinwood_model.partial_gradients = truncated
+    try:
+        case.simulate(3)
+    finally:
+        satinwood_model.partial_gradients = exact
+    assert fails(gen_cases.check_zero_gradient, case)
+
+
+def test_penalty_check_catches_first_term_only():
+    def first_term_only(self, tap, windows_x, windows_y, y_x, y_y):
+        n_taps = self.n_taps
+        windows = windows_x if tap < n_taps else windows_y
+        return [cmul(conj(windows[4][tap % n_taps]), y_y[4 - lag]) for lag in (-1, 0, 1)]
+
+    case = gen_cases.penalty_imbalance(3)
+    case.n_taps = 3
+    case.simulate(3)
+    assert not fails(gen_cases.check_penalty, case)
+
+    full = Core.penalty_terms
+    Core.penalty_terms = first_term_only
+    try:
+        case.simulate(3)
+    finally:
+        Core.penalty_terms = full
+    assert fails(gen_cases.check_penalty, case)
+
+
+def main():
+    failures = 0
+    tests = [(name, test) for name, test in globals().items() if name.startswith("test_")]
+    for name, test in tests:
+        try:
+            test()
+            print(f"PASS {name}")
+        except Exception:
+            failures += 1
+            print(f"FAIL {name}")
+            traceback.print_exc()
+    print(f"{len(tests) - failures} passed, {failures} failed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
