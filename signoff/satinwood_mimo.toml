@@ -20,6 +20,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flip-flop for SDFH and stitches the top's four chains after placement"
 
+# The scan ports idle in functional mode and are timed like the samples and symbols.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.32]
+output_ns = [0.0, 0.36]
+
 [[macro]]
 name = "mimo_tile"
 lef = "build/mimo_tile/mimo_tile.lef"
