@@ -39,7 +39,7 @@ synth: $(BUILD)/synth.v
 $(BUILD)/synth.v: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
 	@test -n "$(RTL_FILES)" || { echo "no RTL files for $(LEVEL)"; exit 1; }
 	mkdir -p $(BUILD)
-	TOP=$(LEVEL) RTL_FILES="$(RTL_FILES)" DONT_USE="$(SYNTH_DONT_USE)" $(call synthesize,$(BUILD))
+	TOP=$(LEVEL) RTL_FILES="$(RTL_FILES)" BLACKBOXES="$(BLACKBOXES)" DONT_USE="$(SYNTH_DONT_USE)" $(call synthesize,$(BUILD))
 	@grep -E "FLOW-040" $(BUILD)/synth.log
 
 # LAYOUT STAGES
