@@ -22,7 +22,32 @@ run_verilated = $(1)/bench +verilator+quiet $(2) > $(3) 2>&1
 simulate = poppy sim --threads 1 --top $(1) $(addprefix -I,$(3)) $(2) $(4) > $(5) 2>&1
 
 # EQUIVALENCE
-# $(call reference,TOP,FILES,OUT): the RTL as a word-level reference.
-reference = gatesyn ref --top $(1) -o $(3) $(2)
-# $(call equivalence,JOB,LOG)
-equivalence = eqcheck --config $(1) > $(2) 2>&1
+comma := ,
+empty :=
+space := $(empty) $(empty)
+quoted_list = [$(subst $(space),$(comma)$(space),$(foreach word,$(1),'$(word)'))]
+
+# $(call reference,TOP,FILES,OUT,LIBERTY,BLACKBOXES): the RTL as a word-level reference.
+reference = gatesyn ref --top $(1) $(addprefix --lib ,$(4)) $(addprefix --blackbox ,$(5)) \
+  -o $(3) --findings $(3).findings $(2) > $(3).log 2>&1
+
+# $(call equivalence,FOLDER,TOP,LIBERTY,CLOCKS): proves FOLDER/in/net.v against FOLDER/in/ref.v with
+# scan_en at 0, guided by the stages in FOLDER/in/stages. The checker refuses paths through links and
+# inputs beside its job, so it runs in the real folder with its inputs one below. Only exit 0 passes.
+equivalence = (cd $$(realpath $(1)) && { \
+  echo "input_paths:"; \
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+  echo "verilog_design1_top: '$(2)'"; \
+  echo "verilog_design2_top: '$(2)'"; \
+  echo "liberty_files: $(call quoted_list,$(3))"; \
+  echo "mode: replace"; \
+  echo "golden_x: free"; \
+  echo "coarse_cells: true"; \
+  echo "clock: $(call quoted_list,$(4))"; \
+  $(if $(word 2,$(4)),echo "control_rule: off";) \
+  echo "hints: ['in/stages']"; \
+  echo "constants: {scan_en: 0}"; \
+  echo "budget_wall_s: 1800"; \
+  echo "threads: $(SYNTH_THREADS)"; \
+  } > job.yaml && eqcheck --config job.yaml > equiv.log 2>&1)
