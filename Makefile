@@ -30,7 +30,7 @@ export LEVEL PLATFORM_DIR DONT_USE UTILIZATION ASPECT OUTLINE PIN_ORDER PLACE_DE
 export LIBERTY_FILES := $(LIBERTY_LVT) $(LIBERTY_SLVT)
 export SDC_FILE := $(SDC_FUNC)
 
-.PHONY: synth floorplan place report synth-tile floorplan-tile place-tile report-tile bench clean
+.PHONY: equiv synth floorplan place report synth-tile floorplan-tile place-tile report-tile bench clean
 .DELETE_ON_ERROR:
 
 # SYNTHESIS
@@ -41,6 +41,17 @@ $(BUILD)/synth.v: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
 	mkdir -p $(BUILD)
 	TOP=$(LEVEL) RTL_FILES="$(RTL_FILES)" BLACKBOXES="$(BLACKBOXES)" DONT_USE="$(SYNTH_DONT_USE)" $(call synthesize,$(BUILD))
 	@grep -E "FLOW-040" $(BUILD)/synth.log
+
+# EQUIVALENCE
+# The synthesized netlist against the RTL.
+equiv: $(BUILD)/equiv/equiv.log
+$(BUILD)/equiv/equiv.log: $(BUILD)/synth.v
+	rm -rf $(BUILD)/equiv && mkdir -p $(BUILD)/equiv/in
+	$(call reference,$(LEVEL),$(RTL_FILES),$(BUILD)/equiv/in/ref.v,$(LIBERTY_FILES),$(BLACKBOXES))
+	cp $(BUILD)/synth.v $(BUILD)/equiv/in/net.v
+	cp -r $(BUILD)/stages $(BUILD)/equiv/in/stages
+	$(call equivalence,$(BUILD)/equiv,$(LEVEL),$(LIBERTY_FILES),$(CLOCKS)) || { tail -3 $@; rm -f $@; exit 1; }
+	@tail -1 $@
 
 # LAYOUT STAGES
 # Each stage reads the database of the one before and saves its own, so a
