@@ -339,6 +339,8 @@ At ``N = 3`` that is 313 signal pins.
 The tile's window register (stage 3) loads on ``win_vld``, and its tap register (stage 17) on ``tap_vld``.
 Both load in every cycle of ``rst``. The window is delayed inside the tile to meet the error at stage 9.
 The gradient valid is formed at stage 8 as the stage-7 valid AND ``cfg_adapt``.
+The tile registers its configuration inputs at its edge, so they are in use one cycle after the top's copy
+changes.
 
 Top structure
 -------------
