@@ -143,7 +143,7 @@ On each valid vector the top correlates output X of symbol 4 with output Y of sy
 
     c_d    = yx * conj(yy_d)                            (exact, 16 bits)
     rho_d  = sat(rho_d + rnd(c_d - rho_d, LEAK), 16)    (every valid vector)
-    r_d    = sat(rnd(rho_d, 8), 8)                      (after that vector's update)
+    r_d    = sat(rnd(rho_d, 4), 8)                      (after that vector's update)
 
 The penalty is the stochastic gradient of the sum of ``|rho_d|^2`` over the row-1 taps. Row 2 depends
 on the same taps, so both terms are kept::
@@ -269,9 +269,8 @@ in the cycle after its stage.
      - tile
 
 The I/O latency is 8 cycles against the specification's 9. The loop is 17 cycles against its 20. The
-penalty path runs beside stages 8 to 13: ``c_d`` and the terms ``T`` at 8, ``rho`` at 9, the products
-``r_d T`` at 10, ``P`` at 11, ``p`` at 12 and a delay register at 13. It joins at stage 14 with the
-gradient of the same vector.
+penalty path runs beside stages 8 to 13: ``c_d`` and the terms ``T`` at 8, ``rho`` at 9, ``r_d`` at 10, the
+products at 11, ``P`` at 12 and ``p`` at 13. It joins at stage 14 with the gradient of the same vector.
 
 At the ports the loop shows as the first output changed by a sample through the taps. It appears 22 cycles
 after the sample, which is the loop plus the 5 forward stages from the tap register to the output port
