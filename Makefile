@@ -30,7 +30,7 @@ export LEVEL PLATFORM_DIR DONT_USE UTILIZATION ASPECT OUTLINE PIN_ORDER PLACE_DE
 export LIBERTY_FILES := $(LIBERTY_LVT) $(LIBERTY_SLVT)
 export SDC_FILE := $(SDC_FUNC)
 
-.PHONY: equiv synth floorplan place report synth-tile floorplan-tile place-tile report-tile bench clean
+.PHONY: equiv synth floorplan abstract place report synth-tile floorplan-tile abstract-tile place-tile report-tile bench clean
 .DELETE_ON_ERROR:
 
 # SYNTHESIS
@@ -84,7 +84,14 @@ $(BUILD)/report.rpt: $(BUILD)/8_detail_place.odb flow/report.tcl $(FLOW_COMMON)
 	STAGE_IN=$< STAGE_OUT=$(basename $@) $(call place_route,flow/report.tcl,$(basename $@).log)
 	@cat $@
 
-synth-tile floorplan-tile place-tile report-tile:
+# ABSTRACT
+# The block's LEF from the floorplan, with its outline, supply straps and pins.
+abstract: $(BUILD)/$(LEVEL).lef
+$(BUILD)/$(LEVEL).lef: $(BUILD)/4_scan_swap.odb flow/abstract.tcl $(FLOW_COMMON)
+	STAGE_IN=$< ABSTRACT_OUT=$@ $(call place_route,flow/abstract.tcl,$(BUILD)/abstract.log)
+	echo $@ > $(BUILD)/LEF_READY
+
+synth-tile floorplan-tile place-tile report-tile abstract-tile:
 	$(MAKE) $(@:-tile=) LEVEL=mimo_tile
 
 # BENCH
