@@ -12,6 +12,9 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LIBERTY_LVT := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
   $(foreach group,INVBUF_LVT_SS_nldm_220122 SIMPLE_LVT_SS_nldm_211120 AO_LVT_SS_nldm_211120 OA_LVT_SS_nldm_211120,$(LIB_DIR)/asap7sc7p5t_$(group).lib.gz)
 LIBERTY_SLVT := $(foreach group,INVBUF_SLVT_SS_nldm_220122 SIMPLE_SLVT_SS_nldm_211120 AO_SLVT_SS_nldm_211120 OA_SLVT_SS_nldm_211120,$(LIB_DIR)/asap7sc7p5t_$(group).lib.gz)
+# The same files at the fast and the typical corner.
+LIBERTY_FAST := $(subst _SS_,_FF_,$(LIBERTY_LVT) $(LIBERTY_SLVT))
+LIBERTY_TYPICAL := $(subst _SS_,_TT_,$(LIBERTY_LVT) $(LIBERTY_SLVT))
 
 # Flip-flops without a scan twin, asynchronous flops and latches stay out, so
 # the flow can swap every register for SDFH, which synthesis leaves alone. The
@@ -27,10 +30,12 @@ RTL_FILES ?= $(shell python3 scripts/design_json.py $(DESIGN_JSON) files)
 SDC_FUNC ?= constraints/$(LEVEL).func.sdc
 
 export LEVEL PLATFORM_DIR DONT_USE UTILIZATION ASPECT OUTLINE PIN_ORDER PLACE_DENSITY
+export CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW HOLD_MARGIN REPAIR_FREE_PORTS \
+  ROUTE_SIGNAL_LAYERS ROUTE_CLOCK_LAYERS ROUTE_ADJUSTMENT FILL_CELLS
 export LIBERTY_FILES := $(LIBERTY_LVT) $(LIBERTY_SLVT)
 export SDC_FILE := $(SDC_FUNC)
 
-.PHONY: equiv synth floorplan abstract place report synth-tile floorplan-tile abstract-tile place-tile report-tile bench clean
+.PHONY: equiv synth floorplan abstract place clock-tree route report synth-tile floorplan-tile abstract-tile place-tile clock-tree-tile route-tile report-tile bench clean
 .DELETE_ON_ERROR:
 
 # SYNTHESIS
@@ -56,7 +61,8 @@ $(BUILD)/equiv/equiv.log: $(BUILD)/synth.v
 # LAYOUT STAGES
 # Each stage reads the database of the one before and saves its own, so a
 # change restarts the flow from the stage that it touches.
-STAGES := 1_floorplan 2_tapcell 3_power_grid 4_scan_swap 5_global_place 6_scan_stitch 7_repair_design 8_detail_place
+STAGES := 1_floorplan 2_tapcell 3_power_grid 4_scan_swap 5_global_place 6_scan_stitch 7_repair_design 8_detail_place \
+  9_clock_tree 10_global_route 11_detail_route 12_antenna 13_fill
 SCRIPT_1_floorplan := floorplan
 SCRIPT_2_tapcell := tapcell
 SCRIPT_3_power_grid := power_grid
@@ -65,19 +71,32 @@ SCRIPT_5_global_place := global_place
 SCRIPT_6_scan_stitch := scan_stitch
 SCRIPT_7_repair_design := repair_design
 SCRIPT_8_detail_place := detail_place
-FLOW_COMMON := flow/open.tcl flow/save.tcl $(SDC_FUNC) $(LEVEL_SETTINGS)
+SCRIPT_9_clock_tree := clock_tree
+SCRIPT_10_global_route := global_route
+SCRIPT_11_detail_route := detail_route
+SCRIPT_12_antenna := antenna
+SCRIPT_13_fill := fill
+FLOW_COMMON := flow/open.tcl flow/save.tcl flow/summary.tcl flow/free_ports.tcl $(SDC_FUNC) $(LEVEL_SETTINGS)
 
 $(BUILD)/1_floorplan.odb: $(BUILD)/synth.v flow/floorplan.tcl $(FLOW_COMMON)
 	NETLIST=$< STAGE_OUT=$(basename $@) $(call place_route,flow/floorplan.tcl,$(basename $@).log)
 
+# From the clock tree on, stages time the fast corner beside the slow one, and
+# after it the port delays count from the tree's mean arrival.
+LATE_STAGES := 9_clock_tree 10_global_route 11_detail_route 12_antenna 13_fill
+$(foreach stage,$(LATE_STAGES),$(eval STAGE_ENV_$(stage) := FAST_LIBERTY_FILES="$$(LIBERTY_FAST)"))
+$(foreach stage,$(filter-out 9_clock_tree,$(LATE_STAGES)),$(eval STAGE_ENV_$(stage) += CLOCK_TREE_BUILT=1))
+
 define stage_rule
 $(BUILD)/$(2).odb: $(BUILD)/$(1).odb flow/$(SCRIPT_$(2)).tcl $(FLOW_COMMON)
-	STAGE_IN=$$< STAGE_OUT=$$(basename $$@) $$(call place_route,flow/$(SCRIPT_$(2)).tcl,$$(basename $$@).log)
+	$(STAGE_ENV_$(2)) STAGE_IN=$$< STAGE_OUT=$$(basename $$@) $$(call place_route,flow/$(SCRIPT_$(2)).tcl,$$(basename $$@).log)
 endef
-$(foreach i,2 3 4 5 6 7 8,$(eval $(call stage_rule,$(word $(shell expr $(i) - 1),$(STAGES)),$(word $(i),$(STAGES)))))
+$(foreach i,2 3 4 5 6 7 8 9 10 11 12 13,$(eval $(call stage_rule,$(word $(shell expr $(i) - 1),$(STAGES)),$(word $(i),$(STAGES)))))
 
 floorplan: $(BUILD)/4_scan_swap.odb
 place: $(BUILD)/8_detail_place.odb
+clock-tree: $(BUILD)/9_clock_tree.odb
+route: $(BUILD)/13_fill.odb
 
 report: $(BUILD)/report.rpt
 $(BUILD)/report.rpt: $(BUILD)/8_detail_place.odb flow/report.tcl $(FLOW_COMMON)
@@ -91,7 +110,7 @@ $(BUILD)/$(LEVEL).lef: $(BUILD)/4_scan_swap.odb flow/abstract.tcl $(FLOW_COMMON)
 	STAGE_IN=$< ABSTRACT_OUT=$@ $(call place_route,flow/abstract.tcl,$(BUILD)/abstract.log)
 	echo $@ > $(BUILD)/LEF_READY
 
-synth-tile floorplan-tile place-tile report-tile abstract-tile:
+synth-tile floorplan-tile place-tile report-tile abstract-tile clock-tree-tile route-tile:
 	$(MAKE) $(@:-tile=) LEVEL=mimo_tile
 
 # BENCH

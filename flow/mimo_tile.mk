@@ -19,3 +19,23 @@ PIN_ORDER := rst cfg_adapt cfg_modulus* cfg_error_shift* scan_en scan_in \
 
 # PLACEMENT
 PLACE_DENSITY := 0.70
+
+# CLOCK TREE
+CTS_WIRE_LAYER := M5
+CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
+CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+CTS_MAX_SKEW := 20
+
+# TIMING REPAIR
+# The hold margin covers the difference between the flow's estimate and the
+# extracted layout, and the few ps that flat timing at the top adds.
+HOLD_MARGIN := 10
+REPAIR_FREE_PORTS := scan_en
+
+# ROUTING
+# Signals use M2 to M6, the clock M4 to M6. M1 holds the cells' pins and rails,
+# and M7 belongs to the top.
+ROUTE_SIGNAL_LAYERS := M2-M6
+ROUTE_CLOCK_LAYERS := M4-M6
+ROUTE_ADJUSTMENT := 0.25
+FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

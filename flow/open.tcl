@@ -2,8 +2,27 @@ set platform $env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-foreach liberty $env(LIBERTY_FILES) {
-  read_liberty $liberty
+if {[info exists env(MACRO_LEFS)]} {
+  foreach lef $env(MACRO_LEFS) {
+    read_lef $lef
+  }
+}
+
+# CORNERS
+# Stages from the clock tree on time the slow and the fast corner together, so
+# that hold is repaired where it is tightest.
+if {[info exists env(FAST_LIBERTY_FILES)] && $env(FAST_LIBERTY_FILES) ne ""} {
+  define_corners slow fast
+  foreach liberty $env(LIBERTY_FILES) {
+    read_liberty -corner slow $liberty
+  }
+  foreach liberty $env(FAST_LIBERTY_FILES) {
+    read_liberty -corner fast $liberty
+  }
+} else {
+  foreach liberty $env(LIBERTY_FILES) {
+    read_liberty $liberty
+  }
 }
 
 if {[info exists env(STAGE_IN)]} {
@@ -13,6 +32,11 @@ if {[info exists env(STAGE_IN)]} {
   link_design $env(LEVEL)
 }
 
+# Behind a built tree the clocks are propagated and port delays count from the
+# registers' mean clock arrival.
+if {[info exists env(CLOCK_TREE_BUILT)] && $env(CLOCK_TREE_BUILT)} {
+  set ::clock_tree_built 1
+}
 read_sdc $env(SDC_FILE)
 set_dont_use $env(DONT_USE)
 source $platform/setRC.tcl
