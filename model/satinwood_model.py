@@ -176,7 +176,10 @@ class Core:
 
     The accumulators hold the value of the current cycle, and a valid vector of cycle c is filtered with
     the taps derived from the accumulators of cycle c, which are the tile tap registers of cycle c + 3.
-    Its update is written at the edge that ends cycle c + 13.
+    Its update is written at the edge that ends cycle u = c + 13.
+
+    The tiles register their configuration inputs, so their fields are looked up one cycle after the
+    cycle of the stage that uses them. MU, BETA and PENALTY are looked up two cycles before the update.
     """
 
     def __init__(self, n_taps, config, accumulators=None):
@@ -253,8 +256,8 @@ class Core:
         self.outputs.append((c + OUTPUT_CYCLE, y_x, y_y))
 
         # CMA error and partial gradients, stages 7 to 10
-        modulus = self.config_at(c + 6).modulus
-        error_shift = self.config_at(c + 8).error_shift
+        modulus = self.config_at(c + 7).modulus
+        error_shift = self.config_at(c + 9).error_shift
         errors_x = [cma_error(y, modulus, error_shift) for y in y_x]
         errors_y = [cma_error(y, modulus, error_shift) for y in y_y]
         gradients = []
@@ -280,19 +283,19 @@ class Core:
             totals_xx.append(csum(terms_xx))
             totals_xy.append(csum(terms_xy))
 
-        # Correlation and penalty, stages 8 to 12
-        leak = self.config_at(c + 8).leak
+        # Correlation and penalty, stages 8 to 13
+        leak = self.config_at(c + 7).leak
         for index, lag in enumerate((-1, 0, 1)):
             correlation = cmul(y_x[4], conj(y_y[4 - lag]))
             self.rho[index] = csat(cadd(self.rho[index], crnd(csub(correlation, self.rho[index]), leak)), 16)
-        r = [csat(crnd(rho, 8), 8) for rho in self.rho]
+        r = [csat(crnd(rho, 4), 8) for rho in self.rho]
         tap = self.penalty_tap
         terms = self.penalty_terms(tap, windows_x, windows_y, y_x, y_y)
         penalty = csat(crnd(csum(cmul(r_d, term) for r_d, term in zip(r, terms)), 9), 16)
         self.penalty_tap = (tap + 1) % (2 * n_taps)
 
-        # Gradient valid formed at stage 8, update at the edge that ends c + 13
-        gradient_valid = self.config_at(c + 7).adapt
+        # Gradient valid formed in the tile at stage 8, update at the edge that ends c + 13
+        gradient_valid = self.config_at(c + 8).adapt
         self.pending[c + 13] = (gradient_valid, totals_xx + totals_xy, tap, penalty)
         self.trace.append({"cycle": c, "accumulators": list(self.accumulators), "y_x": y_x, "y_y": y_y, "errors": errors_x + errors_y,
                            "gradients": gradients, "totals": totals_xx + totals_xy, "rho": list(self.rho),
@@ -308,7 +311,7 @@ class Core:
         if pending is None or not pending[0] or not config.adapt:
             return
         _, totals, tap, penalty = pending
-        mu_config = self.config_at(c - 1)
+        mu_config = self.config_at(c - 2)
         penalty_config = self.config_at(c - 2)
         for index in range(2 * self.n_taps):
             mu = mu_config.mu_co if index < self.n_taps else mu_config.mu_cr
