@@ -6,7 +6,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
 
 import gen_cases
 import satinwood_model
-from satinwood_model import (Core, CoreConfig, CTRL, STEP, TAP_WRITE, cmul, csat, cma_error, conj, cneg, fir, partial_gradients,
+from satinwood_model import (Core, CoreConfig, CTRL, MODULUS, ERROR_SHIFT, STEP, TAP_WRITE, cmul, csat, cma_error, conj, cneg, fir, partial_gradients,
                              rnd, row_taps, sat, spike, tap_in_use)
 
 
@@ -119,6 +119,39 @@ def test_adaptation_reaches_outputs_after_22_cycles():
                for row in (0, 1) for k in range(8))
 
 
+def test_tile_configuration_is_one_cycle_late():
+    # Vector c uses MODULUS from c + 7, ERROR_SHIFT from c + 9 and LEAK from c + 7
+    vectors = gen_cases.all_valid([gen_cases.constant_vector((20, 0), (0, 20))] * 80)
+    registers = {CTRL: 2, MODULUS: 512, ERROR_SHIFT: 6}
+    base = Core(3, CoreConfig(registers)).run(vectors)
+    for change, key, delay in (({MODULUS: 100}, "errors", 7), ({ERROR_SHIFT: 4}, "errors", 9),
+                               ({STEP: gen_cases.step_register(6, 6, 6, 1)}, "rho", 7)):
+        core = Core(3, CoreConfig(registers))
+        core.change_config(50, CoreConfig({**registers, **change}))
+        core.run(vectors)
+        first = next(c for c in range(80) if core.trace[c][key] != base.trace[c][key])
+        assert first == 50 - delay, change
+
+    # MU is used 2 cycles before the update, which is first seen by the vector of the next cycle
+    registers = {CTRL: 1, STEP: gen_cases.step_register(4, 4, 6, 4)}
+    vectors = gen_cases.all_valid(gen_cases.dual_polarization(gen_cases.random.Random(3), 80, 16, 16, 0.6, 0.3, 1.0))
+    base = Core(3, CoreConfig(registers)).run(vectors)
+    core = Core(3, CoreConfig(registers))
+    core.change_config(50, CoreConfig({**registers, STEP: gen_cases.step_register(2, 2, 6, 4)}))
+    core.run(vectors)
+    first = next(c for c in range(80) if core.trace[c]["accumulators"] != base.trace[c]["accumulators"])
+    assert first == 53
+
+
+def test_penalty_acts_below_the_old_dead_zone():
+    # rho_0 settles near -100, where a shift of 8 would give r_0 = 0 and no penalty. Both terms of T_xy
+    # cancel for this input, so only the h_xx taps get a penalty.
+    vectors = gen_cases.all_valid([gen_cases.constant_vector((10, 0), (-10, 0))] * 100)
+    core = Core(3, CoreConfig({CTRL: 2, STEP: gen_cases.step_register(6, 6, 0, 2)})).run(vectors)
+    assert -128 < core.trace[-1]["rho"][1][0] < -64
+    assert all((t["penalty"] != (0, 0)) == (t["tap"] < 3) for t in core.trace[20:])
+
+
 def test_adapt_off_stops_updates():
     vectors = gen_cases.dual_polarization(gen_cases.random.Random(1), 60, 16, 16, 0.6, 0.3, 1.0)
     registers = {CTRL: 3, STEP: gen_cases.step_register(2, 2, 4, 4)}
@@ -145,20 +178,20 @@ def test_zero_gradient_check_catches_truncated_gradients():
         return [csat((product[0] >> 5, product[1] >> 5), 8)
                 for product in (cmul(error, conj(x)) for x in window)]
 
-    case = gen_cases.restart_zero_gradient(3)
-    case.writes = [write for write in case.writes if write[0] < TAP_WRITE]
-    case.event = None
-    case.n_taps = 3
-    case.simulate(3)
-    assert not fails(gen_cases.check_zero_gradient, case)
+    for n_taps in (2, 3, 4):
+        case = gen_cases.restart_zero_gradient(n_taps)
+        case.candidate_cycles = lambda: [case.event[0]]
+        case.n_taps = n_taps
+        case.simulate(n_taps)
+        assert not fails(gen_cases.check_zero_gradient, case)
 
-    exact = satinwood_model.partial_gradients
-    satinwood_model.partial_gradients = truncated
-    try:
-        case.simulate(3)
-    finally:
-        satinwood_model.partial_gradients = exact
-    assert fails(gen_cases.check_zero_gradient, case)
+        exact = satinwood_model.partial_gradients
+        satinwood_model.partial_gradients = truncated
+        try:
+            case.simulate(n_taps)
+        finally:
+            satinwood_model.partial_gradients = exact
+        assert fails(gen_cases.check_zero_gradient, case)
 
 
 def test_penalty_check_catches_first_term_only():
@@ -167,18 +200,19 @@ def test_penalty_check_catches_first_term_only():
         windows = windows_x if tap < n_taps else windows_y
         return [cmul(conj(windows[4][tap % n_taps]), y_y[4 - lag]) for lag in (-1, 0, 1)]
 
-    case = gen_cases.penalty_imbalance(3)
-    case.n_taps = 3
-    case.simulate(3)
-    assert not fails(gen_cases.check_penalty, case)
+    for n_taps in (2, 3, 4):
+        case = gen_cases.penalty_imbalance(n_taps)
+        case.n_taps = n_taps
+        case.simulate(n_taps)
+        assert not fails(gen_cases.check_penalty, case)
 
-    full = Core.penalty_terms
-    Core.penalty_terms = first_term_only
-    try:
-        case.simulate(3)
-    finally:
-        Core.penalty_terms = full
-    assert fails(gen_cases.check_penalty, case)
+        full = Core.penalty_terms
+        Core.penalty_terms = first_term_only
+        try:
+            case.simulate(n_taps)
+        finally:
+            Core.penalty_terms = full
+        assert fails(gen_cases.check_penalty, case)
 
 
 def main():
