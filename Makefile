@@ -35,7 +35,8 @@ export CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW HOLD_MARGIN REPAI
 export LIBERTY_FILES := $(LIBERTY_LVT) $(LIBERTY_SLVT)
 export SDC_FILE := $(SDC_FUNC)
 
-.PHONY: equiv synth floorplan abstract place clock-tree route report synth-tile floorplan-tile abstract-tile place-tile clock-tree-tile route-tile report-tile bench clean
+.PHONY: equiv synth floorplan abstract place clock-tree route final gds views report \
+  synth-tile floorplan-tile abstract-tile place-tile clock-tree-tile route-tile final-tile gds-tile views-tile report-tile bench clean
 .DELETE_ON_ERROR:
 
 # SYNTHESIS
@@ -103,14 +104,43 @@ $(BUILD)/report.rpt: $(BUILD)/8_detail_place.odb flow/report.tcl $(FLOW_COMMON)
 	STAGE_IN=$< STAGE_OUT=$(basename $@) $(call place_route,flow/report.tcl,$(basename $@).log)
 	@cat $@
 
-# ABSTRACT
-# The block's LEF from the floorplan, with its outline, supply straps and pins.
+# FINAL LAYOUT
+final: $(BUILD)/final.def
+$(BUILD)/final.def: $(BUILD)/13_fill.odb
+	cp $(BUILD)/13_fill.odb $(BUILD)/final.odb
+	cp $(BUILD)/13_fill.v $(BUILD)/final.v
+	cp $(BUILD)/13_fill.def $@
+
+# The routed DEF and the cells' layouts merge into one GDS, on the platform's
+# layer map, with the cells kept as instances.
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+gds: $(BUILD)/final.gds
+$(BUILD)/final.gds: $(BUILD)/final.def scripts/gds_merge.py
+	klayout -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(CELL_LEFS)" -rd gds_files="$(CELL_GDS)" \
+	  -rd def_file=$< -rd top=$(LEVEL) -rd out=$@ -r scripts/gds_merge.py > $(BUILD)/gds.log 2>&1 || { tail -5 $(BUILD)/gds.log; exit 1; }
+	@tail -1 $(BUILD)/gds.log
+
+# VIEWS
+# The block's LEF, with its outline, supply straps and pins, and its Liberty at
+# each corner, each written in a session of its own. The views' constraints
+# leave out the port drivers, which the models would count into every arc.
+VIEW_CORNERS := SS TT FF
+views: $(BUILD)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(LEVEL)_$(corner).lib)
 abstract: $(BUILD)/$(LEVEL).lef
-$(BUILD)/$(LEVEL).lef: $(BUILD)/4_scan_swap.odb flow/abstract.tcl $(FLOW_COMMON)
-	STAGE_IN=$< ABSTRACT_OUT=$@ $(call place_route,flow/abstract.tcl,$(BUILD)/abstract.log)
+$(BUILD)/$(LEVEL).lef: $(BUILD)/final.def flow/abstract.tcl $(FLOW_COMMON)
+	CLOCK_TREE_BUILT=1 STAGE_IN=$(BUILD)/final.odb ABSTRACT_OUT=$@ $(call place_route,flow/abstract.tcl,$(BUILD)/abstract.log)
 	echo $@ > $(BUILD)/LEF_READY
 
-synth-tile floorplan-tile place-tile report-tile abstract-tile clock-tree-tile route-tile:
+$(BUILD)/views.sdc: $(SDC_FUNC)
+	grep -v set_driving_cell $< > $@
+
+$(BUILD)/$(LEVEL)_%.lib: $(BUILD)/final.def $(BUILD)/views.sdc flow/views.tcl $(FLOW_COMMON)
+	LIBERTY_FILES="$(subst _SS_,_$*_,$(LIBERTY_FILES))" SDC_FILE=$(BUILD)/views.sdc CLOCK_TREE_BUILT=1 \
+	  STAGE_IN=$(BUILD)/final.odb VIEW_NAME=$(LEVEL)_$* VIEW_OUT=$@ $(call place_route,flow/views.tcl,$(BUILD)/views_$*.log)
+
+synth-tile floorplan-tile place-tile report-tile abstract-tile clock-tree-tile route-tile final-tile gds-tile views-tile:
 	$(MAKE) $(@:-tile=) LEVEL=mimo_tile
 
 # BENCH
