@@ -64,23 +64,26 @@ $(BUILD)/equiv/equiv.log: $(BUILD)/synth.v
 # change restarts the flow from the stage that it touches.
 STAGES := 1_floorplan 2_tapcell 3_power_grid 4_scan_swap 5_global_place 6_scan_stitch 7_repair_design 8_detail_place \
   9_clock_tree 10_global_route 11_detail_route 12_antenna 13_fill
-SCRIPT_1_floorplan := floorplan
-SCRIPT_2_tapcell := tapcell
-SCRIPT_3_power_grid := power_grid
-SCRIPT_4_scan_swap := scan_swap
-SCRIPT_5_global_place := global_place
-SCRIPT_6_scan_stitch := scan_stitch
-SCRIPT_7_repair_design := repair_design
-SCRIPT_8_detail_place := detail_place
+SCRIPT_1_floorplan ?= floorplan
+SCRIPT_2_tapcell ?= tapcell
+SCRIPT_3_power_grid ?= power_grid
+SCRIPT_4_scan_swap ?= scan_swap
+SCRIPT_5_global_place ?= global_place
+SCRIPT_6_scan_stitch ?= scan_stitch
+SCRIPT_7_repair_design ?= repair_design
+SCRIPT_8_detail_place ?= detail_place
+SCRIPT_report ?= report
 SCRIPT_9_clock_tree := clock_tree
 SCRIPT_10_global_route := global_route
 SCRIPT_11_detail_route := detail_route
 SCRIPT_12_antenna := antenna
 SCRIPT_13_fill := fill
 FLOW_COMMON := flow/open.tcl flow/save.tcl flow/summary.tcl flow/free_ports.tcl $(SDC_FUNC) $(LEVEL_SETTINGS)
+# A level that places hardened blocks remakes its layout when their views change.
+FLOW_COMMON += $(MACRO_VIEWS)
 
-$(BUILD)/1_floorplan.odb: $(BUILD)/synth.v flow/floorplan.tcl $(FLOW_COMMON)
-	NETLIST=$< STAGE_OUT=$(basename $@) $(call place_route,flow/floorplan.tcl,$(basename $@).log)
+$(BUILD)/1_floorplan.odb: $(BUILD)/synth.v flow/$(SCRIPT_1_floorplan).tcl $(FLOW_COMMON)
+	NETLIST=$< STAGE_OUT=$(basename $@) $(call place_route,flow/$(SCRIPT_1_floorplan).tcl,$(basename $@).log)
 
 # From the clock tree on, stages time the fast corner beside the slow one, and
 # after it the port delays count from the tree's mean arrival.
@@ -100,8 +103,8 @@ clock-tree: $(BUILD)/9_clock_tree.odb
 route: $(BUILD)/13_fill.odb
 
 report: $(BUILD)/report.rpt
-$(BUILD)/report.rpt: $(BUILD)/8_detail_place.odb flow/report.tcl $(FLOW_COMMON)
-	STAGE_IN=$< STAGE_OUT=$(basename $@) $(call place_route,flow/report.tcl,$(basename $@).log)
+$(BUILD)/report.rpt: $(BUILD)/8_detail_place.odb flow/$(SCRIPT_report).tcl $(FLOW_COMMON)
+	STAGE_IN=$< STAGE_OUT=$(basename $@) $(call place_route,flow/$(SCRIPT_report).tcl,$(basename $@).log)
 	@cat $@
 
 # FINAL LAYOUT

@@ -24,6 +24,11 @@ if {[info exists env(FAST_LIBERTY_FILES)] && $env(FAST_LIBERTY_FILES) ne ""} {
     read_liberty $liberty
   }
 }
+if {[info exists env(MACRO_LIBERTY)]} {
+  foreach liberty $env(MACRO_LIBERTY) {
+    read_liberty $liberty
+  }
+}
 
 if {[info exists env(STAGE_IN)]} {
   read_db $env(STAGE_IN)
