@@ -2,3 +2,44 @@
 CLOCKS := clk ring_clk
 # The tiles are hardened once and placed as macros.
 BLACKBOXES := mimo_tile
+
+# HARDENED TILE
+# The tile's slow-corner timing view is read once it has been written. Until
+# then the tile is a black box to timing, and paths into and out of it are untimed.
+MACRO_LEFS := build/mimo_tile/mimo_tile.lef
+MACRO_LIBERTY := $(wildcard build/mimo_tile/mimo_tile_SS.lib)
+MACRO_VIEWS := $(MACRO_LEFS) $(MACRO_LIBERTY)
+export MACRO_LEFS MACRO_LIBERTY
+
+# LAYOUT
+# The machine is shared, so the layout steps run on six threads.
+PNR_THREADS := 6
+SCRIPT_1_floorplan := top_floorplan
+SCRIPT_3_power_grid := top_power_grid
+SCRIPT_6_scan_stitch := top_scan_stitch
+SCRIPT_report := top_report
+
+# FLOORPLAN
+# Two rows of eight tiles around the spine. The spine height follows from the
+# worst column-boundary cut, and the channels and strips make the outline about
+# twice as wide as tall.
+export SIDE_STRIP := 11.952
+export TILE_CHANNEL := 11.952
+export SOUTH_MARGIN := 2.16
+export SPINE_HEIGHT := 43.2
+export NORTH_STRIP := 10.8
+export TILE_HALO := 1.08
+
+# POWER GRID
+# M8 and M9 carry power only, fed at bumps on M9 with each rail's bumps 50.4 um apart.
+export MESH_PITCH := 10.08
+export BUMP_PITCH := 50.4
+
+# PLACEMENT
+PLACE_DENSITY := 0.60
+
+# ROUTING
+# Signals use M1 to M7. Over the tiles only M7 is free, since the tile's
+# abstract obstructs M1 to M6.
+MAX_ROUTING_LAYER := M7
+export ROUTE_SIGNAL_LAYERS := M1-$(MAX_ROUTING_LAYER)
