@@ -23,6 +23,7 @@ set wns [sta::worst_slack_cmd max]
 set tns [sta::total_negative_slack_cmd max]
 set whs [sta::worst_slack_cmd min]
 puts $report [format "setup WNS %.1f ps" [expr {min(0.0, $wns) * 1e12}]]
+puts $report [format "setup worst slack %.1f ps" [expr {$wns * 1e12}]]
 puts $report [format "setup TNS %.1f ps" [expr {$tns * 1e12}]]
 puts $report [format "hold worst slack %.1f ps" [expr {$whs * 1e12}]]
 
