@@ -35,7 +35,7 @@ export CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW HOLD_MARGIN REPAI
 export LIBERTY_FILES := $(LIBERTY_LVT) $(LIBERTY_SLVT)
 export SDC_FILE := $(SDC_FUNC)
 
-.PHONY: equiv synth floorplan abstract place clock-tree route final gds views report \
+.PHONY: equiv synth floorplan abstract place clock-tree route final gds views report image \
   synth-tile floorplan-tile abstract-tile place-tile clock-tree-tile route-tile final-tile gds-tile views-tile report-tile bench clean
 .DELETE_ON_ERROR:
 
@@ -106,6 +106,13 @@ report: $(BUILD)/report.rpt
 $(BUILD)/report.rpt: $(BUILD)/8_detail_place.odb flow/$(SCRIPT_report).tcl $(FLOW_COMMON)
 	STAGE_IN=$< STAGE_OUT=$(basename $@) $(call place_route,flow/$(SCRIPT_report).tcl,$(basename $@).log)
 	@cat $@
+
+# PICTURE
+# The placed layout drawn from its DEF, reduced to 16 colours to stay small.
+image: doc/images/$(LEVEL)_placed.png
+doc/images/$(LEVEL)_placed.png: $(BUILD)/8_detail_place.def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF_IN=$< IMAGE_OUT=$(BUILD)/placed.png openroad -no_init -exit flow/image.tcl > $(BUILD)/image.log 2>&1
+	magick $(BUILD)/placed.png -colors 16 -strip PNG8:$@
 
 # FINAL LAYOUT
 final: $(BUILD)/final.def
