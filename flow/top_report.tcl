@@ -175,7 +175,7 @@ foreach net_name {VDD VSS} {
 # the horizontal tracks used and offered across the spine, read from the gcell
 # in the middle of the channel, and the fullest gcell of that column.
 set_routing_layers -signal $env(ROUTE_SIGNAL_LAYERS)
-global_route -allow_congestion -congestion_report_file $env(STAGE_OUT).congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $env(STAGE_OUT).congestion.rpt
 
 set tech [[ord::get_db] getTech]
 set grid [$block getGCellGrid]
