@@ -52,40 +52,163 @@ edge still holds them at the same pitch.
 Spine height
 ~~~~~~~~~~~~
 
-All east-west traffic runs in the spine, and it may take at most half of the horizontal tracks. Net of
-the top's own rails and straps, M2, M4 and M6 give about 56 tracks per um. The worst cut lies between
-columns 0 and 1.
+All east-west traffic between the columns runs in the spine, because the tiles obstruct M1 to M6 and M7
+runs north-south. It may take at most half of the horizontal tracks. Net of the top's own rails and
+straps, M2, M4 and M6 give about 56 tracks per um, so the spine carries 28 signals per um of its height.
+
+The signals at each boundary between columns follow the data flow, and each crosses a cut once. The
+input registers at the west edge feed the window registers of every column, so the samples that columns
+east of a cut still need cross it. Each column's collection registers send its symbols east to the output
+registers. The gradient tree adds each pair of columns in the column of the pair nearer the centre, adds
+each half beside the centre, and forms the total at the centre, where the accumulators, the broadcast
+register and the correlation also sit. The broadcast register drives one bus per half into the tap
+register of every column. The correlation, in column 4, takes the windows and the Y symbols of columns 3
+and 5.
+
+The table counts the cut between columns ``k`` and ``k + 1`` at ``N = 4``. A cut inside a pair carries
+one column's partial gradients, 256 bits for both rows, and the cuts at 2|3 and 4|5 also carry the outer
+pair's sums, 8 taps of two 10-bit parts. The centre cut carries one half's sums, 8 taps of two 13-bit
+parts. The broadcast bus holds the four tap sets of the two rows, 256 bits.
 
 .. list-table::
    :header-rows: 1
 
    * - Signals across the cut
-     - N = 3
-     - N = 4
-   * - samples for columns 1 to 7, both polarizations
-     - 360
+     - 0|1
+     - 1|2
+     - 2|3
+     - 3|4
+     - 4|5
+     - 5|6
+     - 6|7
+   * - samples for the columns to the east
      - 384
-   * - symbols of column 0 heading east
-     - 32
-     - 32
-   * - partial gradients of column 0, both rows
+     - 336
+     - 288
+     - 240
      - 192
+     - 144
+     - 96
+   * - symbols heading east
+     - 32
+     - 64
+     - 96
+     - 128
+     - 160
+     - 192
+     - 224
+   * - gradients and sums toward the centre
+     - 256
+     - 160
+     - 416
+     - 208
+     - 416
+     - 160
      - 256
    * - tap broadcast bus
-     - 192
      - 256
-   * - resets, valids and configuration
-     - 30
-     - 30
+     - 256
+     - 256
+     - 256
+     - 256
+     - 256
+     - 256
+   * - windows and symbols for the correlation
+     - 0
+     - 0
+     - 0
+     - 112
+     - 112
+     - 0
+     - 0
+   * - resets, valids, gate enables, configuration and scan
+     - 36
+     - 36
+     - 36
+     - 36
+     - 36
+     - 36
+     - 36
    * - total
-     - 806
-     - 958
-   * - height at half the tracks
-     - 28.8 um
-     - 34.2 um
-   * - spine height
-     - 30.24 um (112 rows)
-     - 34.56 um (128 rows)
+     - 964
+     - 852
+     - 1,092
+     - 980
+     - 1,172
+     - 788
+     - 868
+
+The worst cut lies between columns 4 and 5, where the samples for three columns, the symbols of five and
+the east half's tree inputs meet. Its 1,172 signals need 41.9 um at 28 signals per um, and the spine is
+43.2 um, the next multiple of 2.16 um (160 rows). With tiles of 35.856 x 71.280 um, channels and side
+strips of 11.952 um and a north strip of 10.8 um, the outline is 394.416 x 198.720 um, 1.98 times as
+wide as tall.
+
+Measured at placement
+~~~~~~~~~~~~~~~~~~~~~
+
+The placed top was routed globally on M1 to M7 and read at the middle of each channel, over the height of
+the spine. Nets across a cut are the signal nets with pins on both sides. Tracks are the global router's
+use and capacity of the horizontal layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - Counted
+     - Nets across
+     - Tracks used of 2,703
+     - Share
+   * - 0|1
+     - 964
+     - 983
+     - 1,328
+     - 49.1%
+   * - 1|2
+     - 852
+     - 851
+     - 1,265
+     - 46.8%
+   * - 2|3
+     - 1,092
+     - 1,387
+     - 1,807
+     - 66.9%
+   * - 3|4
+     - 980
+     - 1,117
+     - 1,548
+     - 57.3%
+   * - 4|5
+     - 1,172
+     - 1,196
+     - 1,555
+     - 57.5%
+   * - 5|6
+     - 788
+     - 1,187
+     - 1,540
+     - 57.0%
+   * - 6|7
+     - 868
+     - 1,273
+     - 1,960
+     - 72.5%
+
+The route has no overflow, but five cuts use more than half of the tracks. The first two cuts and the
+worst counted cut agree with the count. Elsewhere the placer does not keep the tree's sums and the column
+registers on the centre's side of each cut, so gradients cross a cut and their sums come back across it,
+and buffered nets add tracks beyond one per net. A spine of 51.84 um lowered the worst share only to
+56.9%, with up to 1,382 nets across a cut. Holding the tree's and the broadcast's registers
+to their columns is the remedy that the count assumes. Placement regions for them left the detailed
+placer short of room, and the flow does not use them yet.
+
+.. figure:: images/satinwood_mimo_placed.png
+   :width: 100%
+
+   The top after detailed placement in run ``top_place_n4``. The spine between the two rows of tiles holds
+   nearly all of the top's cells, the north strip a few of the ring's, and the channels and the strips
+   beside the tiles stay empty.
 
 Power grid
 ----------
