@@ -1,0 +1,413 @@
+#!/usr/bin/env python3
+
+import argparse
+import glob
+import os
+import re
+import sys
+import tomllib
+
+PLATFORM_LEF = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
+GRID_DBU = 144                  # 0.144 um at 1000 units per um
+STARTING_UTILIZATION = 0.62
+UTILIZATION_TOLERANCE = 0.015
+CHANNEL_MAX_UM = 12.0
+SLVT_SHARE_MAX = 0.28
+NOT_CELLS = ("TAPCELL", "FILLER", "DECAP")
+
+
+class CheckError(Exception):
+    pass
+
+
+# DEF READING
+
+def read_def(path):
+    text = open(path).read()
+    design = {"units": None, "die": None, "components": {}, "pins": {}, "nets": {}}
+    match = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if not match:
+        raise CheckError(f"{path}: no UNITS line")
+    design["units"] = int(match.group(1))
+    match = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    if not match:
+        raise CheckError(f"{path}: no rectangular DIEAREA")
+    design["die"] = tuple(int(value) for value in match.groups())
+
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not section:
+        raise CheckError(f"{path}: no COMPONENTS section")
+    for statement in section.group(1).split(";"):
+        words = statement.split()
+        if not words:
+            continue
+        if words[0] != "-":
+            raise CheckError(f"{path}: unparsed component text '{statement.strip()[:60]}'")
+        placement = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", statement)
+        design["components"][words[1]] = {
+            "master": words[2],
+            "location": (int(placement.group(2)), int(placement.group(3))) if placement else None,
+            "orient": placement.group(4) if placement else None,
+        }
+
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
+    if not section:
+        raise CheckError(f"{path}: no PINS section")
+    for statement in section.group(1).split(";"):
+        words = statement.split()
+        if not words:
+            continue
+        name = words[1]
+        placement = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", statement)
+        layers = re.findall(r"\+ LAYER (\w+)", statement)
+        special = "+ SPECIAL" in statement or re.search(r"\+ USE (POWER|GROUND)", statement) is not None
+        design["pins"][name] = {
+            "location": (int(placement.group(2)), int(placement.group(3))) if placement else None,
+            "layers": layers,
+            "special": special,
+        }
+
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    if not section:
+        raise CheckError(f"{path}: no NETS section")
+    for statement in section.group(1).split(";"):
+        words = statement.split()
+        if not words:
+            continue
+        head = statement.split("+")[0]
+        connections = re.findall(r"\( (\S+) (\S+) \)", head)
+        design["nets"][words[1]] = {
+            "connections": connections,
+            "layers": set(re.findall(r"(?:ROUTED|NEW) (\w+)", statement)),
+        }
+    return design
+
+
+def read_macro_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+            elif name and len(words) >= 4 and words[0] == "SIZE":
+                sizes[name] = (float(words[1]), float(words[3]))
+                name = None
+    return sizes
+
+
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"^\s*([A-Z_]+)\s*:?=\s*(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    return settings
+
+
+# CHECKS
+
+def check_routing_layer(level, settings, limits, failures):
+    wanted = limits.get("routing", {}).get("top_layer")
+    if not wanted:
+        raise CheckError(f"{level}: the limits give no routing top layer")
+    chosen = settings.get("MAX_ROUTING_LAYER")
+    if chosen is None:
+        failures.append(f"routing: flow/{level}.mk sets no MAX_ROUTING_LAYER")
+    elif chosen != wanted:
+        failures.append(f"routing: the flow routes up to {chosen}, the specification's top layer is {wanted}")
+    return wanted
+
+
+def check_wires(design, top_layer, failures):
+    order = [f"M{index}" for index in range(1, 10)]
+    allowed = set(order[: order.index(top_layer) + 1])
+    for name, net in design["nets"].items():
+        above = net["layers"] - allowed
+        if above:
+            failures.append(f"routing: net {name} has wires on {sorted(above)}")
+            return
+
+
+def check_vt(design, failures):
+    cells = [item["master"] for item in design["components"].values()
+             if not item["master"].startswith(NOT_CELLS) and item["master"].endswith(("_L", "_SL", "_R"))]
+    if not cells:
+        raise CheckError("no standard cells found")
+    share = sum(master.endswith("_SL") for master in cells) / len(cells)
+    print(f"slvt_share {share:.4f} of {len(cells)} cells")
+    if share > SLVT_SHARE_MAX:
+        failures.append(f"vt: SLVT is {share:.1%} of cells, above the specification's {SLVT_SHARE_MAX:.0%}")
+    if any(master.endswith("_R") for master in cells):
+        failures.append("vt: RVT cells are in the layout; the plan uses LVT and SLVT only")
+
+
+def check_utilization(design, sizes, core_area_um2, failures):
+    area = 0.0
+    for item in design["components"].values():
+        master = item["master"]
+        if master.startswith(NOT_CELLS):
+            continue
+        if master not in sizes:
+            raise CheckError(f"no LEF size for {master}")
+        width, height = sizes[master]
+        area += width * height
+    utilization = area / core_area_um2
+    print(f"starting_utilization {utilization:.4f}")
+    if abs(utilization - STARTING_UTILIZATION) > UTILIZATION_TOLERANCE:
+        failures.append(f"utilization: starts at {utilization:.1%}, the specification's start is "
+                        f"{STARTING_UTILIZATION:.0%}")
+
+
+def pin_side(design, location):
+    x0, y0, x1, y1 = design["die"]
+    x, y = location
+    distances = {"west": x - x0, "east": x1 - x, "south": y - y0, "north": y1 - y}
+    return min(distances, key=distances.get)
+
+
+def check_pin_sides(design, rules, failures):
+    for name, pin in design["pins"].items():
+        if pin["special"]:
+            continue
+        if pin["location"] is None:
+            failures.append(f"pins: {name} is not placed")
+            continue
+        wanted = next(side for pattern, side in rules if re.match(pattern, name))
+        seen = pin_side(design, pin["location"])
+        if seen != wanted:
+            failures.append(f"pins: {name} lies on the {seen} edge, the plan puts it {wanted}")
+
+
+def trace_chains(design, pass_through):
+    """Follows each scan chain from its input port, through buffers, inverters and the listed
+    pass-through instances, to an output port. Returns {port: [register, ...]}."""
+    sinks = {}
+    drivers = {}
+    for net_name, net in design["nets"].items():
+        for instance, pin in net["connections"]:
+            sinks.setdefault(net_name, []).append((instance, pin))
+            drivers.setdefault((instance, pin), net_name)
+    def is_pass(instance, pin):
+        master = design["components"][instance]["master"]
+        return re.match(r"(BUF|INV|HB)\w*_ASAP7", master) and pin == "A"
+
+    def leads_on(net_name, depth):
+        for instance, pin in sinks.get(net_name, []):
+            if instance == "PIN" and pin.startswith("scan_out"):
+                return True
+            if instance == "PIN":
+                continue
+            master = design["components"][instance]["master"]
+            if (master.startswith("SDFH") and pin == "SI") or (master in pass_through and pin == pass_through[master][0]):
+                return True
+            if depth and is_pass(instance, pin) and leads_on(drivers.get((instance, "Y")), depth - 1):
+                return True
+        return False
+
+    chains = {}
+    for port in sorted(design["pins"]):
+        if not re.match(r"scan_in(\[\d+\])?$", port):
+            continue
+        net_name = drivers.get(("PIN", port))
+        registers = []
+        visited = set()
+        end = None
+        while net_name and net_name not in visited and end is None:
+            visited.add(net_name)
+            next_net = None
+            followers = []
+            for instance, pin in sinks[net_name]:
+                if instance == "PIN":
+                    if pin.startswith("scan_out"):
+                        end = pin
+                    continue
+                master = design["components"][instance]["master"]
+                if master.startswith("SDFH") and pin == "SI":
+                    followers.append((instance, drivers.get((instance, "QN")) or drivers.get((instance, "Q"))))
+                elif master in pass_through and pin == pass_through[master][0]:
+                    followers.append((instance, drivers.get((instance, pass_through[master][1]))))
+            if len(followers) > 1:
+                raise CheckError(f"the chain from {port} forks at net {net_name}")
+            if followers:
+                registers.append(followers[0][0])
+                next_net = followers[0][1]
+            elif end is None:
+                for instance, pin in sinks[net_name]:
+                    if instance != "PIN" and is_pass(instance, pin) and leads_on(drivers.get((instance, "Y")), 4):
+                        next_net = drivers.get((instance, "Y"))
+                        break
+            net_name = next_net
+        chains[port] = (registers, end)
+    return chains
+
+
+def clock_root(design, instance, drivers_of_pin):
+    """The clock port that reaches a register, through clock gates and buffers."""
+    net_name = drivers_of_pin.get((instance, "CLK"))
+    seen = set()
+    while net_name and net_name not in seen:
+        seen.add(net_name)
+        source = design["net_driver"].get(net_name)
+        if source is None:
+            return None
+        source_instance, source_pin = source
+        if source_instance == "PIN":
+            return source_pin
+        master = design["components"][source_instance]["master"]
+        if master.startswith("ICG"):
+            net_name = drivers_of_pin.get((source_instance, "CLK"))
+        elif re.match(r"(BUF|INV|CKINV|HB)\w*_ASAP7", master):
+            net_name = drivers_of_pin.get((source_instance, "A"))
+        else:
+            return None
+    return None
+
+
+OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN"}
+
+
+def index_nets(design, sizes_of_macro_outputs):
+    design["net_driver"] = {}
+    pin_net = {}
+    for net_name, net in design["nets"].items():
+        for instance, pin in net["connections"]:
+            pin_net[(instance, pin)] = net_name
+            if instance == "PIN":
+                if not re.match(r"(scan_out|out_|ring_o_|sym|grd_)", pin):
+                    design["net_driver"][net_name] = (instance, pin)
+            elif pin in OUTPUT_PINS or pin in sizes_of_macro_outputs:
+                design["net_driver"][net_name] = (instance, pin)
+    return pin_net
+
+
+def check_chains(design, expected, pass_through, failures):
+    pin_net = index_nets(design, {"scan_out", "sym", "grd_vld", "sym_vld"})
+    chains = trace_chains(design, pass_through)
+    registers = {name for name, item in design["components"].items() if item["master"].startswith("SDFH")}
+    plain = [name for name, item in design["components"].items()
+             if re.match(r"(DFF|DHL|DLL)", item["master"])]
+    if plain:
+        failures.append(f"scan: {len(plain)} flip-flops are not scan flip-flops, e.g. {plain[0]}")
+    if len(chains) != expected:
+        failures.append(f"scan: {len(chains)} chains found, the plan has {expected}")
+    on_chain = set()
+    for port, (members, end) in chains.items():
+        wanted_end = port.replace("scan_in", "scan_out")
+        if end != wanted_end:
+            failures.append(f"scan: the chain from {port} ends at {end}, not {wanted_end}")
+        flops = [member for member in members if member in registers]
+        roots = {clock_root(design, member, pin_net) for member in flops}
+        if len(roots) > 1 or None in roots:
+            failures.append(f"scan: the chain from {port} mixes clocks {sorted(map(str, roots))}")
+        if flops and "first_stage" in flops[-1]:
+            failures.append(f"scan: the chain from {port} ends on a synchronizer's first stage")
+        print(f"chain {port} registers {len(flops)} blocks {len(members) - len(flops)} "
+              f"clock {','.join(sorted(map(str, roots)))}")
+        on_chain.update(flops)
+    missing = registers - on_chain
+    if missing:
+        failures.append(f"scan: {len(missing)} scan flip-flops are on no chain, e.g. {sorted(missing)[0]}")
+
+
+def check_tiles(design, tile_master, tile_size, failures):
+    units = design["units"]
+    tiles = {name: item for name, item in design["components"].items() if item["master"] == tile_master}
+    if len(tiles) != 16:
+        failures.append(f"tiles: {len(tiles)} instances of {tile_master}, the plan has 16")
+        return
+    width = round(tile_size[0] * units)
+    rows = {}
+    for name, item in tiles.items():
+        match = re.match(r"u_tile_([12])_(\d)$", name)
+        if not match or item["location"] is None:
+            failures.append(f"tiles: {name} is unnamed by the plan or not placed")
+            continue
+        row, column = int(match.group(1)), int(match.group(2))
+        x, y = item["location"]
+        if x % GRID_DBU or y % GRID_DBU:
+            failures.append(f"tiles: {name} origin ({x / units}, {y / units}) is off the 0.144 um grid")
+        wanted = "N" if row == 1 else "FS"
+        if item["orient"] != wanted:
+            failures.append(f"tiles: {name} is placed {item['orient']}, the plan has {wanted}")
+        rows.setdefault(row, []).append((column, x))
+    x0, _, x1, _ = design["die"]
+    for row, members in sorted(rows.items()):
+        members.sort()
+        if [column for column, _ in members] != list(range(8)):
+            failures.append(f"tiles: row {row} columns are not 0 to 7 from west to east")
+        xs = [x for _, x in members]
+        if sorted(xs) != xs:
+            failures.append(f"tiles: row {row} is not in column order from west to east")
+        gaps = [(xs[0] - x0, "west strip")]
+        gaps += [(right - left - width, f"channel {index}") for index, (left, right) in enumerate(zip(xs, xs[1:]))]
+        gaps += [(x1 - xs[-1] - width, "east strip")]
+        for gap, label in gaps:
+            if gap < 0 or gap / units > CHANNEL_MAX_UM:
+                failures.append(f"tiles: row {row} {label} is {gap / units:.3f} um, the plan allows 0 to "
+                                f"{CHANNEL_MAX_UM} um")
+        print(f"row {row} strips and channels um: " + " ".join(f"{gap / units:.3f}" for gap, _ in gaps))
+
+
+# LEVELS
+
+TILE_PINS = [(r".*", "south")]
+TOP_PINS = [(r"in_", "west"), (r"out_", "east"), (r".*", "north")]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("level", choices=["mimo_tile", "satinwood_mimo"])
+    parser.add_argument("placed_def", help="the placed and stitched layout")
+    parser.add_argument("--floorplan-def", help="the layout at the floorplan, after the scan swap (tile)")
+    parser.add_argument("--tile-lef", default="build/mimo_tile/mimo_tile.lef")
+    arguments = parser.parse_args()
+
+    failures = []
+    limits = tomllib.load(open(f"signoff/{arguments.level}.limits.toml", "rb"))
+    settings = read_settings(f"flow/{arguments.level}.mk")
+    design = read_def(arguments.placed_def)
+    unplaced = [name for name, item in design["components"].items() if item["location"] is None]
+    if unplaced:
+        failures.append(f"placement: {len(unplaced)} instances are not placed, e.g. {unplaced[0]}")
+
+    top_layer = check_routing_layer(arguments.level, settings, limits, failures)
+    check_wires(design, top_layer, failures)
+    check_vt(design, failures)
+
+    if arguments.level == "mimo_tile":
+        check_pin_sides(design, TILE_PINS, failures)
+        check_chains(design, 1, {}, failures)
+        if not arguments.floorplan_def:
+            raise CheckError("the tile needs --floorplan-def for its starting utilization")
+        start = read_def(arguments.floorplan_def)
+        rows = re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \w+ DO (\d+) BY (\d+) STEP (\d+) (\d+)",
+                          open(arguments.floorplan_def).read(), re.M)
+        if not rows:
+            raise CheckError(f"{arguments.floorplan_def}: no rows")
+        site_height = 0.27
+        core_area = sum(int(count) * int(step) / start["units"] * site_height for _, _, count, _, step, _ in rows)
+        sizes = read_macro_sizes(sorted(glob.glob(os.path.join(PLATFORM_LEF, "asap7sc7p5t_28_*_1x_*.lef"))))
+        check_utilization(start, sizes, core_area, failures)
+    else:
+        check_pin_sides(design, TOP_PINS, failures)
+        tile_size = read_macro_sizes([arguments.tile_lef]).get("mimo_tile")
+        if tile_size is None:
+            raise CheckError(f"{arguments.tile_lef}: no size for mimo_tile")
+        check_tiles(design, "mimo_tile", tile_size, failures)
+        check_chains(design, 20, {"mimo_tile": ("scan_in", "scan_out")}, failures)
+
+    for failure in failures:
+        print(f"FAIL {failure}")
+    print(f"floorplan check {arguments.level}: {'FAIL' if failures else 'PASS'}")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (CheckError, OSError, KeyError, ValueError, StopIteration) as error:
+        print(f"floorplan check could not run: {error}")
+        print("floorplan check: FAIL")
+        sys.exit(2)
