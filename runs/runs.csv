@@ -1,5 +1,11 @@
 run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
+tile_n4_place,mimo_tile,8_detail_place,6.8,0.0,8.9,,,10823,1580.0,N_TAPS = 4 after placement; ideal clock; slow corner
+tile_route,mimo_tile,9_clock_tree,20.4,0.0,10.0,,,11668,1657.4,own tree on M5 estimates; slow and fast corners; 770 hold buffers
+tile_route,mimo_tile,10_global_route,17.6,0.0,10.0,0,,11822,1674.4,after repair on global routes
+tile_route,mimo_tile,11_detail_route,22.3,0.0,9.9,0,0,11822,1674.4,extracted; no router violations
+tile_signoff_partial,mimo_tile,signoff,27.7,0.0,9.5,,0,11822,1674.4,"slack, electrical, clocks, placement and routing pass"
 top_synth_n4,satinwood_mimo,synth,-69.7,-3943.7,,,,29590,4445.0,N_TAPS = 4; tiles as black boxes; no wires; rho average of the correlation
 top_place_n4,satinwood_mimo,8_detail_place,30.8,0.0,20.3,0,,43739,6423.2,tile view read; ideal clocks; slow corner; cut shares 46.8 to 72.5%
 top_spine_52,satinwood_mimo,8_detail_place,31.1,0.0,21.0,0,,43525,6440.0,spine 51.84 um; worst cut share 56.9%; not adopted
 top_column_regions,satinwood_mimo,5_global_place,-99.4,,,,,,,column regions for the spine's registers; detailed placement failed; not adopted
+tile_signoff_partial,mimo_tile,signoff decks,,,,,0,11822,1674.4,"drc and lvs pass on the merged GDS"
