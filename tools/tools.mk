@@ -21,6 +21,18 @@ run_verilated = $(1)/bench +verilator+quiet $(2) > $(3) 2>&1
 # $(call simulate,TOP,FILES,INCLUDES,PLUSARGS,LOG): four-state simulation, compiled and run at once.
 simulate = poppy sim --threads 1 --top $(1) $(addprefix -I,$(3)) $(2) $(4) > $(5) 2>&1
 
+# NETLIST SIMULATION
+# $(call cell_models,LIBERTY,OUT): a model without delays of every cell that the
+# Liberty files describe. Clock gates get none and need a model of their own.
+cell_models = gatesyn models $(addprefix --lib ,$(1)) -o $(2) > $(2).log 2>&1
+
+# $(call verilate_netlist,TOP,FILES,INCLUDES,FOLDER): two-state bench binary FOLDER/bench,
+# whose registers start from a random state.
+verilate_netlist = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(SIM_THREADS) \
+  --x-initial unique --x-assign unique --top-module $(1) $(addprefix -I,$(3)) --Mdir $(4) -o bench $(2) > $(4).log 2>&1
+# $(call run_netlist,FOLDER,PLUSARGS,SEED,LOG)
+run_netlist = $(1)/bench +verilator+quiet +verilator+rand+reset+2 +verilator+seed+$(3) $(2) > $(4) 2>&1
+
 # EQUIVALENCE
 comma := ,
 empty :=
