@@ -26,7 +26,7 @@ SCRIPT_report := top_report
 export SIDE_STRIP := 11.952
 export TILE_CHANNEL := 11.952
 export SOUTH_MARGIN := 2.16
-export SPINE_HEIGHT := 43.2
+export SPINE_HEIGHT := 64.8
 export NORTH_STRIP := 10.8
 export TILE_HALO := 1.08
 
@@ -36,7 +36,14 @@ export MESH_PITCH := 10.08
 export BUMP_PITCH := 50.4
 
 # PLACEMENT
+# Each column's own registers are fenced to the column at half the rows'
+# room, so that its signals cross each spine cut once. The correlation, logic
+# and all, is fenced to column 5, which has the fewest registers of its own.
 PLACE_DENSITY := 0.60
+SCRIPT_5_global_place := top_global_place
+export REGION_FILL := 0.50
+export CORRELATION_COLUMN := 5
+export CORRELATION_FILL := 0.70
 
 # ROUTING
 # Signals use M1 to M7. Over the tiles only M7 is free, since the tile's
