@@ -176,3 +176,87 @@ bench:
 
 clean:
 	rm -rf $(BUILD) $(BENCH_DIR)
+
+# CHECKS ON THE NETLISTS
+# Each check reads the final layout of its level, or the placed one while the
+# level is not yet routed, through a netlist and parasitics written from it.
+CHECK_STAGE ?= $(if $(wildcard $(BUILD)/final.odb),final,8_detail_place)
+CHECK_DIR := build/checks/$(LEVEL)/$(CHECK_STAGE)
+TILE_CHECK_DIR := build/checks/mimo_tile/final
+CELL_MODELS := build/checks/cells.v
+CLOCK_GATE_MODELS := tests/cells/clock_gates.v
+CHECK_THREADS := 4
+
+.PHONY: check-views tile-views scan-shift scan-shift-run xcheck
+
+$(CELL_MODELS): $(LIBERTY_LVT) $(LIBERTY_SLVT)
+	mkdir -p $(dir $@)
+	$(call cell_models,$^,$@) || { tail -3 $@.log; exit 1; }
+
+# The checks read each layout as it stands and never remake a stage of the
+# flow, which another run may be working on.
+check-views:
+	@test -f $(BUILD)/$(CHECK_STAGE).odb || { echo "no layout $(BUILD)/$(CHECK_STAGE).odb"; exit 1; }
+	if test ! -f $(CHECK_DIR)/netlist.v -o $(BUILD)/$(CHECK_STAGE).odb -nt $(CHECK_DIR)/netlist.v \
+	  -o flow/check_views.tcl -nt $(CHECK_DIR)/netlist.v; then \
+	  mkdir -p $(CHECK_DIR) && rm -f $(CHECK_DIR)/netlist.v && \
+	  CHECK_OUT=$(CHECK_DIR) STAGE_IN=$(BUILD)/$(CHECK_STAGE).odb $(call place_route,flow/check_views.tcl,$(CHECK_DIR)/views.log); \
+	fi
+	@test -f $(CHECK_DIR)/netlist.v && cat $(CHECK_DIR)/parasitics.txt
+check-views: PNR_THREADS := $(CHECK_THREADS)
+
+# A top's checks read the tile's final layout too.
+TILE_VIEWS := $(if $(filter mimo_tile,$(LEVEL)),,$(TILE_CHECK_DIR)/netlist.v)
+tile-views:
+	$(if $(TILE_VIEWS),$(MAKE) --no-print-directory LEVEL=mimo_tile CHECK_STAGE=final check-views)
+
+# SCAN SHIFT
+# The script finds each chain's length and polarity in the stitcher's listing
+# and in the netlist, runs scan-shift-run with them, and judges its log.
+# SCAN_FAULT and SCAN_LISTING_FAULT name sed scripts of tests/cases/scan_faults
+# that spoil a copy of the netlist or the listing, to see the check fail.
+SCAN_FAULT ?=
+SCAN_LISTING_FAULT ?=
+SCAN_DIR := $(CHECK_DIR)/scan$(if $(SCAN_FAULT)$(SCAN_LISTING_FAULT),_fault)
+SCAN_NETLIST := $(if $(SCAN_FAULT),$(SCAN_DIR)/netlist.v,$(CHECK_DIR)/netlist.v)
+SCAN_LISTING := $(if $(SCAN_LISTING_FAULT),$(SCAN_DIR)/listing.chain,$(BUILD)/6_scan_stitch.chain)
+SCAN_SEED ?= 1
+SCAN_TB := $(if $(filter mimo_tile,$(LEVEL)),tile_scan_shift_tb,scan_shift_tb)
+scan-shift: check-views tile-views $(CELL_MODELS)
+	mkdir -p $(SCAN_DIR)
+	$(if $(SCAN_FAULT),sed -f $(SCAN_FAULT) $(CHECK_DIR)/netlist.v > $(SCAN_NETLIST) && ! cmp -s $(CHECK_DIR)/netlist.v $(SCAN_NETLIST))
+	$(if $(SCAN_LISTING_FAULT),sed -f $(SCAN_LISTING_FAULT) $(BUILD)/6_scan_stitch.chain > $(SCAN_LISTING) && ! cmp -s $(BUILD)/6_scan_stitch.chain $(SCAN_LISTING))
+	python3 scripts/scan_shift.py --level $(LEVEL) --netlist $(SCAN_NETLIST) --listing $(SCAN_LISTING) \
+	  $(if $(TILE_VIEWS),--tile-netlist $(TILE_CHECK_DIR)/netlist.v --tile-listing build/mimo_tile/6_scan_stitch.chain) \
+	  --out $(SCAN_DIR) --run "$(MAKE) --no-print-directory scan-shift-run LEVEL=$(LEVEL) CHECK_STAGE=$(CHECK_STAGE) \
+	  SCAN_FAULT=$(SCAN_FAULT) SCAN_LISTING_FAULT=$(SCAN_LISTING_FAULT) SCAN_SEED=$(SCAN_SEED)"
+
+scan-shift-run:
+	mkdir -p $(SCAN_DIR)
+	$(call verilate_netlist,$(SCAN_TB),tests/scan/$(SCAN_TB).sv $(CELL_MODELS) $(CLOCK_GATE_MODELS) $(TILE_VIEWS) $(SCAN_NETLIST),tests/scan,$(SCAN_DIR)/verilated)
+	$(call run_netlist,$(SCAN_DIR)/verilated,$(SCAN_PLUSARGS),$(SCAN_SEED),$(SCAN_DIR)/shift.log)
+
+# UNKNOWN STATE AFTER RESET
+# The RTL top and the tile's final netlist start from an unknown state in the
+# four-state simulator, with both resets at their minimum length.
+# XCHECK_FAULT names a patch of tests/cases/xcheck_faults for a copy of the RTL,
+# and XCHECK_TILE_FAULT a sed script for a copy of the tile's netlist.
+XCHECK_FAULT ?=
+XCHECK_TILE_FAULT ?=
+XCHECK_DIR := build/checks/xcheck$(if $(XCHECK_FAULT)$(XCHECK_TILE_FAULT),_fault)
+XCHECK_RTL_DIR := $(if $(XCHECK_FAULT),$(XCHECK_DIR)/rtl,rtl)
+XCHECK_RTL := $(XCHECK_RTL_DIR)/mimo_pkg.sv \
+  $(filter-out $(XCHECK_RTL_DIR)/mimo_pkg.sv,$(patsubst rtl/%,$(XCHECK_RTL_DIR)/%,$(sort $(wildcard rtl/*.sv))))
+XCHECK_TILE := $(if $(XCHECK_TILE_FAULT),$(XCHECK_DIR)/tile_netlist.v,$(TILE_CHECK_DIR)/netlist.v)
+xcheck: $(CELL_MODELS)
+	$(MAKE) --no-print-directory LEVEL=mimo_tile CHECK_STAGE=final check-views
+	rm -rf $(XCHECK_DIR) && mkdir -p $(XCHECK_DIR)
+	$(if $(XCHECK_FAULT),cp -r rtl $(XCHECK_RTL_DIR) && patch -s -p1 -d $(XCHECK_DIR) < $(XCHECK_FAULT))
+	$(if $(XCHECK_TILE_FAULT),sed -f $(XCHECK_TILE_FAULT) $(TILE_CHECK_DIR)/netlist.v > $(XCHECK_TILE) && ! cmp -s $(TILE_CHECK_DIR)/netlist.v $(XCHECK_TILE))
+	failed=0; \
+	$(call simulate,xcheck_tb,$(XCHECK_RTL) $(CLOCK_GATE_MODELS) tests/xcheck/xcheck_tb.sv,,,$(XCHECK_DIR)/top_rtl.log); \
+	python3 scripts/bench_verdict.py $(XCHECK_DIR)/top_rtl.log || failed=1; \
+	$(call simulate,tile_xcheck_tb,$(CELL_MODELS) $(CLOCK_GATE_MODELS) $(XCHECK_TILE) tests/xcheck/tile_xcheck_tb.sv,,,$(XCHECK_DIR)/tile_netlist.log); \
+	python3 scripts/bench_verdict.py $(XCHECK_DIR)/tile_netlist.log || failed=1; \
+	grep -h -E "XCHECK|BENCH FAIL" $(XCHECK_DIR)/top_rtl.log $(XCHECK_DIR)/tile_netlist.log | head -40; \
+	test $$failed = 0

@@ -1,0 +1,29 @@
+source flow/open.tcl
+
+# NETLIST
+# Fill, tap and decap cells have no signal pins and no model.
+write_verilog -remove_cells {FILLER* TAPCELL* DECAP*} $env(CHECK_OUT)/netlist.v
+
+# PARASITICS
+# A routed layout is extracted with the flow's rules. A layout without signal
+# wires has its parasitics estimated from the placement, and the note says so.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set note [open $env(CHECK_OUT)/parasitics.txt w]
+if {$routed} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $env(CHECK_OUT)/parasitics.spef
+  puts $note "extracted from the routed layout [file tail $env(STAGE_IN)]"
+} else {
+  estimate_parasitics -placement -spef_file $env(CHECK_OUT)/parasitics.spef
+  puts $note "estimated from the placement of [file tail $env(STAGE_IN)], no signal wires"
+}
+close $note

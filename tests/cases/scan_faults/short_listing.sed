@@ -1,0 +1,2 @@
+# The listing loses the last flip-flop of its last chain.
+$d
