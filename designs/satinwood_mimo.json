@@ -77,7 +77,7 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/satinwood_model.py",
-  "macros": [],
+  "macros": ["mimo_tile"],
   "platform": "asap7",
   "flow": {
     "config": "flow/satinwood_mimo.mk",
