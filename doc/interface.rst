@@ -7,8 +7,8 @@ Configuration, tap writes and tap readback use a daisy-chained register ring on 
 document gives what is seen at the ports and in the registers. The numerics are in the plan, section
 "Numerics".
 
-The block is built with ``N_TAPS = 3`` unless the plan says otherwise. Widths below are given for
-general ``N`` (``N = N_TAPS``) where they depend on it.
+The block is built with ``N_TAPS = 4``, the number of complex taps per filter. Widths below are given
+for general ``N`` (``N = N_TAPS``) where they depend on it.
 
 Ports
 -----
@@ -142,7 +142,7 @@ to pass a node.
 A request (command 0 or 1) whose ``addr[15:13]`` equals ``ring_id`` is addressed to this block. The block
 executes it and sends it on with command 2 (answered). A read returns its data in ``data``, and a write
 keeps its data. A request that the block can't execute now leaves with command 3 (not-ready) and no effect.
-A read answered not-ready carries ``data`` = 0. The sender retries such a request. Words that are not
+A read answered not-ready carries ``data`` = 0, and a write answered not-ready keeps its data. The sender retries such a request. Words that are not
 valid, not addressed to this block, or already answered pass unchanged.
 
 Every request addressed to this block is answered in the ring cycle in which it passes. Reads of an
@@ -247,8 +247,9 @@ of four registers is carried to the core by a four-phase handshake:
 
 The transfer register does not change while the request is high, so the core never sees a mix of two
 sets. With no transfer in flight, the core takes a set within 2 ring cycles of the write, and in every
-case within 8. A set that was written before another is never used after it. After either reset ends, the ring sends its complete set once, so the
-core's configuration never depends on how many transfers took place before the reset.
+case within 8. A set that was written before another is never used after it. After either reset ends,
+the ring sends its complete set once, so the core's configuration never depends on how many transfers
+took place before the reset.
 
 Actions
 ~~~~~~~

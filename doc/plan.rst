@@ -333,7 +333,7 @@ All tile ports are on the tile's spine-facing edge. Widths are for general ``N``
      - ``16N`` each
      - partial gradients, ``n`` in bits ``16n +: 16``, I in the low byte
 
-At ``N = 3`` that is 313 signal pins.
+At ``N = 4`` that is 399 signal pins.
 
 The tile's window register (stage 3) loads on ``win_vld``, and its tap register (stage 17) on ``tap_vld``.
 Both load in every cycle of ``rst``. The window is delayed inside the tile to meet the error at stage 9.
