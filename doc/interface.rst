@@ -215,7 +215,7 @@ index ``t >= N`` is ``h_xy[t - N]``.
      - 
      - snapshot of accumulator ``t``: bits 15:0 I, 31:16 Q
 
-Unused bits read as 0. A write of a value above the field's range stores the largest value of the range:
+Unused bits read as 0, and a write ignores them. A write of a field value above the field's range stores the largest value of the range:
 ``ERROR_SHIFT`` stores at most 23, and ``MU_CO``, ``MU_CR`` and ``BETA`` store at most 11. ``LEAK`` takes
 0 to 15. A write to ``TAP_WRITE`` stores the value as given, including -32768. The accumulator then
 saturates to -32767 at its next update, and the tap in use is limited as usual.
