@@ -36,7 +36,8 @@ export LIBERTY_FILES := $(LIBERTY_LVT) $(LIBERTY_SLVT)
 export SDC_FILE := $(SDC_FUNC)
 
 .PHONY: equiv synth floorplan abstract place clock-tree route final gds views report image \
-  synth-tile floorplan-tile abstract-tile place-tile clock-tree-tile route-tile final-tile gds-tile views-tile report-tile bench clean
+  synth-tile floorplan-tile abstract-tile place-tile clock-tree-tile route-tile final-tile gds-tile views-tile report-tile \
+  synth-top floorplan-top place-top report-top clock-tree-top route-top final-top gds-top views-top image-top bench clean
 .DELETE_ON_ERROR:
 
 # SYNTHESIS
@@ -73,11 +74,11 @@ SCRIPT_6_scan_stitch ?= scan_stitch
 SCRIPT_7_repair_design ?= repair_design
 SCRIPT_8_detail_place ?= detail_place
 SCRIPT_report ?= report
-SCRIPT_9_clock_tree := clock_tree
-SCRIPT_10_global_route := global_route
-SCRIPT_11_detail_route := detail_route
-SCRIPT_12_antenna := antenna
-SCRIPT_13_fill := fill
+SCRIPT_9_clock_tree ?= clock_tree
+SCRIPT_10_global_route ?= global_route
+SCRIPT_11_detail_route ?= detail_route
+SCRIPT_12_antenna ?= antenna
+SCRIPT_13_fill ?= fill
 FLOW_COMMON := flow/open.tcl flow/save.tcl flow/summary.tcl flow/free_ports.tcl $(SDC_FUNC) $(LEVEL_SETTINGS)
 # A level that places hardened blocks remakes its layout when their views change.
 FLOW_COMMON += $(MACRO_VIEWS)
@@ -126,10 +127,11 @@ $(BUILD)/final.def: $(BUILD)/13_fill.odb
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+# A level with hardened blocks merges their own GDS in place of their abstracts.
 gds: $(BUILD)/final.gds
-$(BUILD)/final.gds: $(BUILD)/final.def scripts/gds_merge.py
-	klayout -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(CELL_LEFS)" -rd gds_files="$(CELL_GDS)" \
-	  -rd def_file=$< -rd top=$(LEVEL) -rd out=$@ -r scripts/gds_merge.py > $(BUILD)/gds.log 2>&1 || { tail -5 $(BUILD)/gds.log; exit 1; }
+$(BUILD)/final.gds: $(BUILD)/final.def scripts/gds_merge.py $(MACRO_GDS)
+	klayout -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(CELL_LEFS) $(MACRO_LEFS)" -rd gds_files="$(CELL_GDS)" \
+	  -rd macro_gds="$(MACRO_GDS)" -rd def_file=$< -rd top=$(LEVEL) -rd out=$@ -r scripts/gds_merge.py > $(BUILD)/gds.log 2>&1 || { tail -5 $(BUILD)/gds.log; exit 1; }
 	@tail -1 $(BUILD)/gds.log
 
 # VIEWS
@@ -147,11 +149,15 @@ $(BUILD)/views.sdc: $(SDC_FUNC)
 	grep -v set_driving_cell $< > $@
 
 $(BUILD)/$(LEVEL)_%.lib: $(BUILD)/final.def $(BUILD)/views.sdc flow/views.tcl $(FLOW_COMMON)
-	LIBERTY_FILES="$(subst _SS_,_$*_,$(LIBERTY_FILES))" SDC_FILE=$(BUILD)/views.sdc CLOCK_TREE_BUILT=1 \
+	LIBERTY_FILES="$(subst _SS_,_$*_,$(LIBERTY_FILES))" MACRO_LIBERTY="$(subst _SS.,_$*.,$(MACRO_LIBERTY))" \
+	  SDC_FILE=$(BUILD)/views.sdc CLOCK_TREE_BUILT=1 \
 	  STAGE_IN=$(BUILD)/final.odb VIEW_NAME=$(LEVEL)_$* VIEW_OUT=$@ $(call place_route,flow/views.tcl,$(BUILD)/views_$*.log)
 
 synth-tile floorplan-tile place-tile report-tile abstract-tile clock-tree-tile route-tile final-tile gds-tile views-tile:
 	$(MAKE) $(@:-tile=) LEVEL=mimo_tile
+
+synth-top floorplan-top place-top report-top clock-tree-top route-top final-top gds-top views-top image-top:
+	$(MAKE) $(@:-top=) LEVEL=satinwood_mimo
 
 # BENCH
 # Every run of the bench on the RTL, in the two-state and the four-state simulator.

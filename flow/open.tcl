@@ -24,9 +24,24 @@ if {[info exists env(FAST_LIBERTY_FILES)] && $env(FAST_LIBERTY_FILES) ne ""} {
     read_liberty $liberty
   }
 }
+# Hardened blocks take their slow view at the slow corner and their fast view
+# at the fast one.
 if {[info exists env(MACRO_LIBERTY)]} {
+  set two_corners [expr {[info exists env(FAST_LIBERTY_FILES)] && $env(FAST_LIBERTY_FILES) ne ""}]
   foreach liberty $env(MACRO_LIBERTY) {
-    read_liberty $liberty
+    if {$two_corners} {
+      read_liberty -corner slow $liberty
+    } else {
+      read_liberty $liberty
+    }
+  }
+  if {$two_corners} {
+    if {![info exists env(MACRO_FAST_LIBERTY)] || $env(MACRO_FAST_LIBERTY) eq ""} {
+      error "no fast timing view for the hardened blocks"
+    }
+    foreach liberty $env(MACRO_FAST_LIBERTY) {
+      read_liberty -corner fast $liberty
+    }
   }
 }
 

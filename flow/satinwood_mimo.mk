@@ -8,8 +8,10 @@ BLACKBOXES := mimo_tile
 # then the tile is a black box to timing, and paths into and out of it are untimed.
 MACRO_LEFS := build/mimo_tile/mimo_tile.lef
 MACRO_LIBERTY := $(wildcard build/mimo_tile/mimo_tile_SS.lib)
-MACRO_VIEWS := $(MACRO_LEFS) $(MACRO_LIBERTY)
-export MACRO_LEFS MACRO_LIBERTY
+MACRO_FAST_LIBERTY := $(wildcard build/mimo_tile/mimo_tile_FF.lib)
+MACRO_VIEWS := $(MACRO_LEFS) $(MACRO_LIBERTY) $(MACRO_FAST_LIBERTY)
+MACRO_GDS := build/mimo_tile/final.gds
+export MACRO_LEFS MACRO_LIBERTY MACRO_FAST_LIBERTY
 
 # LAYOUT
 # The machine is shared, so the layout steps run on six threads.
@@ -44,9 +46,29 @@ SCRIPT_5_global_place := top_global_place
 export REGION_FILL := 0.50
 export CORRELATION_COLUMN := 5
 export CORRELATION_FILL := 0.70
+export CORRELATION_CLEARANCE := 2.16
+
+# CLOCK TREE
+# The tree balances the top's registers against the tiles' own insertion
+# delay, which their timing views give.
+CTS_WIRE_LAYER := M5
+CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
+CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+CTS_MAX_SKEW := 20
+SCRIPT_9_clock_tree := top_clock_tree
+
+# TIMING REPAIR
+HOLD_MARGIN := 10
+REPAIR_FREE_PORTS := scan_en
 
 # ROUTING
 # Signals use M1 to M7. Over the tiles only M7 is free, since the tile's
 # abstract obstructs M1 to M6.
 MAX_ROUTING_LAYER := M7
 export ROUTE_SIGNAL_LAYERS := M1-$(MAX_ROUTING_LAYER)
+ROUTE_CLOCK_LAYERS := M4-$(MAX_ROUTING_LAYER)
+# The 385 sample pins on the west edge fill its gcells, so the margin kept
+# back for detailed routing is 10% where the tile took 25%.
+ROUTE_ADJUSTMENT := 0.10
+SCRIPT_10_global_route := top_global_route
+FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

@@ -101,7 +101,10 @@ set row_height [expr {round(0.27 * $units)}]
 set site_width [expr {round(0.054 * $units)}]
 set spine_low [expr {$row2_top + $halo}]
 set spine_high [expr {$row1_bottom - $halo}]
-set spine_rows [expr {($spine_high - $spine_low) / $row_height}]
+
+# The correlation's fence stops short of the tiles' pin edges, where the pins'
+# own wires need the tracks that its dense logic would take.
+set clearance [expr {round($env(CORRELATION_CLEARANCE) * $units)}]
 
 foreach column [lsort -integer [dict keys $members]] {
   set area 0
@@ -109,20 +112,28 @@ foreach column [lsort -integer [dict keys $members]] {
     set master [$inst getMaster]
     set area [expr {$area + [$master getWidth] * [$master getHeight]}]
   }
-  set fill [expr {$column == $correlation_column ? $env(CORRELATION_FILL) : $env(REGION_FILL)}]
-  set sites [expr {int(ceil($area / double($fill * $spine_rows * $row_height * $site_width)))}]
+  set low $spine_low
+  set high $spine_high
+  set fill $env(REGION_FILL)
+  if {$column == $correlation_column} {
+    set fill $env(CORRELATION_FILL)
+    set low [expr {$low + $clearance}]
+    set high [expr {$high - $clearance}]
+  }
+  set rows [expr {($high - $low) / $row_height}]
+  set sites [expr {int(ceil($area / double($fill * $rows * $row_height * $site_width)))}]
   set half_width [expr {($sites + 1) / 2 * $site_width}]
   set centre [expr {[dict get $centres $column] / $site_width * $site_width}]
   set region [odb::dbRegion_create $block column_$column]
   $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region [expr {$centre - $half_width}] $spine_low [expr {$centre + $half_width}] $spine_high
+  odb::dbBox_create $region [expr {$centre - $half_width}] $low [expr {$centre + $half_width}] $high
   set group [odb::dbGroup_create $region column_$column]
   foreach inst [dict get $members $column] {
     $group addInst $inst
   }
   puts [format "REGION column %d: %d cells, %.1f um2, %.3f um wide over %d rows" $column \
     [llength [dict get $members $column]] [expr {$area / double($units * $units)}] \
-    [expr {2.0 * $half_width / $units}] $spine_rows]
+    [expr {2.0 * $half_width / $units}] $rows]
 }
 
 # GLOBAL PLACEMENT

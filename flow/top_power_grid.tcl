@@ -177,7 +177,7 @@ foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach sbox [$swire getWires] {
       if {![$sbox isVia] && [$sbox getTechLayer] eq $tech_m9} {
-        lappend centres [list [$sbox xMin] [$sbox xMax]]
+        lappend centres [list [$sbox xMin] [$sbox xMax] [$sbox yMin] [$sbox yMax]]
       }
     }
   }
@@ -198,11 +198,15 @@ for {set row 0} {$row < $rows} {incr row} {
       $bterm setIoType INOUT
     }
     set shapes 0
+    # A pad in the outer rows reaches past the straps' ends, and its pin
+    # covers only the strap metal beneath it.
     foreach strap [dict get $straps_of $net_name] {
-      lassign $strap x_low x_high
-      if {$x_low >= $x - $half && $x_high <= $x + $half} {
+      lassign $strap x_low x_high y_low y_high
+      set pin_low [expr {max($y - $half, $y_low)}]
+      set pin_high [expr {min($y + $half, $y_high)}]
+      if {$x_low >= $x - $half && $x_high <= $x + $half && $pin_high > $pin_low} {
         set bpin [odb::dbBPin_create $bterm]
-        odb::dbBox_create $bpin $tech_m9 $x_low [expr {$y - $half}] $x_high [expr {$y + $half}]
+        odb::dbBox_create $bpin $tech_m9 $x_low $pin_low $x_high $pin_high
         $bpin setPlacementStatus FIRM
         incr shapes
       }

@@ -1,0 +1,44 @@
+source flow/open.tcl
+
+# CLOCK WIRES
+set_wire_rc -clock -layer $env(CTS_WIRE_LAYER)
+estimate_parasitics -placement
+
+# CLOCK TREES
+# clk enters at the north centre, over the central channel, and ring_clk beside
+# it. Each gets its own tree. The tiles' clock pins count with the insertion
+# delay of their timing views, so the top's registers are balanced against the
+# tiles' registers and not against their pins.
+clock_tree_synthesis -root_buf $env(CTS_ROOT_BUFFER) -buf_list $env(CTS_BUFFERS) \
+  -max_skew $env(CTS_MAX_SKEW)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Branches behind the clock gates come out apart from the free ones, so the
+# tree is evened out before any data path is repaired against it.
+repair_clock_tree -max_skew $env(CTS_MAX_SKEW)
+report_clock_skew -digits 1
+report_clock_skew -include_internal_latency -digits 1
+
+# CONSTRAINTS BEHIND THE TREE
+set ::clock_tree_built 1
+read_sdc $env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# TIMING REPAIR
+# Setup is repaired in the mode as constrained. The scan enable is freed for
+# hold repair alone: held at 0, its paths into the tiles are no functional
+# paths, and as setup ends they would stop the repair of every other path.
+repair_timing -setup
+source flow/free_ports.tcl
+repair_timing -hold -hold_margin $env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_skew -digits 1
+
+# The figures are read in the mode as constrained, with the scan enable held.
+read_sdc $env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source flow/summary.tcl
+source flow/save.tcl
