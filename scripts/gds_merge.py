@@ -1,12 +1,15 @@
 # Streams a routed DEF with the cells' layouts into one GDS (klayout -zz -r).
-# Variables: tech, lefs, gds_files, def_file, top, out.
+# Variables: tech, lefs, gds_files, macro_gds, def_file, top, out.
+import os
+
 import pya
 
 # LAYERS
 technology = pya.Technology()
 technology.load(tech)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = lefs.split()
+# The reader finds relative LEF paths from the DEF's folder, so they are made absolute.
+options.lefdef_config.lef_files = [os.path.abspath(name) for name in lefs.split()]
 options.lefdef_config.read_lef_with_def = False
 
 # DEF
@@ -20,6 +23,47 @@ for cell in layout.each_cell():
         cell.clear()
 for name in gds_files.split():
     layout.read(name)
+
+# HARDENED BLOCKS
+# Each block's own GDS takes the place of its abstract. Cells below it that the
+# top already holds under the same name, the kit's cells and vias, are shared,
+# so they must be drawn alike in both. The rest come over as they are.
+kit_cells = set()
+for name in gds_files.split():
+    kit = pya.Layout()
+    kit.read(name)
+    kit_cells.update(cell.name for cell in kit.each_cell())
+
+def same_drawing(cell_a, cell_b):
+    layout_a, layout_b = cell_a.layout(), cell_b.layout()
+    for index_b in layout_b.layer_indexes():
+        info = layout_b.get_info(index_b)
+        index_a = layout_a.find_layer(info)
+        region_b = pya.Region(cell_b.begin_shapes_rec(index_b))
+        region_a = pya.Region(cell_a.begin_shapes_rec(index_a)) if index_a is not None else pya.Region()
+        if not (region_a ^ region_b).is_empty():
+            return False
+    return True
+
+for name in macro_gds.split():
+    block_layout = pya.Layout()
+    block_layout.read(name)
+    if block_layout.dbu != layout.dbu:
+        raise RuntimeError("%s has a database unit of %g, the top %g" % (name, block_layout.dbu, layout.dbu))
+    blocks = [cell for cell in block_layout.top_cells() if layout.has_cell(cell.name)]
+    if len(blocks) != 1:
+        raise RuntimeError("%s holds %d top cells that the DEF places" % (name, len(blocks)))
+    block = blocks[0]
+    target = layout.cell(block.name)
+    for index in block.called_cells():
+        cell = block_layout.cell(index)
+        if layout.has_cell(cell.name) and cell.name not in kit_cells:
+            if not same_drawing(layout.cell(cell.name), cell):
+                raise RuntimeError("cell %s of %s differs from the top's cell of that name" % (cell.name, name))
+    mapping = pya.CellMapping()
+    mapping.from_names_full(target, block)
+    target.copy_tree_shapes(block, mapping)
+    print("BLOCK %s from %s: %d cells below it" % (block.name, name, len(block.called_cells())))
 
 # PINS
 # Pin shapes lie on datatype 251 only, which the DRC deck and the top's
