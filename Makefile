@@ -193,7 +193,7 @@ CELL_MODELS := build/checks/cells.v
 CLOCK_GATE_MODELS := tests/cells/clock_gates.v
 CHECK_THREADS := 4
 
-.PHONY: check-views tile-views scan-shift scan-shift-run xcheck
+.PHONY: check-views tile-views scan-shift scan-shift-run xcheck flat-timing clock-report
 
 $(CELL_MODELS): $(LIBERTY_LVT) $(LIBERTY_SLVT)
 	mkdir -p $(dir $@)
@@ -266,3 +266,44 @@ xcheck: $(CELL_MODELS)
 	python3 scripts/bench_verdict.py $(XCHECK_DIR)/tile_netlist.log || failed=1; \
 	grep -h -E "XCHECK|BENCH FAIL" $(XCHECK_DIR)/top_rtl.log $(XCHECK_DIR)/tile_netlist.log | head -40; \
 	test $$failed = 0
+
+# FLAT TIMING
+# The top's netlist with the final netlist of every tile, at the slow and the
+# fast corner in both modes, beside the same top timed against the tile's views.
+# FLAT_TILE_SPEF may name a spoiled file of tests/cases/flat_faults instead.
+FLAT_TILE_SPEF ?= $(TILE_CHECK_DIR)/parasitics.spef
+FLAT_DIR := $(CHECK_DIR)/flat$(if $(filter-out $(TILE_CHECK_DIR)/parasitics.spef,$(FLAT_TILE_SPEF)),_fault)
+FLAT_CORNERS := SS FF
+FLAT_MODES := func shift
+# Clock slew at the tiles' clock pins while the top has no tree, in ps: what
+# the top's first routed layout gave at each corner.
+TILE_CLOCK_SLEW_SS := 26
+TILE_CLOCK_SLEW_FF := 18
+define flat_session
+	TOP_NETLIST=$(CHECK_DIR)/netlist.v TOP_SPEF=$(CHECK_DIR)/parasitics.spef \
+	  TOP_PARASITICS=$$(cut -d' ' -f1 $(CHECK_DIR)/parasitics.txt) \
+	  TILE_NETLIST=$(TILE_CHECK_DIR)/netlist.v TILE_SPEF=$(FLAT_TILE_SPEF) \
+	  TILE_LIBERTY=build/mimo_tile/mimo_tile_$(3).lib LIBERTY_FILES="$(subst _SS_,_$(3)_,$(LIBERTY_LVT) $(LIBERTY_SLVT))" \
+	  SDC_FILE=constraints/$(LEVEL).$(4).sdc FLAT_VIEW=$(2) FLAT_CORNER=$(3) FLAT_MODE=$(4) TILE_CLOCK_SLEW=$(TILE_CLOCK_SLEW_$(3)) \
+	  FLAT_OUT=$(5)/$(2)_$(3)_$(4) $(call place_route,flow/$(1).tcl,$(5)/$(2)_$(3)_$(4).log)
+
+endef
+
+flat-timing: check-views tile-views
+	@test -n "$(TILE_VIEWS)" || { echo "flat timing needs a level with tiles"; exit 1; }
+	rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
+	$(foreach view,flat abstract,$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(call flat_session,flat_timing,$(view),$(corner),$(mode),$(FLAT_DIR)))))
+	python3 scripts/flat_timing.py $(FLAT_DIR) $(FLAT_CORNERS) -- $(FLAT_MODES)
+flat-timing: PNR_THREADS := $(CHECK_THREADS)
+
+# CLOCK REPORT
+# Insertion at the top's registers and at every tile's clock pin, insertion
+# inside the tiles, from the flat netlist and from the tile's views, and the
+# skew between the top's registers and the tile registers that they talk to.
+CLOCK_DIR := $(CHECK_DIR)/clock
+clock-report: check-views tile-views
+	@test -n "$(TILE_VIEWS)" || { echo "the clock report needs a level with tiles"; exit 1; }
+	rm -rf $(CLOCK_DIR) && mkdir -p $(CLOCK_DIR)
+	$(foreach corner,$(FLAT_CORNERS),$(call flat_session,clock_report,flat,$(corner),func,$(CLOCK_DIR)))
+	python3 scripts/clock_report.py $(CLOCK_DIR) $(foreach corner,$(FLAT_CORNERS),$(corner):build/mimo_tile/mimo_tile_$(corner).lib)
+clock-report: PNR_THREADS := $(CHECK_THREADS)
