@@ -47,5 +47,6 @@ cells in all. Placement, the clock trees and repair add to this. The routed tile
 (run ``tile_route``) and the placed top 43,739 of its own (run ``top_place_n4``), about 233,000 in all.
 
 The top's own logic is 1.8 times the planned 16,000 cells, within the specification's limit of 32,000
-at synthesis. The correlation penalty, the column window and tap registers (eight copies of 256 bits
-each at four taps), and the window delay to the correlation make up most of it.
+at synthesis. Of its 7,102 flip-flops, 2,313 are in the tap broadcast (the broadcast register and eight
+column tap registers), 1,259 in the gradient tree, 1,202 in the input stage, 1,011 in the correlation and
+513 in the accumulators, counted by instance name in the synthesized netlist.
