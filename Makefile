@@ -37,7 +37,8 @@ export SDC_FILE := $(SDC_FUNC)
 
 .PHONY: equiv synth floorplan abstract place clock-tree route final gds views report image \
   synth-tile floorplan-tile abstract-tile place-tile clock-tree-tile route-tile final-tile gds-tile views-tile report-tile \
-  synth-top floorplan-top place-top report-top clock-tree-top route-top final-top gds-top views-top image-top bench clean
+  synth-top floorplan-top place-top report-top clock-tree-top route-top final-top gds-top views-top image-top image-routed-top \
+  image-routed bench clean
 .DELETE_ON_ERROR:
 
 # SYNTHESIS
@@ -115,6 +116,12 @@ doc/images/$(LEVEL)_placed.png: $(BUILD)/8_detail_place.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF_IN=$< IMAGE_OUT=$(BUILD)/placed.png openroad -no_init -exit flow/image.tcl > $(BUILD)/image.log 2>&1
 	magick $(BUILD)/placed.png -colors 16 -strip PNG8:$@
 
+# The routed layout, fill cells hidden, so the wires show over the cells.
+image-routed: doc/images/$(LEVEL)_routed.png
+doc/images/$(LEVEL)_routed.png: $(BUILD)/final.def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF_IN=$< IMAGE_OUT=$(BUILD)/routed.png IMAGE_ROUTED=1 openroad -no_init -exit flow/image.tcl > $(BUILD)/image_routed.log 2>&1
+	magick $(BUILD)/routed.png -colors 16 -strip PNG8:$@
+
 # FINAL LAYOUT
 final: $(BUILD)/final.def
 $(BUILD)/final.def: $(BUILD)/13_fill.odb
@@ -156,7 +163,7 @@ $(BUILD)/$(LEVEL)_%.lib: $(BUILD)/final.def $(BUILD)/views.sdc flow/views.tcl $(
 synth-tile floorplan-tile place-tile report-tile abstract-tile clock-tree-tile route-tile final-tile gds-tile views-tile:
 	$(MAKE) $(@:-tile=) LEVEL=mimo_tile
 
-synth-top floorplan-top place-top report-top clock-tree-top route-top final-top gds-top views-top image-top:
+synth-top floorplan-top place-top report-top clock-tree-top route-top final-top gds-top views-top image-top image-routed-top:
 	$(MAKE) $(@:-top=) LEVEL=satinwood_mimo
 
 # BENCH

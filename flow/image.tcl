@@ -11,11 +11,16 @@ read_def $env(DEF_IN)
 
 # The cells and the blocks' outlines show the regions. Supply wires and
 # tracks would cover them, so they stay hidden. Below about 1,800 pixels
-# across the standard cells are no longer drawn.
-save_image -width 1800 \
-  -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} \
-  -display_option {Tracks/Pref false} \
-  -display_option {Misc/Instances/Names false} \
-  -display_option [list "Tracks/Non Pref" false] \
-  $env(IMAGE_OUT)
+# across the standard cells are no longer drawn. In a routed layout the fill
+# cells would hide the rest, so they stay hidden too.
+set options {}
+lappend options {Nets/Power false} {Nets/Ground false} {Tracks/Pref false} \
+  {Misc/Instances/Names false} [list "Tracks/Non Pref" false]
+if {[info exists env(IMAGE_ROUTED)] && $env(IMAGE_ROUTED)} {
+  lappend options [list "Instances/Physical/Fill cell" false]
+}
+set arguments {}
+foreach option $options {
+  lappend arguments -display_option $option
+}
+save_image -width 1800 {*}$arguments $env(IMAGE_OUT)
