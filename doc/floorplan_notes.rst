@@ -60,10 +60,11 @@ The signals at each boundary between columns follow the data flow, and each cros
 input registers at the west edge feed the window registers of every column, so the samples that columns
 east of a cut still need cross it. Each column's collection registers send its symbols east to the output
 registers. The gradient tree adds each pair of columns in the column of the pair nearer the centre, adds
-each half beside the centre, and forms the total at the centre, where the accumulators, the broadcast
-register and the correlation also sit. The broadcast register drives one bus per half into the tap
-register of every column. The correlation, in column 4, takes the windows and the Y symbols of columns 3
-and 5.
+each half beside the centre, and forms the total at the centre, where the accumulators and the
+broadcast register also sit. The broadcast register drives one bus per half into the tap register of
+every column. The correlation sits whole in column 5, which holds the fewest registers of its own. It
+takes the windows of columns 3 and 4 from the west and sends its penalty back to the centre. The symbols
+that it needs pass through column 5 on their way east.
 
 The table counts the cut between columns ``k`` and ``k + 1`` at ``N = 4``. A cut inside a pair carries
 one column's partial gradients, 256 bits for both rows, and the cuts at 2|3 and 4|5 also carry the outer
@@ -113,12 +114,12 @@ parts. The broadcast bus holds the four tap sets of the two rows, 256 bits.
      - 256
      - 256
      - 256
-   * - windows and symbols for the correlation
+   * - windows for the correlation, and its penalty
      - 0
      - 0
      - 0
-     - 112
-     - 112
+     - 116
+     - 212
      - 0
      - 0
    * - resets, valids, gate enables, configuration and scan
@@ -133,23 +134,32 @@ parts. The broadcast bus holds the four tap sets of the two rows, 256 bits.
      - 964
      - 852
      - 1,092
-     - 980
-     - 1,172
+     - 984
+     - 1,272
      - 788
      - 868
 
-The worst cut lies between columns 4 and 5, where the samples for three columns, the symbols of five and
-the east half's tree inputs meet. Its 1,172 signals need 41.9 um at 28 signals per um, and the spine is
-43.2 um, the next multiple of 2.16 um (160 rows). With tiles of 35.856 x 71.280 um, channels and side
-strips of 11.952 um and a north strip of 10.8 um, the outline is 394.416 x 198.720 um, 1.98 times as
-wide as tall.
+The count alone does not size the spine. Placed, a net across a cut takes 1.3 to 1.5 horizontal tracks
+at the cut, because the wires of the cells beside it share the tracks, and the centre's own units lie on
+both sides of the centre cut. The correlation sets the second bound. With its logic it holds 1,733
+um\ :sup:`2`, over a quarter of the top's cells, and spread over two columns its own products crossed a
+cut by the hundred. It is therefore fenced whole into column 5, at 70% of the rows and 42.6 um wide
+within the 47.8 um column pitch, and 2.16 um at each tile edge is left to the tiles' pins.
+
+At 62.6 horizontal tracks per um of spine, the centre cut, which carries the most at 1,279 nets on 1,890
+tracks, needs 60.4 um at half use. The correlation's fence needs 58.3 um of rows, and 64.8 um with its
+clearances and the halos, which binds. The spine is 64.8 um (240 rows). With tiles of 35.856 x 71.280 um, channels and side strips of 11.952 um and a north strip of
+10.8 um, the outline is 394.416 x 220.320 um, 1.79 times as wide as tall.
 
 Measured at placement
 ~~~~~~~~~~~~~~~~~~~~~
 
-The placed top was routed globally on M1 to M7 and read at the middle of each channel, over the height of
-the spine. Nets across a cut are the signal nets with pins on both sides. Tracks are the global router's
-use and capacity of the horizontal layers.
+Each column's own registers are fenced to the column over the full height of the spine, at half the
+rows' room: its window, collection and tap registers, the pair sums in the pair's column nearer the
+centre, and the half sums in columns 3 and 4. The correlation has its own fence in column 5. The placed
+top was routed globally on M1 to M7 and read at the middle of each channel, over the height of the spine.
+Nets across a cut are the signal nets with pins on both sides. Tracks are the global router's use and
+capacity of the horizontal layers.
 
 .. list-table::
    :header-rows: 1
@@ -157,58 +167,69 @@ use and capacity of the horizontal layers.
    * - Cut
      - Counted
      - Nets across
-     - Tracks used of 2,703
+     - Tracks used of 4,053
      - Share
    * - 0|1
      - 964
-     - 983
-     - 1,328
-     - 49.1%
+     - 982
+     - 1,387
+     - 34.2%
    * - 1|2
      - 852
-     - 851
-     - 1,265
-     - 46.8%
+     - 869
+     - 1,297
+     - 32.0%
    * - 2|3
      - 1,092
-     - 1,387
-     - 1,807
-     - 66.9%
+     - 1,106
+     - 1,498
+     - 37.0%
    * - 3|4
-     - 980
-     - 1,117
-     - 1,548
-     - 57.3%
+     - 984
+     - 1,279
+     - 1,890
+     - 46.6%
    * - 4|5
-     - 1,172
-     - 1,196
-     - 1,555
-     - 57.5%
+     - 1,272
+     - 1,335
+     - 1,727
+     - 42.6%
    * - 5|6
      - 788
-     - 1,187
-     - 1,540
-     - 57.0%
+     - 805
+     - 1,207
+     - 29.8%
    * - 6|7
      - 868
-     - 1,273
-     - 1,960
-     - 72.5%
+     - 886
+     - 1,585
+     - 39.1%
 
-The route has no overflow, but five cuts use more than half of the tracks. The first two cuts and the
-worst counted cut agree with the count. Elsewhere the placer does not keep the tree's sums and the column
-registers on the centre's side of each cut, so gradients cross a cut and their sums come back across it,
-and buffered nets add tracks beyond one per net. A spine of 51.84 um lowered the worst share only to
-56.9%, with up to 1,382 nets across a cut. Holding the tree's and the broadcast's registers
-to their columns is the remedy that the count assumes. Placement regions for them left the detailed
-placer short of room, and the flow does not use them yet.
+Every cut stays under half of its tracks. Six cuts carry within 7% of the count. The centre cut carries
+30% more, the wires between the accumulators, the tree's total and the broadcast register, which lie on
+both sides of it.
 
 .. figure:: images/satinwood_mimo_placed.png
    :width: 100%
 
-   The top after detailed placement in run ``top_place_n4``. The spine between the two rows of tiles holds
-   nearly all of the top's cells, the north strip a few of the ring's, and the channels and the strips
+   The top after detailed placement in run ``top_fence_n4``. The fences hold each column's registers in a
+   strip at the column's centre, and the correlation fills most of column 5. The channels and the strips
    beside the tiles stay empty.
+
+Routed
+~~~~~~
+
+The top routes on M1 to M7 with no overflow and no router violation, and over the tiles only on M7.
+``clk`` runs from its pin at the north centre down the central channel on M5 to the root buffer at the
+middle of the spine's north edge, and its tree spreads along the spine to the tiles' clock pins and the
+top's registers.
+
+.. figure:: images/satinwood_mimo_routed.png
+   :width: 100%
+
+   The routed top in run ``top_route_n4``, with the fill cells and supply nets hidden. The tiles' scan
+   wires cross the north row of tiles on M7, and the ring's wires and the clock trunk come down the
+   central channel.
 
 Power grid
 ----------
