@@ -193,7 +193,9 @@ clean:
 # CHECKS ON THE NETLISTS
 # Each check reads the final layout of its level, or the placed one while the
 # level is not yet routed, through a netlist and parasitics written from it.
-CHECK_STAGE ?= $(if $(wildcard $(BUILD)/final.odb),final,8_detail_place)
+# CHECK_LAYOUTS may name a folder that holds a copy of a level's layouts.
+CHECK_LAYOUTS ?= $(BUILD)
+CHECK_STAGE ?= $(if $(wildcard $(CHECK_LAYOUTS)/final.odb),final,8_detail_place)
 CHECK_DIR := build/checks/$(LEVEL)/$(CHECK_STAGE)
 TILE_CHECK_DIR := build/checks/mimo_tile/final
 CELL_MODELS := build/checks/cells.v
@@ -207,21 +209,28 @@ $(CELL_MODELS): $(LIBERTY_LVT) $(LIBERTY_SLVT)
 	$(call cell_models,$^,$@) || { tail -3 $@.log; exit 1; }
 
 # The checks read each layout as it stands and never remake a stage of the
-# flow, which another run may be working on.
+# flow, which another run may be working on. The netlist and parasitics are
+# written again whenever the layout's path, size or time differ from the last.
+CHECK_LAYOUT := $(CHECK_LAYOUTS)/$(CHECK_STAGE).odb
 check-views:
-	@test -f $(BUILD)/$(CHECK_STAGE).odb || { echo "no layout $(BUILD)/$(CHECK_STAGE).odb"; exit 1; }
-	if test ! -f $(CHECK_DIR)/netlist.v -o $(BUILD)/$(CHECK_STAGE).odb -nt $(CHECK_DIR)/netlist.v \
+	@test -f $(CHECK_LAYOUT) || { echo "no layout $(CHECK_LAYOUT)"; exit 1; }
+	mkdir -p $(CHECK_DIR)
+	source="$$(realpath $(CHECK_LAYOUT)) $$(stat -c %s-%Y $(CHECK_LAYOUT))"; \
+	if test ! -f $(CHECK_DIR)/netlist.v -o "$$source" != "$$(cat $(CHECK_DIR)/source.txt 2>/dev/null)" \
 	  -o flow/check_views.tcl -nt $(CHECK_DIR)/netlist.v; then \
-	  mkdir -p $(CHECK_DIR) && rm -f $(CHECK_DIR)/netlist.v && \
-	  CHECK_OUT=$(CHECK_DIR) STAGE_IN=$(BUILD)/$(CHECK_STAGE).odb $(call place_route,flow/check_views.tcl,$(CHECK_DIR)/views.log); \
+	  rm -f $(CHECK_DIR)/netlist.v $(CHECK_DIR)/source.txt && \
+	  CHECK_OUT=$(CHECK_DIR) STAGE_IN=$(CHECK_LAYOUT) $(call place_route,flow/check_views.tcl,$(CHECK_DIR)/views.log) && \
+	  echo "$$source" > $(CHECK_DIR)/source.txt; \
 	fi
 	@test -f $(CHECK_DIR)/netlist.v && cat $(CHECK_DIR)/parasitics.txt
 check-views: PNR_THREADS := $(CHECK_THREADS)
 
 # A top's checks read the tile's final layout too.
 TILE_VIEWS := $(if $(filter mimo_tile,$(LEVEL)),,$(TILE_CHECK_DIR)/netlist.v)
+TILE_CHECK_VIEWS := $(MAKE) --no-print-directory LEVEL=mimo_tile BUILD=build/mimo_tile CHECK_LAYOUTS=build/mimo_tile \
+  CHECK_STAGE=final check-views
 tile-views:
-	$(if $(TILE_VIEWS),$(MAKE) --no-print-directory LEVEL=mimo_tile CHECK_STAGE=final check-views)
+	$(if $(TILE_VIEWS),$(TILE_CHECK_VIEWS))
 
 # SCAN SHIFT
 # The script finds each chain's length and polarity in the stitcher's listing
@@ -232,16 +241,18 @@ SCAN_FAULT ?=
 SCAN_LISTING_FAULT ?=
 SCAN_DIR := $(CHECK_DIR)/scan$(if $(SCAN_FAULT)$(SCAN_LISTING_FAULT),_fault)
 SCAN_NETLIST := $(if $(SCAN_FAULT),$(SCAN_DIR)/netlist.v,$(CHECK_DIR)/netlist.v)
-SCAN_LISTING := $(if $(SCAN_LISTING_FAULT),$(SCAN_DIR)/listing.chain,$(BUILD)/6_scan_stitch.chain)
+SCAN_LISTING := $(if $(SCAN_LISTING_FAULT),$(SCAN_DIR)/listing.chain,$(CHECK_LAYOUTS)/6_scan_stitch.chain)
 SCAN_SEED ?= 1
 SCAN_TB := $(if $(filter mimo_tile,$(LEVEL)),tile_scan_shift_tb,scan_shift_tb)
 scan-shift: check-views tile-views $(CELL_MODELS)
 	mkdir -p $(SCAN_DIR)
 	$(if $(SCAN_FAULT),sed -f $(SCAN_FAULT) $(CHECK_DIR)/netlist.v > $(SCAN_NETLIST) && ! cmp -s $(CHECK_DIR)/netlist.v $(SCAN_NETLIST))
-	$(if $(SCAN_LISTING_FAULT),sed -f $(SCAN_LISTING_FAULT) $(BUILD)/6_scan_stitch.chain > $(SCAN_LISTING) && ! cmp -s $(BUILD)/6_scan_stitch.chain $(SCAN_LISTING))
+	$(if $(SCAN_LISTING_FAULT),sed -f $(SCAN_LISTING_FAULT) $(CHECK_LAYOUTS)/6_scan_stitch.chain > $(SCAN_LISTING) \
+	  && ! cmp -s $(CHECK_LAYOUTS)/6_scan_stitch.chain $(SCAN_LISTING))
 	python3 scripts/scan_shift.py --level $(LEVEL) --netlist $(SCAN_NETLIST) --listing $(SCAN_LISTING) \
 	  $(if $(TILE_VIEWS),--tile-netlist $(TILE_CHECK_DIR)/netlist.v --tile-listing build/mimo_tile/6_scan_stitch.chain) \
 	  --out $(SCAN_DIR) --run "$(MAKE) --no-print-directory scan-shift-run LEVEL=$(LEVEL) CHECK_STAGE=$(CHECK_STAGE) \
+	  CHECK_LAYOUTS=$(CHECK_LAYOUTS) \
 	  SCAN_FAULT=$(SCAN_FAULT) SCAN_LISTING_FAULT=$(SCAN_LISTING_FAULT) SCAN_SEED=$(SCAN_SEED)"
 
 scan-shift-run:
@@ -262,7 +273,7 @@ XCHECK_RTL := $(XCHECK_RTL_DIR)/mimo_pkg.sv \
   $(filter-out $(XCHECK_RTL_DIR)/mimo_pkg.sv,$(patsubst rtl/%,$(XCHECK_RTL_DIR)/%,$(sort $(wildcard rtl/*.sv))))
 XCHECK_TILE := $(if $(XCHECK_TILE_FAULT),$(XCHECK_DIR)/tile_netlist.v,$(TILE_CHECK_DIR)/netlist.v)
 xcheck: $(CELL_MODELS)
-	$(MAKE) --no-print-directory LEVEL=mimo_tile CHECK_STAGE=final check-views
+	$(TILE_CHECK_VIEWS)
 	rm -rf $(XCHECK_DIR) && mkdir -p $(XCHECK_DIR)
 	$(if $(XCHECK_FAULT),cp -r rtl $(XCHECK_RTL_DIR) && patch -s -p1 -d $(XCHECK_DIR) < $(XCHECK_FAULT))
 	$(if $(XCHECK_TILE_FAULT),sed -f $(XCHECK_TILE_FAULT) $(TILE_CHECK_DIR)/netlist.v > $(XCHECK_TILE) && ! cmp -s $(TILE_CHECK_DIR)/netlist.v $(XCHECK_TILE))

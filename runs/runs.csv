@@ -14,3 +14,7 @@ top_route_n4,satinwood_mimo,9_clock_tree,29.3,0.0,10.0,,,42992,6360.1,own trees 
 top_route_n4,satinwood_mimo,10_global_route,19.8,0.0,10.0,0,,44257,6477.7,electrical repair only where a limit is broken; 10% adjustment
 top_route_n4,satinwood_mimo,13_fill,24.7,0.0,9.0,0,0,44257,6477.7,extracted; no router or antenna violations; merged GDS with 16 tiles
 top_signoff_partial,satinwood_mimo,signoff,33.8,0.0,9.5,,0,44241,6477.7,"slack, electrical, clocks, placement, routing, macros and grid pass"
+netlist_checks,satinwood_mimo,final,22.3,0.0,20.1,,,,,"flat with the 16 routed tiles; SS; func; extracted; on the tile's views 24.7 and 20.1"
+netlist_checks,satinwood_mimo,final,309.1,0.0,9.2,,,,,"flat with the 16 routed tiles; FF; func; extracted; on the tile's views 307.5 and 9.2"
+netlist_checks,satinwood_mimo,8_detail_place,22.3,0.0,21.1,,,,,"flat; SS; func; top estimated; tiles clocked early by their insertion; on the views 32.4 and 21.1"
+netlist_checks,satinwood_mimo,8_detail_place,290.0,0.0,5.1,,,,,"flat; FF; func; top estimated; tiles clocked early by their insertion; on the views 295.9 and 5.1"
