@@ -215,6 +215,38 @@ def test_penalty_check_catches_first_term_only():
         assert fails(gen_cases.check_penalty, case)
 
 
+
+def test_error_range_check_catches_a_lost_shift_bit():
+    for n_taps in (2, 3, 4):
+        case = gen_cases.coarse_error(n_taps)
+        case.n_taps = n_taps
+        case.simulate(n_taps)
+        assert not fails(gen_cases.check_error_range, case)
+
+        case.writes = [(offset, data & ~8 if offset == ERROR_SHIFT else data) for offset, data in case.writes]
+        case.simulate(n_taps)
+        assert fails(gen_cases.check_error_range, case)
+
+
+def test_tap_limits_check_catches_an_unlimited_tap():
+    def unlimited(accumulator):
+        return (accumulator[0] >> 8, accumulator[1] >> 8)
+
+    for n_taps in (2, 3, 4):
+        case = gen_cases.tap_limits(n_taps)
+        case.n_taps = n_taps
+        case.simulate(n_taps)
+        assert not fails(gen_cases.check_tap_limits, case)
+
+        limited = satinwood_model.tap_in_use
+        satinwood_model.tap_in_use = unlimited
+        try:
+            case.simulate(n_taps)
+        finally:
+            satinwood_model.tap_in_use = limited
+        assert fails(gen_cases.check_tap_limits, case)
+
+
 def main():
     failures = 0
     tests = [(name, test) for name, test in globals().items() if name.startswith("test_")]
