@@ -10,10 +10,10 @@ top_spine_52,satinwood_mimo,8_detail_place,31.1,0.0,21.0,0,,43525,6440.0,spine 5
 top_column_regions,satinwood_mimo,5_global_place,-99.4,,,,,,,column regions for the spine's registers; detailed placement failed; not adopted
 tile_signoff_partial,mimo_tile,signoff decks,,,,,0,11822,1674.4,"drc and lvs pass on the merged GDS"
 top_fence_n4,satinwood_mimo,8_detail_place,32.4,0.0,21.1,0,,44435,6552.5,spine 64.8 um; column and correlation fences; ideal clocks; cut shares 29.8 to 46.6%
-top_route_n4,satinwood_mimo,9_clock_tree,29.3,0.0,10.0,,,42992,6360.1,own trees on M5 estimates; slow and fast corners; 2467 hold buffers
-top_route_n4,satinwood_mimo,10_global_route,19.8,0.0,10.0,0,,44257,6477.7,electrical repair only where a limit is broken; 10% adjustment
-top_route_n4,satinwood_mimo,13_fill,24.7,0.0,9.0,0,0,44257,6477.7,extracted; no router or antenna violations; merged GDS with 16 tiles
-top_signoff_partial,satinwood_mimo,signoff,33.8,0.0,9.5,,0,44241,6477.7,"slack, electrical, clocks, placement, routing, macros and grid pass"
+top_route_n4,satinwood_mimo,9_clock_tree,29.2,0.0,10.0,,,43006,6350.6,own trees on M5 estimates; slow and fast corners; 2563 hold buffers
+top_route_n4,satinwood_mimo,10_global_route,25.6,0.0,6.8,0,,44246,6467.1,electrical repair only where a limit is broken; 10% adjustment
+top_route_n4,satinwood_mimo,13_fill,25.7,0.0,8.8,0,0,44246,6467.1,extracted; no router or antenna violations; merged GDS with 16 tiles
+top_signoff_partial,satinwood_mimo,signoff,33.8,0.0,8.6,,0,44230,6467.1,"slack, electrical, clocks, placement, routing, macros and grid pass"
 netlist_checks,satinwood_mimo,final,22.3,0.0,20.1,,,,,"flat with the 16 routed tiles; SS; func; extracted; on the tile's views 24.7 and 20.1"
 netlist_checks,satinwood_mimo,final,309.1,0.0,9.2,,,,,"flat with the 16 routed tiles; FF; func; extracted; on the tile's views 307.5 and 9.2"
 netlist_checks,satinwood_mimo,8_detail_place,22.3,0.0,21.1,,,,,"flat; SS; func; top estimated; tiles clocked early by their insertion; on the views 32.4 and 21.1"
