@@ -13,10 +13,6 @@ clock_tree_synthesis -root_buf $env(CTS_ROOT_BUFFER) -buf_list $env(CTS_BUFFERS)
   -max_skew $env(CTS_MAX_SKEW)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# Branches behind the clock gates come out apart from the free ones, so the
-# tree is evened out before any data path is repaired against it.
-repair_clock_tree -max_skew $env(CTS_MAX_SKEW)
 report_clock_skew -digits 1
 report_clock_skew -include_internal_latency -digits 1
 

@@ -47,27 +47,27 @@ Timing is the flow's own, at the slow and the fast corner together, with the sca
      - 
      - 
    * - clock trees and repair
-     - +29.3 ps
+     - +29.2 ps
      - +10.0 ps
-     - 42,992
+     - 43,006
      - 
      - 
    * - global route and repair
-     - +19.8 ps
-     - +10.0 ps
-     - 44,257
+     - +25.6 ps
+     - +6.8 ps
+     - 44,246
      - 0
      - 
    * - detailed route, fill, extracted
-     - +24.7 ps
-     - +9.0 ps
-     - 44,257
+     - +25.7 ps
+     - +8.8 ps
+     - 44,246
      - 0
      - 0
 
-The global route has no overflow. Six gcell edges, at the fences' edges and the west pins, use one
-track more than the 10% margin leaves, and all lie within their capacity. Detailed routing took 79 s on
-6 threads, with 668,748 um of wire and 487,164 vias, no router violation and no antenna violation.
+The global route has no overflow. Five gcell edges, at the fences' edges and the west pins, use one
+track more than the 10% margin leaves, and all lie within their capacity. Detailed routing took 62 s on
+6 threads, with 668,517 um of wire and 485,027 vias, no router violation and no antenna violation.
 The router's check after fill found nothing, and check_wiring found no fault.
 
 Clock latency at the slow and the fast corner, extracted and without derates. A tile's registers lie
@@ -80,30 +80,33 @@ behind its pin by the insertion delay of its view, 145 ps at SS and 86 ps at FF 
      - SS
      - FF
    * - 6,918 top registers on clk
-     - 356.9 to 380.4 ps, mean 372.0
-     - 210.2 to 223.7 ps, mean 217.5
+     - 359.3 to 382.0 ps, mean 373.7
+     - 210.9 to 225.1 ps, mean 218.6
    * - 16 tile clock pins
-     - 222.5 to 236.4 ps, mean 228.4
-     - 131.0 to 137.3 ps, mean 134.7
+     - 223.4 to 238.1 ps, mean 229.8
+     - 131.7 to 138.3 ps, mean 135.6
    * - tile registers, pin plus insertion
-     - about 373 ps
-     - about 220 ps
+     - about 375 ps
+     - about 221 ps
    * - 184 registers on ring_clk
-     - 145.0 to 156.8 ps
-     - 81.8 to 87.1 ps
+     - 144.6 to 156.4 ps
+     - 81.6 to 86.9 ps
    * - clock slew at registers, largest
-     - 35.5 ps
-     - 21.3 ps
+     - 36.5 ps
+     - 22.6 ps
 
-The clk tree has 705 buffers and the ring_clk tree 32. The root buffer of clk sits at the north edge of
+The tiles' registers are thus clocked within 1 ps of the top's mean at SS and 3 ps at FF. The clk tree
+has 705 buffers and the ring_clk tree 32. The root buffer of clk sits at the north edge of
 the spine at its centre, fed by one M5 wire down the central channel. The tree builder's own figure for
-the top's registers, over all corners and edges with derates, is 72 ps, and its repair round on clk
-gained nothing and was undone. Hold repair added 2,467 buffers after the tree and 1,265 on global routes,
-most of them on the scan chains and the input registers.
+the top's registers, over all corners and edges with derates, is 72 ps. Hold repair added 2,563 buffers
+after the tree and 1,240 on global routes, most of them on the scan chains and the input registers.
 
 The merged GDS holds the 16 tiles from the tile's own GDS, 179 cells in all, with every tile where the
 DEF places it. The top's LEF and its timing views at SS, TT and FF were written, each view in a session
 of its own with the tile's view of that corner.
+
+After the tree and its repairs, the cut shares read as at placement are 34.8, 32.3, 37.5, 48.5, 44.2,
+30.1 and 39.4% from cut 0|1 to cut 6|7.
 
 Not run here: DRC and LVS on the merged GDS, power and IR, and the flat timing across the tiles.
 
@@ -114,12 +117,12 @@ Report lines
 
     [INFO CTS-0901]  Latency 264.6 - 423.1 ps, skew 158.6 ps, largest slew at a register 32.6 ps, wire 14498 um
     [INFO CTS-0901]  Latency 166.0 - 176.0 ps, skew 9.9 ps, largest slew at a register 24.3 ps, wire 713 um
-    SUMMARY setup 29.3 ps, TNS 0.0 ps, hold 10.0 ps, cells 42992, area 47253.2 um2
+    SUMMARY setup 29.2 ps, TNS 0.0 ps, hold 10.0 ps, cells 43006, area 47243.7 um2
     ELECTRICAL 0 slew, capacitance and fanout violations on global routes
-    [INFO GRT-9010] 6 gcell edges exceed the adjusted capacity by 6 tracks; all have free tracks.
-    SUMMARY setup 19.8 ps, TNS 0.0 ps, hold 10.0 ps, cells 44257, area 47370.8 um2
+    [INFO GRT-9010] 5 gcell edges exceed the adjusted capacity by 5 tracks; all have free tracks.
+    SUMMARY setup 25.6 ps, TNS 0.0 ps, hold 6.8 ps, cells 44246, area 47360.1 um2
     [INFO DRT-0199]   Number of violations = 0.
     ANTENNA 0 violations
-    SUMMARY setup 24.7 ps, TNS 0.0 ps, hold 9.0 ps, cells 44257, area 47370.8 um2
+    SUMMARY setup 25.7 ps, TNS 0.0 ps, hold 8.8 ps, cells 44246, area 47360.1 um2
     BLOCK mimo_tile from build/mimo_tile/final.gds: 121 cells below it
     GDS build/satinwood_mimo/final.gds: 179 cells
