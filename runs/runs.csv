@@ -9,7 +9,7 @@ top_place_n4,satinwood_mimo,8_detail_place,30.8,0.0,20.3,0,,43739,6423.2,tile vi
 top_spine_52,satinwood_mimo,8_detail_place,31.1,0.0,21.0,0,,43525,6440.0,spine 51.84 um; worst cut share 56.9%; not adopted
 top_column_regions,satinwood_mimo,5_global_place,-99.4,,,,,,,column regions for the spine's registers; detailed placement failed; not adopted
 tile_signoff_partial,mimo_tile,signoff decks,,,,,0,11822,1674.4,"drc and lvs pass on the merged GDS"
-top_fence_n4,satinwood_mimo,8_detail_place,32.4,0.0,21.1,0,,44435,6552.5,spine 64.8 um; column and correlation fences; ideal clocks; cut shares 29.8 to 46.6%
+top_fence_n4,satinwood_mimo,8_detail_place,32.4,0.0,21.1,0,,44455,6570.5,spine 64.8 um; column and correlation fences; ideal clocks; cut shares 29.8 to 46.6%
 top_route_n4,satinwood_mimo,9_clock_tree,29.2,0.0,10.0,,,43006,6350.6,own trees on M5 estimates; slow and fast corners; 2563 hold buffers
 top_route_n4,satinwood_mimo,10_global_route,25.6,0.0,6.8,0,,44246,6467.1,electrical repair only where a limit is broken; 10% adjustment
 top_route_n4,satinwood_mimo,13_fill,25.7,0.0,8.8,0,0,44246,6467.1,extracted; no router or antenna violations; merged GDS with 16 tiles

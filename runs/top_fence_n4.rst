@@ -114,8 +114,8 @@ registers fenced alone, its logic spilled east over cut 5|6, where 590 nets then
 Only the whole correlation in one column kept its products off the cuts.
 
 The earlier try with regions stopped in detailed placement with DPL-0036. These fences are sized from
-their members' area, at half the rows' room and at 70% for the correlation. Together they take 5,241
-um\ :sup:`2` of the 31,338 um\ :sup:`2` of rows, the top's cells fill 21.8% of the rows, and detailed
+their members' area, at half the rows' room and at 70% for the correlation. Together they take 5,242
+um\ :sup:`2` of the 31,338 um\ :sup:`2` of rows, the top's cells fill 21.9% of the rows, and detailed
 placement found room for every cell.
 
 Report lines

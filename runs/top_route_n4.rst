@@ -43,7 +43,7 @@ Timing is the flow's own, at the slow and the fast corner together, with the sca
    * - detailed placement, ideal clocks
      - +32.4 ps
      - +21.1 ps
-     - 44,435
+     - 44,455
      - 
      - 
    * - clock trees and repair
