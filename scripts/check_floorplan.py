@@ -235,7 +235,7 @@ def trace_chains(design, pass_through):
                 next_net = followers[0][1]
             elif end is None:
                 for instance, pin in sinks[net_name]:
-                    if instance != "PIN" and is_pass(instance, pin) and leads_on(drivers.get((instance, "Y")), 4):
+                    if instance != "PIN" and is_pass(instance, pin) and leads_on(drivers.get((instance, "Y")), 32):
                         next_net = drivers.get((instance, "Y"))
                         break
             net_name = next_net
