@@ -1,3 +1,7 @@
+# HOOKS
+# Procedures that hold the place-and-route tool's own options, for the flow's stages.
+export TOOL_HOOKS := tools/hooks.tcl
+
 # THREADS
 SYNTH_THREADS := 4
 PNR_THREADS := 8
