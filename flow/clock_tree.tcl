@@ -1,4 +1,5 @@
 source flow/open.tcl
+source $env(TOOL_HOOKS)
 
 # CLOCK WIRES
 # The tree is routed high, so its wires are estimated on M5 and not at the
@@ -10,7 +11,7 @@ estimate_parasitics -placement
 # The skew is bounded, or the tree builder spends it on setup, and registers
 # at the ports have to stay near the mean arrival.
 clock_tree_synthesis -root_buf $env(CTS_ROOT_BUFFER) -buf_list $env(CTS_BUFFERS) \
-  -max_skew $env(CTS_MAX_SKEW)
+  {*}[tree_skew_bound $env(CTS_MAX_SKEW)]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 1

@@ -1,4 +1,5 @@
 source flow/open.tcl
+source $env(TOOL_HOOKS)
 
 # FILLER CELLS
 # Plain fillers of both threshold voltages close every gap in the rows, each
@@ -12,7 +13,7 @@ check_placement -verbose
 lassign [split $env(ROUTE_SIGNAL_LAYERS) -] bottom_layer top_layer
 detailed_route -check_only -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -output_drc $env(STAGE_OUT).drc.rpt
-check_wiring
+check_routed_wiring
 
 source flow/save.tcl
 write_verilog $env(STAGE_OUT).v

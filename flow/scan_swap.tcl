@@ -33,4 +33,7 @@ foreach inst [$block getInsts] {
 }
 puts "SCAN $swapped flip-flops swapped for SDFH"
 
+# The new flip-flops take their supplies by the rules of the power grid stage.
+global_connect
+
 source flow/save.tcl

@@ -1,4 +1,5 @@
 source flow/open.tcl
+source $env(TOOL_HOOKS)
 
 # CLOCK WIRES
 set_wire_rc -clock -layer $env(CTS_WIRE_LAYER)
@@ -10,7 +11,7 @@ estimate_parasitics -placement
 # delay of their timing views, so the top's registers are balanced against the
 # tiles' registers and not against their pins.
 clock_tree_synthesis -root_buf $env(CTS_ROOT_BUFFER) -buf_list $env(CTS_BUFFERS) \
-  -max_skew $env(CTS_MAX_SKEW)
+  {*}[tree_skew_bound $env(CTS_MAX_SKEW)]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 1
