@@ -44,7 +44,8 @@ space := $(empty) $(empty)
 quoted_list = [$(subst $(space),$(comma)$(space),$(foreach word,$(1),'$(word)'))]
 
 # $(call reference,TOP,FILES,OUT,LIBERTY,BLACKBOXES): the RTL as a word-level reference.
-reference = gatesyn ref --top $(1) $(addprefix --lib ,$(4)) $(addprefix --blackbox ,$(5)) \
+# A sixth argument names outputs that the netlist compared lacks, such as scan outputs.
+reference = gatesyn ref --top $(1) $(addprefix --lib ,$(4)) $(addprefix --blackbox ,$(5)) $(addprefix --remove-port ,$(6)) \
   -o $(3) --findings $(3).findings $(2) > $(3).log 2>&1
 
 # $(call equivalence,FOLDER,TOP,LIBERTY,CLOCKS): proves FOLDER/in/net.v against FOLDER/in/ref.v with
