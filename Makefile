@@ -325,3 +325,72 @@ clock-report: check-views tile-views
 	$(foreach corner,$(FLAT_CORNERS),$(call flat_session,clock_report,flat,$(corner),func,$(CLOCK_DIR)))
 	python3 scripts/clock_report.py $(CLOCK_DIR) $(foreach corner,$(FLAT_CORNERS),$(corner):build/mimo_tile/mimo_tile_$(corner).lib)
 clock-report: PNR_THREADS := $(CHECK_THREADS)
+
+# PLACED CHECKS
+.PHONY: check-placed equiv-placed early floorplan-check ci
+# The stitched placement is held to its constraints in each mode: every warning
+# of the constraints fails, and so does an endpoint that no mode times. Macros
+# must lie in the core apart, and every supply pin must be on a connected grid.
+PLACED := $(BUILD)/6_scan_stitch
+check-placed: $(PLACED).odb flow/check_placed.tcl
+	for mode in func shift; do \
+	  STAGE_IN=$< STAGE_OUT=$(PLACED).$$mode SDC_FILE=constraints/$(LEVEL).$$mode.sdc \
+	    $(call place_route,flow/check_placed.tcl,$(PLACED).$$mode.check.log) \
+	    || { grep -h "FAIL\|Error" $(PLACED).$$mode.check.log; exit 1; }; \
+	done
+	comm -12 $(PLACED).func.unconstrained $(PLACED).shift.unconstrained > $(PLACED).unconstrained
+	@if test -s $(PLACED).unconstrained; then \
+	  echo "unconstrained in every mode:"; head $(PLACED).unconstrained; exit 1; fi
+	@echo "placed check $(LEVEL): PASS"
+
+# The stitched netlist against the RTL, with scan_en at 0 and the scan outputs
+# left out of both.
+equiv-placed: $(PLACED).odb flow/write_netlist.tcl
+	rm -rf $(BUILD)/equiv_placed && mkdir -p $(BUILD)/equiv_placed/in
+	STAGE_IN=$< STAGE_OUT=$(BUILD)/equiv_placed/placed $(call place_route,flow/write_netlist.tcl,$(BUILD)/equiv_placed/write.log)
+	python3 scripts/drop_ports.py $(BUILD)/equiv_placed/placed.v $(BUILD)/equiv_placed/in/net.v scan_out
+	$(call reference,$(LEVEL),$(RTL_FILES),$(BUILD)/equiv_placed/in/ref.v,$(LIBERTY_FILES),$(BLACKBOXES),scan_out)
+	cp -r $(BUILD)/stages $(BUILD)/equiv_placed/in/stages
+	$(call equivalence,$(BUILD)/equiv_placed,$(LEVEL),$(LIBERTY_FILES),$(CLOCKS)) \
+	  || { tail -5 $(BUILD)/equiv_placed/equiv.log; exit 1; }
+	@tail -1 $(BUILD)/equiv_placed/equiv.log
+
+# The sign-off's early checks of constraints and taps, on the stitched placement
+# or, for a level that is not placed here, on its synthesized netlist.
+EARLY_INPUT ?= $(PLACED).def
+early:
+	signoff run signoff/$(LEVEL).toml --early $(EARLY_INPUT) --out build/signoff/early_$(LEVEL)
+
+# The placed layout against the floorplan and scan targets.
+floorplan-check: $(PLACED).def
+	python3 scripts/check_floorplan.py $(LEVEL) $(PLACED).def --floorplan-def $(BUILD)/4_scan_swap.def
+
+# LANDING CHECKS
+# The sign-off's source, bench, coverage and mutant checks; the tile through
+# global placement and its chain, with the placed checks and equivalence; the
+# early checks of both levels.
+ci:
+	signoff run signoff/satinwood_mimo.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench -j 6
+	$(MAKE) LEVEL=mimo_tile $(BUILD_TILE)/6_scan_stitch.odb
+	$(MAKE) LEVEL=mimo_tile check-placed equiv-placed floorplan-check early
+	$(MAKE) LEVEL=satinwood_mimo synth
+	$(MAKE) LEVEL=satinwood_mimo early EARLY_INPUT=build/satinwood_mimo/synth.v
+BUILD_TILE := build/mimo_tile
+
+# SIGN-OFF
+# Every level from its sources to GDS and views, the sign-off of each, and the
+# project's own checks. The tile comes first, since the top reads its views and
+# its sign-off report.
+.PHONY: signoff signoff-tile signoff-top
+signoff: signoff-tile signoff-top
+	$(MAKE) xcheck
+
+signoff-tile:
+	$(MAKE) LEVEL=mimo_tile final gds views
+	signoff run signoff/mimo_tile.toml
+	$(MAKE) LEVEL=mimo_tile floorplan-check scan-shift
+
+signoff-top:
+	$(MAKE) LEVEL=satinwood_mimo final gds views
+	signoff run signoff/satinwood_mimo.toml
+	$(MAKE) LEVEL=satinwood_mimo floorplan-check scan-shift flat-timing clock-report
