@@ -423,3 +423,310 @@ Every flip-flop is a scan flip-flop, swapped and stitched by the flow after plac
 chain. The top has three chains of ``clk`` registers and one of ``ring_clk`` registers. All chains come
 out at the north edge. No chain ends on a synchronizer's first stage. In ``shift`` mode both clocks run at
 100 MHz and ``scan_en`` is held at 1.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile's outline follows from its synthesis at ``N_TAPS = 4``: 10,148 cells and 1,336 flip-flops in
+1,409.1 um\ :sup:`2`. Swapping every flip-flop for its scan twin adds 97.4 um\ :sup:`2`. At the
+starting utilization of 62%, twice as tall as wide, the core is 648 sites by 260 rows (34.992 x 70.200
+um), and the cells fill 61.3% of it. A margin of 0.432 um at each side and 0.54 um at top and bottom puts
+the outline on the 0.144 um grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Reason
+   * - tile outline
+     - 35.856 x 71.280 um
+     - 249 and 495 steps of 0.144 um
+   * - core
+     - 648 sites by 260 rows
+     - an even number of rows, so a tile flipped MX keeps its rails
+   * - starting utilization
+     - 61.3%
+     - the specification's 62%, rounded to whole sites and row pairs
+   * - utilization after routing
+     - 68.9%
+     - port buffers, the clock tree and repair
+
+Widths step by 0.432 um and heights by 2.16 um, the least steps that lie on the 0.144 um grid shared by
+the top's M3 and M5 tracks, on whole 0.054 um sites and on pairs of 0.27 um rows. Tile origins at the
+top lie on multiples of 0.144 um, so every tile pin sits on a top track.
+
+The requirements' estimate of 48.6 x 97.2 um assumed 25,000 cells a tile. The tile synthesizes to 40%
+of that, so the outline, the column pitch and the top's width shrink with it.
+
+All 399 signal pins of the tile lie on its south edge, the edge that faces the spine. Row 2 is flipped
+MX, so its pins face the spine from above. The pins alternate between M3 and M5 in pairs, one pair every
+0.144 um, and take 28.8 um of the 35.9 um edge, centred. From west to east they follow the data flow:
+reset and configuration, the taps, the windows, the clock at the middle, then the symbol and the
+gradients, with the scan ports at the two ends.
+
+Top
+~~~
+
+.. code-block:: text
+
+     north strip 10.8 um: clk, rst_n, ring and scan ports and their registers
+    +----+--------+----+--------+--  ...  --+--------+----+
+    | W  | tile   | ch | tile   |           | tile   | E  |
+    |    | (1,0)  |    | (1,1)  |   row 1   | (1,7)  |    |   71.28 um, R0, pins face down
+    |    +--------+----+--------+--  ...  --+--------+    |
+    |    |  spine 64.8 um: windows, tree, accumulators,   |
+    |    |  correlation (column 5), broadcast, ring, CDC  |
+    |    +--------+----+--------+--  ...  --+--------+    |
+    |    | tile   |    | tile   |   row 2   | tile   |    |   71.28 um, MX, pins face up
+    |    | (2,0)  |    | (2,1)  |           | (2,7)  |    |
+    +----+--------+----+--------+--  ...  --+--------+----+
+     south margin 2.16 um
+
+The outline is 394.416 x 220.320 um. Column k holds tiles (1, k) and (2, k), so the window overlap between
+neighbouring symbols stays between neighbouring columns. The channels between tiles and the west and
+east strips are 11.952 um, at most the specification's 12 um, and the column pitch is 47.808 um. The
+samples enter on the west edge in sample order, the symbols leave on the east edge, and the clock, reset,
+ring and scan ports are on the north edge. The top's own cells are placed in the spine and the strips
+only, behind placement blockages over the tiles and their 1.08 um halos.
+
+Spine height
+~~~~~~~~~~~~
+
+All east-west traffic between the columns runs in the spine, because the tiles obstruct M1 to M6 and M7
+runs north-south. It may take at most half of the horizontal tracks. Net of the top's own rails and
+straps, M2, M4 and M6 give about 56 tracks per um, so the spine carries 28 signals per um of its height.
+
+The signals at each boundary between columns follow the data flow, and each crosses a cut once. The
+input registers at the west edge feed the window registers of every column, so the samples that columns
+east of a cut still need cross it. Each column's collection registers send its symbols east to the output
+registers. The gradient tree adds each pair of columns in the column of the pair nearer the centre, adds
+each half beside the centre, and forms the total at the centre, where the accumulators and the
+broadcast register also sit. The broadcast register drives one bus per half into the tap register of
+every column. The correlation sits whole in column 5, which holds the fewest registers of its own. It
+takes the windows of columns 3 and 4 from the west and sends its penalty back to the centre. The symbols
+that it needs pass through column 5 on their way east.
+
+The table counts the cut between columns ``k`` and ``k + 1`` at ``N = 4``. A cut inside a pair carries
+one column's partial gradients, 256 bits for both rows, and the cuts at 2|3 and 4|5 also carry the outer
+pair's sums, 8 taps of two 10-bit parts. The centre cut carries one half's sums, 8 taps of two 13-bit
+parts. The broadcast bus holds the four tap sets of the two rows, 256 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signals across the cut
+     - 0|1
+     - 1|2
+     - 2|3
+     - 3|4
+     - 4|5
+     - 5|6
+     - 6|7
+   * - samples for the columns to the east
+     - 384
+     - 336
+     - 288
+     - 240
+     - 192
+     - 144
+     - 96
+   * - symbols heading east
+     - 32
+     - 64
+     - 96
+     - 128
+     - 160
+     - 192
+     - 224
+   * - gradients and sums toward the centre
+     - 256
+     - 160
+     - 416
+     - 208
+     - 416
+     - 160
+     - 256
+   * - tap broadcast bus
+     - 256
+     - 256
+     - 256
+     - 256
+     - 256
+     - 256
+     - 256
+   * - windows for the correlation, and its penalty
+     - 0
+     - 0
+     - 0
+     - 116
+     - 212
+     - 0
+     - 0
+   * - resets, valids, gate enables, configuration and scan
+     - 36
+     - 36
+     - 36
+     - 36
+     - 36
+     - 36
+     - 36
+   * - total
+     - 964
+     - 852
+     - 1,092
+     - 984
+     - 1,272
+     - 788
+     - 868
+
+The count alone does not size the spine. Placed, a net across a cut takes 1.3 to 1.5 horizontal tracks
+at the cut, because the wires of the cells beside it share the tracks, and the centre's own units lie on
+both sides of the centre cut. The correlation sets the second bound. With its logic it holds 1,733
+um\ :sup:`2`, over a quarter of the top's cells, and spread over two columns its own products crossed a
+cut by the hundred. It is therefore fenced whole into column 5, at 70% of the rows and 42.6 um wide
+within the 47.8 um column pitch, and 2.16 um at each tile edge is left to the tiles' pins.
+
+At 62.6 horizontal tracks per um of spine, the centre cut, which carries the most at 1,279 nets on 1,890
+tracks, needs 60.4 um at half use. The correlation's fence needs 58.3 um of rows, and 64.8 um with its
+clearances and the halos, which binds. The spine is 64.8 um (240 rows). With tiles of 35.856 x 71.280 um, channels and side strips of
+11.952 um and a north strip of 10.8 um, the outline is 394.416 x 220.320 um, 1.79 times as wide as tall.
+
+Spine at placement
+~~~~~~~~~~~~~~~~~~
+
+Each column's own registers are fenced to the column over the full height of the spine, at half the
+rows' room: its window, collection and tap registers, the pair sums in the pair's column nearer the
+centre, and the half sums in columns 3 and 4. The correlation has its own fence in column 5. The placed
+top was routed globally on M1 to M7 and read at the middle of each channel, over the height of the spine.
+Nets across a cut are the signal nets with pins on both sides. Tracks are the global router's use and
+capacity of the horizontal layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - Counted
+     - Nets across
+     - Tracks used of 4,053
+     - Share
+   * - 0|1
+     - 964
+     - 982
+     - 1,387
+     - 34.2%
+   * - 1|2
+     - 852
+     - 869
+     - 1,297
+     - 32.0%
+   * - 2|3
+     - 1,092
+     - 1,106
+     - 1,498
+     - 37.0%
+   * - 3|4
+     - 984
+     - 1,279
+     - 1,890
+     - 46.6%
+   * - 4|5
+     - 1,272
+     - 1,335
+     - 1,727
+     - 42.6%
+   * - 5|6
+     - 788
+     - 805
+     - 1,207
+     - 29.8%
+   * - 6|7
+     - 868
+     - 886
+     - 1,585
+     - 39.1%
+
+Every cut stays under half of its tracks. Six cuts carry within 7% of the count. The centre cut carries
+30% more, the wires between the accumulators, the tree's total and the broadcast register, which lie on
+both sides of it.
+
+.. figure:: images/satinwood_mimo_placed.png
+   :width: 100%
+
+   The top after detailed placement in run ``top_fence_n4``. The fences hold each column's registers in a
+   strip at the column's centre, and the correlation fills most of column 5. The channels and the strips
+   beside the tiles stay empty.
+
+Routed top
+~~~~~~~~~~
+
+The top routes on M1 to M7 with no overflow and no router violation, and over the tiles only on M7.
+``clk`` runs from its pin at the north centre down the central channel on M5 to the root buffer at the
+middle of the spine's north edge, and its tree spreads along the spine to the tiles' clock pins and the
+top's registers.
+
+.. figure:: images/satinwood_mimo_routed.png
+   :width: 100%
+
+   The routed top in run ``top_route_n4``, with the fill cells and supply nets hidden. The tiles' scan
+   wires cross the north row of tiles on M7, and the ring's wires and the clock trunk come down the
+   central channel.
+
+Clock trees
+-----------
+
+The tile builds its own tree on M5 and M6 from its clock pin at the middle of its south edge. Routed, its
+insertion is 127 to 140 ps at the slow corner, with 11 ps of skew.
+
+At the top, ``clk`` enters at the north centre and runs down the central channel on M5 to the root
+buffer at the middle of the spine's north edge. The tree spreads along the spine to the 16 tile clock
+pins and the top's registers. The tile's clock pins count with the insertion delay of the tile's timing
+view, so the top's registers are balanced against the tiles' registers and not against their pins.
+``ring_clk`` has its own tree from the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Slow corner
+     - Fast corner
+   * - top registers
+     - 359 to 382 ps
+     - 211 to 225 ps
+   * - tile clock pins
+     - 223 to 238 ps
+     - 132 to 138 ps
+   * - tile registers, through the tile
+     - about 375 ps
+     - about 221 ps
+
+The figures come from run ``top_route_n4`` and the clock report of the routed top.
+
+Power grid
+----------
+
+The tile's grid has M1 and M2 rails along the rows, M5 straps running north-south and M6 straps running
+east-west, both 5.4 um apart. The M6 straps are the tile's supply pins. Signals route on M1 to M6.
+
+The top has its own rails on M1 and M2 and straps on M5 and M6 in its regions. Over the tiles it has only
+M7, which runs north-south, and its straps land on the tiles' M6 pins. Every M6 strap of a tile needs at
+least four landings of its own net, so the M7 pitch of each net is at most the tile's width over four,
+8.96 um, tighter than the 12 um that the requirements allow. A pitch of 8.064 um lies on the M7 track
+pitch and the 0.144 um grid, and gives four landings on every strap wherever a tile sits. The grid stage
+counts the landings and fails below four. M8 and M9 carry a mesh of 1.6 um straps at 10.08 um, fed at 64
+bump pads of 16 um on M9, each rail's bumps 50.4 um apart.
+
+The static drop of 3% is shared out as 1.0% in the tile and 2.0% in the top, since the drops of the two
+levels add. The tile's own drop is counted from the landings of M7 on its M6 pins, so the M6 between two
+landings belongs to the tile's share. The top's share covers M7, the M8 and M9 mesh and the bumps.
+
+Threshold voltages
+------------------
+
+LVT is the base. Synthesis reads the LVT libraries first, and only the LVT sequential library, so every
+flip-flop and clock gate is LVT. The clock trees are built from LVT buffers. SLVT serves logic only, on
+paths that need it, and is held to at most 28% of the cells of each level. The routed tile has 21.6%
+SLVT cells, and the routed top 10.6% of its own.

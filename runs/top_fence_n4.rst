@@ -22,7 +22,7 @@ sums in the pair's column nearer the centre, and the half sums in columns 3 and 
 registers and logic, is fenced whole into column 5 at 70% of the rows. A gate joins it when most of its
 loads lead to the correlation's registers. Its fence stops 2.16 um short of the tiles' pin edges, where
 the first trial at 64.8 um left the global route over capacity. The spine is 64.8 um, derived in the
-floorplan notes from the centre cut and the correlation's fence, and the outline 394.416 x 220.320 um.
+plan's section "Spine height" from the centre cut and the correlation's fence, and the outline 394.416 x 220.320 um.
 
 Figures
 -------
