@@ -136,3 +136,38 @@ while the design was built.
      - One output step equals one input step (7 fraction bits dropped), and ``R`` is in units of an output
        step squared.
      - Model unit test: a unit tap on a sample of 20 gives 20.
+   * - R19
+     - With ``r_d = sat(rnd(rho_d, 8), 8)`` any ``|rho_d|`` below 128 gives no penalty. At the default
+       signal level a cross tap of 0.1 gives ``rho_0`` of about -12, inside the dead zone.
+     - moderate
+     - ``r_d`` is rounded at 4 bits, so the penalty acts from ``|rho_d|`` of 8 upward.
+     - Model unit test of the penalty below the old dead zone, and case ``penalty_imbalance``.
+   * - R20
+     - The tile's ``cfg_error_shift`` ran from its port through stage 9's variable rounding shift and
+       missed the clock by 12 ps after placement on a 150 ps input budget.
+     - moderate
+     - The tile registers its configuration inputs at its edge. They are in use one cycle after the
+       core's copy changes, which the model follows.
+     - Tile placement run ``tile_n4_place``, setup +6.8 ps.
+   * - R21
+     - Placed without fences, five of seven spine cuts used over half of their horizontal tracks (up to
+       72.5%), although every signal crosses each cut once. The placer spread the centre's units and the
+       correlation over columns 2 to 7, and a net at a cut takes 1.3 to 1.5 tracks.
+     - serious
+     - Each column's registers are fenced to the column, the correlation whole into column 5, and the
+       spine is 64.8 um.
+     - Run ``top_fence_n4``: every cut at 29.8 to 46.6%.
+   * - R22
+     - The scan swap replaced every flip-flop after the power grid was built, and the new flip-flops' 2,673
+       supply pins stayed unconnected until the fill stage.
+     - moderate
+     - The swap connects the supplies of the new cells.
+     - Placed-layout check of the landing checks, on the stitched placement.
+   * - R23
+     - At the QPSK level of the workload, with the review's taps of 0.9 and 0.1, ``P`` is about 1 and
+       moves an accumulator about 1 LSB per update, and a tap in use needs 256. The penalty also includes
+       the current vector's own product in ``rho``, which biases it.
+     - minor
+     - None yet. ``BETA`` of 0 gives the strongest penalty that the format allows. A finer ``P`` needs a
+       wider penalty path and is left open.
+     - Case ``penalty_imbalance`` shows the fall only at a filter gain of about 2.5.
