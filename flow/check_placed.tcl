@@ -104,9 +104,14 @@ foreach inst [$block getInsts] {
 if {$open_supplies > 5} {
   lappend failures "[expr {$open_supplies - 5}] more supply pins are unconnected"
 }
-foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} message]} {
-    lappend failures "supply net $net: $message"
+# Cells are not legalized yet, so the grid's connectivity to them is judged after
+# detailed placement. Here each supply net must exist with its pins and wires.
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    lappend failures "supply net $name is missing"
+  } elseif {![llength [$net getBTerms]] || ![llength [$net getSWires]]} {
+    lappend failures "supply net $name has no pins or no grid"
   }
 }
 

@@ -115,4 +115,7 @@ $out_cell setLocation [$pin_box xMin] [[$block getCoreArea] yMin]
 $out_cell setPlacementStatus PLACED
 puts "CHAIN [llength $chain] flip-flops from scan_in to scan_out, [expr {[llength $chain] % 2 ? {odd, inverter} : {even, buffer}}] at the end"
 
+# The port's driver takes its supplies by the rules of the power grid stage.
+global_connect
+
 source flow/save.tcl
