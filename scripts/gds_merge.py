@@ -54,15 +54,19 @@ for name in macro_gds.split():
     if len(blocks) != 1:
         raise RuntimeError("%s holds %d top cells that the DEF places" % (name, len(blocks)))
     block = blocks[0]
-    target = layout.cell(block.name)
     for index in block.called_cells():
         cell = block_layout.cell(index)
         if layout.has_cell(cell.name) and cell.name not in kit_cells:
             if not same_drawing(layout.cell(cell.name), cell):
                 raise RuntimeError("cell %s of %s differs from the top's cell of that name" % (cell.name, name))
-    mapping = pya.CellMapping()
-    mapping.from_names_full(target, block)
-    target.copy_tree_shapes(block, mapping)
+    # The block is read over its abstract, cells and instances alike. Cells of the
+    # same name are overwritten, which the check above shows to be no change for
+    # every cell but the block itself.
+    block_options = pya.LoadLayoutOptions()
+    block_options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
+    layout.read(name, block_options)
+    if layout.cell(block.name).bbox() != block.bbox():
+        raise RuntimeError("%s did not replace the abstract of %s" % (name, block.name))
     print("BLOCK %s from %s: %d cells below it" % (block.name, name, len(block.called_cells())))
 
 # PINS
