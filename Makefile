@@ -114,13 +114,13 @@ $(BUILD)/report.rpt: $(BUILD)/8_detail_place.odb flow/$(SCRIPT_report).tcl $(FLO
 image: doc/images/$(LEVEL)_placed.png
 doc/images/$(LEVEL)_placed.png: $(BUILD)/8_detail_place.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF_IN=$< IMAGE_OUT=$(BUILD)/placed.png openroad -no_init -exit flow/image.tcl > $(BUILD)/image.log 2>&1
-	magick $(BUILD)/placed.png -colors 16 -strip PNG8:$@
+	magick $(BUILD)/placed.png -resize "1000x1000>" -colors 16 -strip PNG8:$@
 
 # The routed layout, fill cells hidden, so the wires show over the cells.
 image-routed: doc/images/$(LEVEL)_routed.png
 doc/images/$(LEVEL)_routed.png: $(BUILD)/final.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF_IN=$< IMAGE_OUT=$(BUILD)/routed.png IMAGE_ROUTED=1 openroad -no_init -exit flow/image.tcl > $(BUILD)/image_routed.log 2>&1
-	magick $(BUILD)/routed.png -colors 16 -strip PNG8:$@
+	magick $(BUILD)/routed.png -resize "1000x1000>" -colors 16 -strip PNG8:$@
 
 # FINAL LAYOUT
 final: $(BUILD)/final.def

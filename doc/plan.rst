@@ -468,6 +468,11 @@ MX, so its pins face the spine from above. The pins alternate between M3 and M5 
 reset and configuration, the taps, the windows, the clock at the middle, then the symbol and the
 gradients, with the scan ports at the two ends.
 
+.. figure:: images/mimo_tile_routed.png
+   :width: 30%
+
+   The routed tile that passed sign-off in run ``signoff_tile``, pins at the bottom.
+
 Top
 ~~~
 
