@@ -676,7 +676,8 @@ top's registers.
 .. figure:: images/satinwood_mimo_routed.png
    :width: 100%
 
-   The routed top in run ``top_route_n4``, with the fill cells and supply nets hidden. The tiles' scan
+   The routed top that passed sign-off in run ``signoff_top``, with the fill cells and supply nets
+   hidden. The tiles' scan
    wires cross the north row of tiles on M7, and the ring's wires and the clock trunk come down the
    central channel.
 
@@ -733,5 +734,5 @@ Threshold voltages
 
 LVT is the base. Synthesis reads the LVT libraries first, and only the LVT sequential library, so every
 flip-flop and clock gate is LVT. The clock trees are built from LVT buffers. SLVT serves logic only, on
-paths that need it, and is held to at most 28% of the cells of each level. The routed tile has 21.6%
-SLVT cells, and the routed top 10.6% of its own.
+paths that need it, and is held to at most 28% of the cells of each level. The routed tile has 21.5%
+SLVT cells, and the routed top 14.2% of its own.

@@ -264,3 +264,56 @@ The scan shift runs without delays, so it does not show hold races in the chains
 as RTL, not as its netlist, and drives no vector or ring word until both resets have ended. The
 placed top's flat figures rest on the assumed insertion and slew at the tiles' pins. The skew covers
 the worst 200 register paths into and out of each tile at each check, not every pair.
+
+Final layouts
+-------------
+
+The checks ran again on the layouts that passed sign-off (runs ``signoff_tile`` and ``signoff_top``),
+after the top's last rebuild.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - floorplan and scan targets, tile and top
+     - pass; SLVT 21.5% of the tile's cells and 14.2% of the top's own; starting utilization 61.3%
+   * - scan shift
+     - pass; the tile's chain of 1,336 and the top's 20 chains, in order, length and polarity
+   * - unknown state after reset
+     - pass; control outputs known from the 4th ``clk`` edge and the 1st ring edge, the reset spike read
+       back with no unknown bit
+   * - flat timing, SS func
+     - setup +21.8 ps flat, +35.1 ps on the tile's views; hold +17.1 ps on both
+   * - flat timing, FF func
+     - setup +300.0 ps flat, +295.5 ps on the views; hold +9.0 ps on both
+   * - flat timing, shift
+     - setup +5,334 ps at SS, hold +9.0 ps at FF, equal on both
+
+Flat timing reads setup 13 ps worse than the views at SS. The views fold each tile's clock tree into
+their arcs, while flat timing applies the 5% derates to the tile's insertion of about 132 ps with no
+shared path to credit. The worst flat setup path runs from a top register into a tile.
+
+Clock insertion on the final top, extracted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - SS
+     - FF
+   * - 6,918 top ``clk`` registers
+     - 335 to 362 ps, mean 349
+     - 200 to 215 ps, mean 208
+   * - 16 tile clock pins
+     - 204 to 221 ps
+     - 125 to 135 ps
+   * - inside the tiles, from the pin
+     - 126 to 138 ps, mean 132
+     - 71 to 82 ps, mean 77
+   * - 184 ``ring_clk`` registers
+     - 177 to 188 ps
+     - 104 to 110 ps
+
+Skew from arrivals midway between early and late edges, over the register paths between the top and
+the tiles: -19.7 to +16.2 ps at SS and -10.7 to +12.5 ps at FF.

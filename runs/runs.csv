@@ -19,3 +19,5 @@ netlist_checks,satinwood_mimo,final,309.1,0.0,9.2,,,,,"flat with the 16 routed t
 netlist_checks,satinwood_mimo,8_detail_place,22.3,0.0,21.1,,,,,"flat; SS; func; top estimated; tiles clocked early by their insertion; on the views 32.4 and 21.1"
 netlist_checks,satinwood_mimo,8_detail_place,290.0,0.0,5.1,,,,,"flat; FF; func; top estimated; tiles clocked early by their insertion; on the views 295.9 and 5.1"
 signoff_tile,mimo_tile,signoff,27.7,0.0,9.3,,0,11884,1677.7,"whole run, both modes, SS TT FF: SIGNOFF PASS; IR 0.27% fed at the M7 landings"
+signoff_top,satinwood_mimo,signoff,48.6,0.0,8.9,,0,45126,6504.5,"whole run, both modes, SS TT FF: SIGNOFF PASS; IR 0.64% from the M9 bumps"
+netlist_checks_final,satinwood_mimo,final,21.8,0.0,9.0,,,,,"flat with the 16 routed tiles; SS setup, FF hold; func; on the views 35.1 and 9.0"
