@@ -394,3 +394,16 @@ signoff-top:
 	$(MAKE) LEVEL=satinwood_mimo final gds views
 	signoff run signoff/satinwood_mimo.toml
 	$(MAKE) LEVEL=satinwood_mimo floorplan-check scan-shift flat-timing clock-report
+
+# HAND-OFF
+# The views that chip integration takes for a level: GDS, LEF, Liberty at each
+# corner, the routed netlist, the extracted parasitics and the constraints.
+HANDOFF_DIR := build/handoff/$(LEVEL)
+.PHONY: handoff
+handoff: final gds views check-views
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	cp $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/$(LEVEL).lef $(HANDOFF_DIR)/
+	cp $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(LEVEL)_$(corner).lib) $(HANDOFF_DIR)/
+	cp $(CHECK_DIR)/parasitics.spef $(HANDOFF_DIR)/$(LEVEL).spef
+	cp constraints/$(LEVEL).func.sdc constraints/$(LEVEL).shift.sdc $(HANDOFF_DIR)/
+	ls $(HANDOFF_DIR)
