@@ -368,8 +368,9 @@ floorplan-check: $(PLACED).def
 # LANDING CHECKS
 # The sign-off's source, bench, coverage and mutant checks; the tile through
 # global placement and its chain, with the placed checks and equivalence; the
-# early checks of both levels.
+# early checks of both levels. The model's own unit tests come first.
 ci:
+	python3 tests/test_model.py
 	signoff run signoff/satinwood_mimo.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench -j 6
 	$(MAKE) LEVEL=mimo_tile $(BUILD_TILE)/6_scan_stitch.odb
 	$(MAKE) LEVEL=mimo_tile check-placed equiv-placed floorplan-check early

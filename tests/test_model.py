@@ -72,6 +72,13 @@ def test_fir_by_hand():
     assert fir(tap_co, tap_cr, win_co, win_cr) == (14, 4)
 
 
+def test_output_step_equals_input_step():
+    # the reset spike (127/128) on a sample of 20 gives 2540 / 128, which rounds to 20
+    spike = [(0, 0), (127, 0), (0, 0)]
+    zero = [(0, 0)] * 3
+    assert fir(spike, zero, [(0, 0), (20, -20), (0, 0)], zero) == (20, -20)
+
+
 def test_fir_saturates_symmetrically():
     full = [(127, 127)] * 3
     assert fir(full, full, [(-32, -32)] * 3, [(-32, -32)] * 3) == (0, -127)
