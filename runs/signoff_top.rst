@@ -78,3 +78,8 @@ break (not counted). The figures are written to ``runs/signoff.csv``.
 
 The slack is timed against the tile's Liberty views. Flat timing with every tile's netlist and
 parasitics is the project's own check (run ``netlist_checks``).
+
+The detailed-route stage's own summary reads setup -642 ps. That stage frees ``scan_en`` for repair, as
+the earlier stages do, so its report times the scan paths at the 909 ps clock with the functional
+constraints, which no mode asks for. The fill stage and the sign-off time ``func`` with ``scan_en`` at
+0 and ``shift`` at 10 ns, and both meet.
