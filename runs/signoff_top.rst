@@ -80,6 +80,8 @@ The slack is timed against the tile's Liberty views. Flat timing with every tile
 parasitics is the project's own check (run ``netlist_checks``).
 
 The detailed-route stage's own summary reads setup -642 ps. That stage frees ``scan_en`` for repair, as
-the earlier stages do, so its report times the scan paths at the 909 ps clock with the functional
-constraints, which no mode asks for. The fill stage and the sign-off time ``func`` with ``scan_en`` at
-0 and ``shift`` at 10 ns, and both meet.
+the earlier stages do, so its report times the scan enable's tree from its port to every SE pin and tile
+at the 909 ps clock, which no mode asks for. Read again on that stage's database with ``scan_en`` free,
+the worst endpoints are ``u_tile_1_0/scan_en`` at -467.9 ps and the SE pins of the ring node at
+-424 ps. The fill stage and the sign-off time ``func`` with ``scan_en`` at 0 and ``shift`` at 10 ns,
+and both meet.
