@@ -180,11 +180,13 @@ Step size
 
 The update is a delayed LMS. A sample at the input port changes the taps in use 17 cycles later. For a
 delayed LMS with delay ``D``, the loop is stable while ``mu_eff * lambda_max < 2 sin(pi / (2 (2D + 1)))``,
-about ``0.18 / D`` at ``D = 17``, with ``mu_eff`` the step in tap units per unit of ``e conj(x)``
-and ``lambda_max`` the largest eigenvalue of the input's covariance. At the default scale (QPSK of
-amplitude 16 per component, ``R = 512``, ``ERROR_SHIFT`` = 6), the CMA term gives a stable loop for
-``MU_CO`` and ``MU_CR`` of 4 and more. The tree's full scale is ``2^11``, so ``mu`` of 11 turns the largest
-gradient into one accumulator step, and ``mu`` is limited to 11.
+about ``1.5 / D`` (0.090 at ``D = 17``), with ``mu_eff`` the step in tap units per unit of
+``e conj(x)`` and ``lambda_max`` the largest eigenvalue of the input's covariance. One accumulator step
+is 1/32768 of a tap, so ``mu_eff`` is ``16 * 2^-(mu + 5 + ERROR_SHIFT) / 32768`` per unit of
+``y (R - |y|^2) conj(x)``, over the 16 gradients of an update. The generated cases adapt stably at ``MU``
+of 4 and 6 at the default scale (QPSK of amplitude 16 to 24 per component, ``R`` near the mean
+``|y|^2``, ``ERROR_SHIFT`` of 2 to 9). Smaller shifts were not run. The tree's full scale is ``2^11``, so
+``mu`` of 11 turns the largest gradient into one accumulator step, and ``mu`` is limited to 11.
 
 Pipeline and latency
 --------------------
