@@ -184,7 +184,7 @@ about ``1.5 / D`` (0.090 at ``D = 17``), with ``mu_eff`` the step in tap units p
 ``e conj(x)`` and ``lambda_max`` the largest eigenvalue of the input's covariance. One accumulator step
 is 1/32768 of a tap, so ``mu_eff`` is ``16 * 2^-(mu + 5 + ERROR_SHIFT) / 32768`` per unit of
 ``y (R - |y|^2) conj(x)``, over the 16 gradients of an update. The generated cases adapt stably at ``MU``
-of 4 and 6 at the default scale (QPSK of amplitude 16 to 24 per component, ``R`` near the mean
+of 4 and 5 (QPSK of amplitude 6 to 24 per component, ``R`` near the mean
 ``|y|^2``, ``ERROR_SHIFT`` of 2 to 9). Smaller shifts were not run. The tree's full scale is ``2^11``, so
 ``mu`` of 11 turns the largest gradient into one accumulator step, and ``mu`` is limited to 11.
 
