@@ -21,3 +21,4 @@ netlist_checks,satinwood_mimo,8_detail_place,290.0,0.0,5.1,,,,,"flat; FF; func; 
 signoff_tile,mimo_tile,signoff,27.7,0.0,9.3,,0,11884,1677.7,"whole run, both modes, SS TT FF: SIGNOFF PASS; IR 0.27% fed at the M7 landings"
 signoff_top,satinwood_mimo,signoff,48.6,0.0,8.9,,0,45126,6504.5,"whole run, both modes, SS TT FF: SIGNOFF PASS; IR 0.64% from the M9 bumps"
 netlist_checks_final,satinwood_mimo,final,21.8,0.0,9.0,,,,,"flat with the 16 routed tiles; SS setup, FF hold; func; on the views 35.1 and 9.0"
+make_signoff_clean,both,signoff,48.6,0.0,8.9,,0,235270,,"fresh clone, one command, 27 minutes: SIGNOFF PASS at both levels and every own check"
