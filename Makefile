@@ -408,3 +408,14 @@ handoff: final gds views check-views
 	cp $(CHECK_DIR)/parasitics.spef $(HANDOFF_DIR)/$(LEVEL).spef
 	cp constraints/$(LEVEL).func.sdc constraints/$(LEVEL).shift.sdc $(HANDOFF_DIR)/
 	ls $(HANDOFF_DIR)
+
+# ECO
+# Repair of the routed layout where it misses timing, as a stage of its own. It
+# reads the final layout at the slow and fast corners and writes eco.odb,
+# eco.def and eco.v beside it; where nothing misses it only copies the layout.
+.PHONY: eco
+eco: $(BUILD)/eco.odb
+$(BUILD)/eco.odb: $(BUILD)/final.def flow/eco.tcl $(FLOW_COMMON)
+	FAST_LIBERTY_FILES="$(LIBERTY_FAST)" CLOCK_TREE_BUILT=1 STAGE_IN=$(BUILD)/final.odb STAGE_OUT=$(basename $@) \
+	  $(call place_route,flow/eco.tcl,$(basename $@).log)
+	@grep -h "^ECO\|^SUMMARY" $(basename $@).log

@@ -1,0 +1,66 @@
+source flow/open.tcl
+source $env(TOOL_HOOKS)
+
+# TIMING ON THE ROUTED WIRES
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+source flow/summary.tcl
+set setup_before [sta::worst_slack_cmd max]
+set hold_before [sta::worst_slack_cmd min]
+
+# REPAIR
+# Only endpoints that miss are touched. Unchanged cells are locked for the
+# legalization, so that it moves new and resized cells alone.
+if {$setup_before >= 0 && $hold_before >= 0} {
+  puts "ECO nothing to repair: setup [format %.1f [expr {$setup_before * 1e12}]] ps, hold [format %.1f [expr {$hold_before * 1e12}]] ps"
+  source flow/save.tcl
+  write_verilog $env(STAGE_OUT).v
+} else {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+  remove_fillers
+  set_routing_layers -signal $env(ROUTE_SIGNAL_LAYERS) -clock $env(ROUTE_CLOCK_LAYERS)
+  global_route -start_incremental
+  repair_timing -setup
+  repair_timing -hold -hold_margin $env(HOLD_MARGIN)
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    $inst setPlacementStatus PLACED
+  }
+
+  # REROUTE
+  # Nets whose pins were added, resized or moved lose their wires and are routed
+  # again; the rest keep theirs.
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+          odb::dbWire_destroy [$net getWire]
+          break
+        }
+      }
+    }
+  }
+  global_route -end_incremental
+  lassign [split $env(ROUTE_SIGNAL_LAYERS) -] bottom_layer top_layer
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $env(STAGE_OUT).drc.rpt
+  filler_placement $env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  check_routed_wiring
+
+  source flow/save.tcl
+  write_verilog $env(STAGE_OUT).v
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  source flow/summary.tcl
+}
