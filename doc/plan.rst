@@ -81,7 +81,10 @@ Formats
    * - correlation ``c``, average ``rho``
      - 16, -32767 to +32767
      - see below
-   * - penalty ``P``
+   * - penalty sum ``P``
+     - 33, exact
+     - see below
+   * - penalty step ``p``
      - 16, -32767 to +32767
      - see below
 
@@ -142,20 +145,47 @@ On each valid vector the top correlates output X of symbol 4 with output Y of sy
 ``yx = y(1,4)``, ``yy_d = y(2, 4-d)``::
 
     c_d    = yx * conj(yy_d)                            (exact, 16 bits)
+    r_d    = rho_d                                      (the average before this vector's update)
     rho_d  = sat(rho_d + rnd(c_d - rho_d, LEAK), 16)    (every valid vector)
-    r_d    = sat(rnd(rho_d, 4), 8)                      (after that vector's update)
 
 The penalty is the stochastic gradient of the sum of ``|rho_d|^2`` over the row-1 taps. Row 2 depends
 on the same taps, so both terms are kept::
 
     T_xx[m]_d = conj(X_4[m]) * yy_d + conj(yx) * Y_(4-d)[N-1-m]
     T_xy[m]_d = conj(Y_4[m]) * yy_d - conj(yx) * X_(4-d)[N-1-m]
-    P[t]      = sat(rnd(sum over d of r_d * T[t]_d, 9), 16)
+    P[t]      = sum over d of r_d * T[t]_d              (exact)
 
 Keeping only the first term pushes one set of taps the wrong way whenever the input powers differ. The
-penalty is formed for one tap per valid vector, in turn. A counter ``t`` starts at 0 after a core reset,
-selects tap ``t`` for the current vector, and steps to ``(t + 1) mod 2N`` after each valid vector. Tap
-index ``t < N`` is ``h_xx[t]`` and ``t >= N`` is ``h_xy[t - N]``.
+penalty reads the averages from before the current vector's update, so that the vector's own product
+``c_d``, which is correlated with its own terms ``T``, does not bias the gradient. The penalty is formed
+for one tap per valid vector, in turn. A counter ``t`` starts at 0 after a core reset, selects tap ``t``
+for the current vector, and steps to ``(t + 1) mod 2N`` after each valid vector. Tap index ``t < N`` is
+``h_xx[t]`` and ``t >= N`` is ``h_xy[t - N]``.
+
+``|T|`` is at most 16,256 in I and Q (four products of a 6-bit sample and an 8-bit symbol), and
+``|r_d|`` at most 32,767, so each of the three products is below 2^30 in I and Q and ``P`` below 2^32:
+it is exact in 33 bits and is never saturated before its shift.
+
+Penalty scaling
+~~~~~~~~~~~~~~~
+
+The CMA gradient of a tile, ``y d conj(x)``, reaches the accumulators divided by
+``2^(ERROR_SHIFT + 5 + mu)``, summed over the 16 tiles. Both it and the penalty's ``r_d T`` grow as the
+cube of the output level times the input level, since ``d`` and ``rho`` are squares of the output and
+``T`` is a product of an output and an input. ``ERROR_SHIFT`` is the field that matches the first to the
+signal level, so the penalty takes the same shift and the same step::
+
+    p = sat(rnd(P[t], ERROR_SHIFT + mu + BETA), 16)
+
+with ``mu`` the step of tap ``t``: ``MU_CO`` for ``h_xx`` and ``MU_CR`` for ``h_xy``. ``BETA`` is then a
+weight of ``2^-BETA`` relative to the CMA update, the same at every signal level and every step size. The
+shift is at most 23 + 11 + 11 = 45, and ``rnd`` of ``P`` is 0 for any shift of 33 or more.
+
+A shift of its own can't serve. Once ``ERROR_SHIFT`` is set for the signal level, the CMA update no
+longer grows with the level, while ``P`` still grows as the cube of the output amplitude: by about 2^13
+from an amplitude of 6 to one of 127 per component. Added to the range from a negligible penalty to one
+of the CMA update's order, that is more than the 12 values of ``BETA`` span. The ratios measured on the
+workload at each level are recorded in the runs' record ``penalty_scaling``.
 
 Update
 ~~~~~~
@@ -163,7 +193,8 @@ Update
 The update of each accumulator, for ``mu = MU_CO`` on ``h_xx`` and ``mu = MU_CR`` on ``h_xy``::
 
     a = sat(a + rnd(G, mu) - p, 16)
-    p = rnd(P[t], BETA)  for the vector's penalty tap t, when PENALTY is set, else 0
+    p = sat(rnd(P[t], ERROR_SHIFT + mu + BETA), 16)   for the vector's penalty tap t, when PENALTY is set
+    p = 0                                              for every other tap, or when PENALTY is clear
 
 It happens in each cycle in which the gradient valid reaches the accumulators and ``ADAPT`` is set in
 the core's configuration. The gradient valid is the sample valid AND ``ADAPT``, formed where the error is
@@ -271,8 +302,11 @@ in the cycle after its stage.
      - tile
 
 The I/O latency is 8 cycles against the specification's 9. The loop is 17 cycles against its 20. The
-penalty path runs beside stages 8 to 13: ``c_d`` and the terms ``T`` at 8, ``rho`` at 9, ``r_d`` at 10, the
-products at 11, ``P`` at 12 and ``p`` at 13. It joins at stage 14 with the gradient of the same vector.
+penalty path runs beside stages 8 to 13: ``c_d`` and the terms ``T`` at 8, ``rho`` and ``r_d`` (the
+average before the update) at 9, the products ``r_d T`` at 10, ``P`` at 11, ``P`` with its shift amount at
+12 and ``p`` at 13. It joins at stage 14 with the gradient of the same vector. ``ERROR_SHIFT``, ``MU_CO``,
+``MU_CR``, ``BETA`` and ``PENALTY`` are taken for the penalty two cycles before the update, as the
+accumulators take ``mu``; the error of the same vector takes ``ERROR_SHIFT`` at stage 9.
 
 At the ports the loop shows as the first output changed by a sample through the taps. It appears 22 cycles
 after the sample, which is the loop plus the 5 forward stages from the tap register to the output port
