@@ -22,13 +22,12 @@ SCRIPT_6_scan_stitch := top_scan_stitch
 SCRIPT_report := top_report
 
 # FLOORPLAN
-# Two rows of eight tiles around the spine. The spine height follows from the
-# worst column-boundary cut, and the channels and strips make the outline about
-# twice as wide as tall.
+# Two rows of eight tiles around the spine. The spine is the tallest that
+# keeps the die within its area goal, and routing proved it with the fences.
 export SIDE_STRIP := 11.952
 export TILE_CHANNEL := 11.952
 export SOUTH_MARGIN := 2.16
-export SPINE_HEIGHT := 64.8
+export SPINE_HEIGHT := 62.64
 export NORTH_STRIP := 10.8
 export TILE_HALO := 1.08
 

@@ -22,3 +22,6 @@ signoff_tile,mimo_tile,signoff,27.7,0.0,9.3,,0,11884,1677.7,"whole run, both mod
 signoff_top,satinwood_mimo,signoff,48.6,0.0,8.9,,0,45126,6504.5,"whole run, both modes, SS TT FF: SIGNOFF PASS; IR 0.64% from the M9 bumps"
 netlist_checks_final,satinwood_mimo,final,21.8,0.0,9.0,,,,,"flat with the 16 routed tiles; SS setup, FF hold; func; on the views 35.1 and 9.0"
 make_signoff_clean,both,signoff,48.6,0.0,8.9,,0,235270,,"fresh clone, one command, 27 minutes: SIGNOFF PASS at both levels and every own check"
+top_spine_52f,satinwood_mimo,10_global_route,29.9,0.0,10.0,532,,43011,6299.1,"spine 51.84 um with the column and correlation fences; ratio 1.90; stopped at global route"
+tile_wide,mimo_tile,signoff slack,20.9,0.0,8.7,0,0,11718,1654.2,"outline 39.312 x 64.800 um; routed clean; sign-off slack check only"
+top_wide_tile,satinwood_mimo,13_fill,27.3,0.0,6.6,7,1,51233,7148.6,"tile 39.312 x 64.800, spine 62.64 um; ratio 2.06; 86,607 um2; one V4 cut-spacing violation"
