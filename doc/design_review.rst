@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work started, by working concrete cases
 through it. Every finding below came with a failing case, and the plan was fixed before the RTL was
 written. R1 to R13 come from the first review. R14 to R18 come from a second reading of the plan, and were
-settled in the specification before the units they concern were built. Entries from R19 on were found
-while the design was built.
+settled in the specification before the units they concern were built. Entries R19 to R23 were found
+while the design was built. R24 to R32 come from the review of the changed penalty sections (Numerics,
+from "Cross-correlation penalty" to "Update") against the requirements alone, after R23 was fixed.
 
 .. list-table::
    :header-rows: 1
@@ -167,7 +168,62 @@ while the design was built.
      - At the QPSK level of the workload, with the review's taps of 0.9 and 0.1, ``P`` is about 1 and
        moves an accumulator about 1 LSB per update, and a tap in use needs 256. The penalty also includes
        the current vector's own product in ``rho``, which biases it.
+     - serious
+     - ``P`` is exact and takes the CMA update's shifts, ``p = sat(rnd(8 P, ERROR_SHIFT + mu + BETA),
+       16)``, so ``BETA`` weighs it against the CMA update at every signal level. It reads the averages
+       from before the vector's update.
+     - Case ``penalty_imbalance`` at a filter gain of 1, the model's penalty unit tests, run
+       ``penalty_scaling``.
+   * - R24
+     - The average ``rho`` had no fraction bits, so its step rounded to 0 within ``2^(LEAK-1)`` of ``c``.
+       At an output level of 6, ``|c|`` is at most 72, and for ``LEAK`` of 8 or more ``rho`` never left 0.
+     - serious
+     - ``rho`` keeps 15 fraction bits, and ``r_d = rnd(rho_d, 15)``.
+     - Model unit test of the average at level 6, run ``penalty_scaling``.
+   * - R25
+     - ``BETA`` was called a weight of ``2^-BETA``, but a tap takes the penalty in one vector of ``2N``, so
+       the weight was ``2^-BETA / N`` times ``E[P] / E[y d conj(x)]``, and nothing showed that ``BETA`` of 0
+       reached the CMA update's order.
+     - serious
+     - The penalty takes ``8 P``, the weight is stated with its constant, and the ratio was measured at
+       amplitudes 6 to 127.
+     - Run ``penalty_scaling``.
+   * - R26
+     - ``c_d`` would wrap in 16 bits at symbols of -128 - j128.
      - minor
-     - None yet. ``BETA`` of 0 gives the strongest penalty that the format allows. A finer ``P`` needs a
-       wider penalty path and is left open.
-     - Case ``penalty_imbalance`` shows the fall only at a filter gain of about 2.5.
+     - None needed, because symbols saturate to -127 to +127. The section now gives the bound of 32,258.
+     - Case ``saturation``, which drives full-scale symbols.
+   * - R27
+     - The average is a one-cycle loop at 909 ps, and its structure was not given.
+     - minor
+     - The section gives the loop: one subtraction, the shift by ``LEAK`` with its rounding constant added
+       at stage 8, one addition, no saturation.
+     - Sign-off slack of the top.
+   * - R28
+     - The penalty's stage count against the gradient's, and how ``t`` and the valid reach the
+       accumulators, were not given.
+     - minor
+     - ``t`` and the valid travel with ``p``, which joins the gradient of the same vector at stage 14.
+     - Bench cases, compared with the model cycle by cycle.
+   * - R29
+     - Where the fields are taken, ``LEAK``'s range, ``BETA`` codes 12 to 15, the averages' reset, whether
+       actions clear ``rho`` and ``t``, and which valid ``t`` counts were not stated.
+     - minor
+     - The section states each: fields two cycles before the update, ``LEAK`` at stage 8, ``BETA`` at most
+       11, reset to 0 with the core, no change by actions, ``t`` counted at stage 3.
+     - Bench runs ``sweep_config`` and ``ring_actions``, and the cases.
+   * - R30
+     - ``|T|`` reaches 16,384, not 16,256.
+     - minor
+     - None needed, because symbols never take -128. The bound of 16,256 stands.
+     - Model unit test of the largest term.
+   * - R31
+     - For even ``N``, "the two outputs stay half a symbol apart at most" did not say what the spike gives.
+     - minor
+     - Reworded: the response is centred between the two middle taps, and row 2 has the same delay.
+     - Case ``restart_zero_gradient``.
+   * - R32
+     - The section named a run record by its file, and left a design figure to a measurement alone.
+     - minor
+     - The section derives the weight and cites the run by its name.
+     - None needed.

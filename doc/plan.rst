@@ -78,8 +78,11 @@ Formats
    * - gradient total ``G``
      - 12
      - sum of 16 partial gradients, exact
-   * - correlation ``c``, average ``rho``
-     - 16, -32767 to +32767
+   * - correlation ``c``
+     - 16, -32258 to +32258
+     - see below
+   * - average ``rho``
+     - 32, 15 fraction bits
      - see below
    * - penalty sum ``P``
      - 33, exact
@@ -144,26 +147,35 @@ On each valid vector the top correlates output X of symbol 4 with output Y of sy
 ``d = -1, 0, +1``). Here ``X_k[n]`` and ``Y_k[n]`` are the window samples of symbol ``k``, and
 ``yx = y(1,4)``, ``yy_d = y(2, 4-d)``::
 
-    c_d    = yx * conj(yy_d)                            (exact, 16 bits)
-    r_d    = rho_d                                      (the average before this vector's update)
-    rho_d  = sat(rho_d + rnd(c_d - rho_d, LEAK), 16)    (every valid vector)
+    c_d    = yx * conj(yy_d)                                 (exact, 16 bits)
+    r_d    = rnd(rho_d, 15)                                  (the average before this vector's update)
+    rho_d  = rho_d + rnd(2^15 c_d - rho_d, LEAK)             (every valid vector)
+
+Symbols never take -128, so ``|c_d|`` is at most 2 x 127 x 127 = 32,258 in I and Q. The average keeps 15
+fraction bits, so its step vanishes only within half an LSB of ``c`` at every ``LEAK`` from 0 to 15. A
+step never overshoots, so ``|rho_d|`` stays below 2^30 and needs no saturation, and ``r_d`` stays within
+the range of ``c``. The average is a one-cycle loop, because a vector may arrive in every cycle. It holds
+one subtraction, the shift by ``LEAK`` with its rounding constant added beforehand, and one addition.
+``LEAK`` is taken with ``c_d`` at stage 8. The averages reset to 0 with the core, and no action changes
+them.
 
 The penalty is the stochastic gradient of the sum of ``|rho_d|^2`` over the row-1 taps. Row 2 depends
 on the same taps, so both terms are kept::
 
     T_xx[m]_d = conj(X_4[m]) * yy_d + conj(yx) * Y_(4-d)[N-1-m]
     T_xy[m]_d = conj(Y_4[m]) * yy_d - conj(yx) * X_(4-d)[N-1-m]
-    P[t]      = sum over d of r_d * T[t]_d              (exact)
+    P[t]      = sum over d of r_d * T[t]_d                   (exact)
 
 Keeping only the first term pushes one set of taps the wrong way whenever the input powers differ. The
 penalty reads the averages from before the current vector's update, so that the vector's own product
 ``c_d``, which is correlated with its own terms ``T``, does not bias the gradient. The penalty is formed
 for one tap per valid vector, in turn. A counter ``t`` starts at 0 after a core reset, selects tap ``t``
-for the current vector, and steps to ``(t + 1) mod 2N`` after each valid vector. Tap index ``t < N`` is
-``h_xx[t]`` and ``t >= N`` is ``h_xy[t - N]``.
+for the current vector, and steps to ``(t + 1) mod 2N`` after each valid vector, counted where the
+windows enter the correlation at stage 3. No action changes it. Tap index ``t < N`` is ``h_xx[t]`` and
+``t >= N`` is ``h_xy[t - N]``. Products, rounding and saturation act on I and Q separately.
 
 ``|T|`` is at most 16,256 in I and Q (four products of a 6-bit sample and an 8-bit symbol), and
-``|r_d|`` at most 32,767, so each of the three products is below 2^30 in I and Q and ``P`` below 2^32:
+``|r_d|`` at most 32,258, so each of the three products is below 2^30 in I and Q and ``P`` below 2^32:
 it is exact in 33 bits and is never saturated before its shift.
 
 Penalty scaling
@@ -175,17 +187,25 @@ cube of the output level times the input level, since ``d`` and ``rho`` are squa
 ``T`` is a product of an output and an input. ``ERROR_SHIFT`` is the field that matches the first to the
 signal level, so the penalty takes the same shift and the same step::
 
-    p = sat(rnd(P[t], ERROR_SHIFT + mu + BETA), 16)
+    p = sat(rnd(8 P[t], ERROR_SHIFT + mu + BETA), 16)
 
-with ``mu`` the step of tap ``t``: ``MU_CO`` for ``h_xx`` and ``MU_CR`` for ``h_xy``. ``BETA`` is then a
-weight of ``2^-BETA`` relative to the CMA update, the same at every signal level and every step size. The
-shift is at most 23 + 11 + 11 = 45, and ``rnd`` of ``P`` is 0 for any shift of 33 or more.
+with ``mu`` the step of tap ``t``: ``MU_CO`` for ``h_xx`` and ``MU_CR`` for ``h_xy``. ``8 P`` is exact in
+36 bits. The shift is at most 23 + 11 + 11 = 45, and ``rnd`` of ``8 P`` is 0 for any shift of 36 or more.
+``BETA`` stores at most 11.
+
+Per update, the CMA step of a tap is about ``E[y d conj(x)] / 2^(ERROR_SHIFT + 1 + mu)``, and a tap takes
+the penalty in one vector of ``2N``. Averaged over those vectors, the penalty weighs
+``(8 / N) 2^-BETA E[P] / E[y d conj(x)]`` against the CMA update, whatever the signal level and the
+step. The factor 8 is ``2N`` at ``N = 4``, and it places ``BETA`` = 0 at the CMA update's order: on the
+workload's kind of traffic, ``P / 2^(ERROR_SHIFT + mu)`` came to 0.6 to 5 times the CMA step of the same
+tap at output amplitudes of 6 to 127 per component. ``BETA`` = 11 then leaves a penalty below 1/300 of
+the CMA update, which is negligible. The measured figures are given in the record of run
+``penalty_scaling``.
 
 A shift of its own can't serve. Once ``ERROR_SHIFT`` is set for the signal level, the CMA update no
 longer grows with the level, while ``P`` still grows as the cube of the output amplitude: by about 2^13
 from an amplitude of 6 to one of 127 per component. Added to the range from a negligible penalty to one
-of the CMA update's order, that is more than the 12 values of ``BETA`` span. The ratios measured on the
-workload at each level are recorded in the runs' record ``penalty_scaling``.
+of the CMA update's order, that is more than the 12 values of ``BETA`` span.
 
 Update
 ~~~~~~
@@ -193,8 +213,8 @@ Update
 The update of each accumulator, for ``mu = MU_CO`` on ``h_xx`` and ``mu = MU_CR`` on ``h_xy``::
 
     a = sat(a + rnd(G, mu) - p, 16)
-    p = sat(rnd(P[t], ERROR_SHIFT + mu + BETA), 16)   for the vector's penalty tap t, when PENALTY is set
-    p = 0                                              for every other tap, or when PENALTY is clear
+    p = sat(rnd(8 P[t], ERROR_SHIFT + mu + BETA), 16)   for the vector's penalty tap t, when PENALTY is set
+    p = 0                                                for every other tap, or when PENALTY is clear
 
 It happens in each cycle in which the gradient valid reaches the accumulators and ``ADAPT`` is set in
 the core's configuration. The gradient valid is the sample valid AND ``ADAPT``, formed where the error is
@@ -203,7 +223,8 @@ stop in the cycle in which the core takes ``ADAPT`` = 0, and gradients in flight
 
 An action replaces that cycle's update. The accumulators reset to a spike, because all-zero taps are a
 fixed point of CMA. For odd ``N``, ``a_xx[(N-1)/2].i = 0x7F00``. For even ``N``, ``a_xx[N/2-1].i`` and
-``a_xx[N/2].i`` are 0x4000, so the two outputs stay half a symbol apart at most. Every other accumulator,
+``a_xx[N/2].i`` are 0x4000, so the response is centred between the two middle taps, and row 2, whose
+taps are mirrored, has the same delay. Every other accumulator,
 I and Q, is 0.
 
 Step size
@@ -306,7 +327,9 @@ penalty path runs beside stages 8 to 13: ``c_d`` and the terms ``T`` at 8, ``rho
 average before the update) at 9, the products ``r_d T`` at 10, ``P`` at 11, ``P`` with its shift amount at
 12 and ``p`` at 13. It joins at stage 14 with the gradient of the same vector. ``ERROR_SHIFT``, ``MU_CO``,
 ``MU_CR``, ``BETA`` and ``PENALTY`` are taken for the penalty two cycles before the update, as the
-accumulators take ``mu``; the error of the same vector takes ``ERROR_SHIFT`` at stage 9.
+accumulators take ``mu``. The error of the same vector takes ``ERROR_SHIFT`` at stage 9. The tap index
+``t`` and the penalty's valid travel with ``p`` and reach the accumulators with the gradient of the
+same vector.
 
 At the ports the loop shows as the first output changed by a sample through the taps. It appears 22 cycles
 after the sample, which is the loop plus the 5 forward stages from the tap register to the output port
