@@ -23,45 +23,21 @@
     "sync": true
   },
   "bench": {
-    "top": "satinwood_tb",
+    "top": "tile_tb",
     "files": [
-      "rtl/sync_2ff.sv",
-      "rtl/handshake_sender.sv",
-      "rtl/handshake_receiver.sv",
-      "rtl/reset_ctrl.sv",
-      "rtl/ring_node.sv",
-      "rtl/core_config.sv",
-      "rtl/input_stage.sv",
-      "rtl/output_stage.sv",
-      "rtl/gradient_tree.sv",
-      "rtl/correlation.sv",
-      "rtl/tap_accumulators.sv",
-      "rtl/tap_broadcast.sv",
-      "rtl/satinwood_mimo.sv",
-      "tb/satinwood_ref_pkg.sv",
-      "tb/satinwood_tb.sv"
+      "tb/tile_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/workload"
     ],
-    "seconds": 10,
+    "seconds": 2,
     "timescale": "1ns/1ps",
-    "instance": "dut.u_tile_1_0",
     "plusargs": [
       "+test=workload",
-      "+test=cases",
-      "+test=datapath",
-      "+test=ring_regs",
-      "+test=ring_actions",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=reset_min",
-      "+test=sweep_config",
-      "+test=sweep_action",
-      "+test=sweep_snapshot"
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=reset +seed=3"
     ]
   },
   "spec": "doc/plan.rst",

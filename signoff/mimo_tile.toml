@@ -20,14 +20,6 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the flow swaps every flip-flop for SDFH and stitches the tile's chain after placement"
 
-# The top's bench changes the tap inputs only with tap_vld and holds win_vld low
-# in reset. This bench drives the tile's ports freely, so it sees the enables of
-# the tap register and the valid chain's reset.
-[[extra_bench]]
-top = "tile_tb"
-files = ["tb/tile_tb.sv"]
-plusargs = ["+test=random +seed=1", "+test=random +seed=2", "+test=reset +seed=3"]
-
 # Windows, taps, configuration and reset leave spine registers a few um from the
 # tile pins: clock to output of about 50 ps at the slow corner, a short wire, a
 # buffer for the two tiles of a column, and up to 30 ps of skew against the mean.
