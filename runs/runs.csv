@@ -22,3 +22,4 @@ signoff_tile,mimo_tile,signoff,27.7,0.0,9.3,,0,11884,1677.7,"whole run, both mod
 signoff_top,satinwood_mimo,signoff,48.6,0.0,8.9,,0,45126,6504.5,"whole run, both modes, SS TT FF: SIGNOFF PASS; IR 0.64% from the M9 bumps"
 netlist_checks_final,satinwood_mimo,final,21.8,0.0,9.0,,,,,"flat with the 16 routed tiles; SS setup, FF hold; func; on the views 35.1 and 9.0"
 make_signoff_clean,both,signoff,48.6,0.0,8.9,,0,235270,,"fresh clone, one command, 27 minutes: SIGNOFF PASS at both levels and every own check"
+tile_release_mutants,mimo_tile,function,,,,,,,,"tile bench as main bench: mutants 29 of 30 and 11 of 11 at a release; 9.40 mW on its workload; IR 0.51%"
