@@ -25,3 +25,4 @@ make_signoff_clean,both,signoff,48.6,0.0,8.9,,0,235270,,"fresh clone, one comman
 top_spine_52f,satinwood_mimo,10_global_route,29.9,0.0,10.0,532,,43011,6299.1,"spine 51.84 um with the column and correlation fences; ratio 1.90; stopped at global route"
 tile_wide,mimo_tile,signoff slack,20.9,0.0,8.7,0,0,11718,1654.2,"outline 39.312 x 64.800 um; routed clean; sign-off slack check only"
 top_wide_tile,satinwood_mimo,13_fill,27.3,0.0,6.6,7,1,51233,7148.6,"tile 39.312 x 64.800, spine 62.64 um; ratio 2.06; 86,607 um2; one V4 cut-spacing violation"
+tile_release_mutants,mimo_tile,function,,,,,,,,"tile bench as main bench: mutants 29 of 30 and 11 of 11 at a release; 9.40 mW on its workload; IR 0.51%"
