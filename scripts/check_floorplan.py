@@ -350,10 +350,112 @@ def check_tiles(design, tile_master, tile_size, failures):
         print(f"row {row} strips and channels um: " + " ".join(f"{gap / units:.3f}" for gap, _ in gaps))
 
 
+# PIN EDGES
+
+def read_pin_shapes(path):
+    """{pin: [(x0, y0, x1, y1), ...]} of every signal pin's shapes, in the die's coordinates."""
+    text = open(path).read()
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
+    if not section:
+        raise CheckError(f"{path}: no PINS section")
+    shapes = {}
+    for statement in section.group(1).split(";"):
+        words = statement.split()
+        if not words or re.search(r"\+ USE (POWER|GROUND)", statement):
+            continue
+        name = words[1]
+        shapes[name] = []
+        for port in re.split(r"\+ PORT\b", statement):
+            rects = re.findall(r"\+ LAYER \w+ (?:MASK \d+ )?\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port)
+            placement = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", port)
+            if not rects and not placement:
+                continue
+            if not rects or not placement:
+                raise CheckError(f"{path}: pin {name} has a shape without a place or a place without a shape")
+            if placement.group(3) != "N":
+                raise CheckError(f"{path}: pin {name} is turned {placement.group(3)}, which is not read")
+            x, y = int(placement.group(1)), int(placement.group(2))
+            shapes[name] += [(x + int(a), y + int(b), x + int(c), y + int(d)) for a, b, c, d in rects]
+    return shapes
+
+
+def read_port_edges(path):
+    """{port: edge} from the Edge column of the port table in the Ports section."""
+    text = open(path).read()
+    section = re.search(r"^Ports\n-+\n(.*?)(?=^\S[^\n]*\n[-=~]+\n|\Z)", text, re.S | re.M)
+    if not section:
+        raise CheckError(f"{path}: no Ports section")
+    rows = []
+    for line in section.group(1).splitlines():
+        cell = re.match(r"^\s*(\* )?- (.*)$", line)
+        if cell:
+            if cell.group(1):
+                rows.append([])
+            elif not rows:
+                raise CheckError(f"{path}: unparsed port table line '{line}'")
+            rows[-1].append(cell.group(2).strip())
+    if not rows:
+        raise CheckError(f"{path}: the Ports section has no table")
+    header = [cell.lower() for cell in rows[0]]
+    if "port" not in header or "edge" not in header:
+        raise CheckError(f"{path}: the port table has no Port or Edge column")
+    edges = {}
+    for row in rows[1:]:
+        if len(row) != len(header):
+            raise CheckError(f"{path}: port table row {row[:1]} has {len(row)} cells, not {len(header)}")
+        edge = row[header.index("edge")]
+        if edge not in ("north", "south", "east", "west"):
+            raise CheckError(f"{path}: port table gives the edge '{edge}'")
+        names = re.findall(r"``(\w+)``", row[header.index("port")])
+        if not names:
+            raise CheckError(f"{path}: port table row without a port name: {row[0]}")
+        for name in names:
+            edges[name] = edge
+    return edges
+
+
+def touched_edges(design, rects):
+    x0, y0, x1, y1 = design["die"]
+    edges = set()
+    for left, bottom, right, top in rects:
+        if left < x0 or bottom < y0 or right > x1 or top > y1:
+            edges.add("outside the die")
+            continue
+        edges |= {edge for edge, touches in (("west", left == x0), ("east", right == x1),
+                                             ("south", bottom == y0), ("north", top == y1)) if touches}
+    return edges
+
+
+def check_pin_edges(design, shapes, wanted_edge, failures):
+    wrong = []
+    for name, rects in sorted(shapes.items()):
+        port = re.sub(r"\[\d+\]$", "", name)
+        wanted = wanted_edge(port)
+        if wanted is None:
+            failures.append(f"pin edges: {name} is not in the port table")
+            continue
+        seen = touched_edges(design, rects)
+        if wanted not in seen:
+            where = ("outside the die" if "outside the die" in seen else
+                     f"on the {' and '.join(sorted(seen))} edge" if seen else "on no edge")
+            wrong.append(f"{name} lies {where}, not on the {wanted} edge")
+    placed = sum(wanted_edge(re.sub(r"\[\d+\]$", "", name)) is not None for name in shapes) - len(wrong)
+    print(f"pin edges: {placed} of {len(shapes)} signal pins on their own edge")
+    for item in wrong[:10]:
+        failures.append(f"pin edges: {item}")
+    if len(wrong) > 10:
+        failures.append(f"pin edges: {len(wrong) - 10} more pins off their edge")
+
+
+def check_table_ports(shapes, edges, failures):
+    present = {re.sub(r"\[\d+\]$", "", name) for name in shapes}
+    for port in sorted(set(edges) - present):
+        failures.append(f"pin edges: port {port} of the port table has no pin in the layout")
+
+
 # LEVELS
 
 TILE_PINS = [(r".*", "south")]
-TOP_PINS = [(r"in_", "west"), (r"out_", "east"), (r".*", "north")]
 
 
 def main():
@@ -362,6 +464,7 @@ def main():
     parser.add_argument("placed_def", help="the placed and stitched layout")
     parser.add_argument("--floorplan-def", help="the layout at the floorplan, after the scan swap (tile)")
     parser.add_argument("--tile-lef", default="build/mimo_tile/mimo_tile.lef")
+    parser.add_argument("--port-table", default="doc/interface.rst", help="the top's port table, with its edges")
     arguments = parser.parse_args()
 
     failures = []
@@ -391,12 +494,20 @@ def main():
         sizes = read_macro_sizes(sorted(glob.glob(os.path.join(PLATFORM_LEF, "asap7sc7p5t_28_*_1x_*.lef"))))
         check_utilization(start, sizes, core_area, failures)
     else:
-        check_pin_sides(design, TOP_PINS, failures)
         tile_size = read_macro_sizes([arguments.tile_lef]).get("mimo_tile")
         if tile_size is None:
             raise CheckError(f"{arguments.tile_lef}: no size for mimo_tile")
         check_tiles(design, "mimo_tile", tile_size, failures)
         check_chains(design, 20, {"mimo_tile": ("scan_in", "scan_out")}, failures)
+
+    shapes = read_pin_shapes(arguments.placed_def)
+    if arguments.level == "mimo_tile":
+        tile_edge = lambda port: next(side for pattern, side in TILE_PINS if re.match(pattern, port))
+        check_pin_edges(design, shapes, tile_edge, failures)
+    else:
+        edges = read_port_edges(arguments.port_table)
+        check_pin_edges(design, shapes, edges.get, failures)
+        check_table_ports(shapes, edges, failures)
 
     for failure in failures:
         print(f"FAIL {failure}")
