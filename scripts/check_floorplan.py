@@ -12,6 +12,7 @@ GRID_DBU = 144                  # 0.144 um at 1000 units per um
 STARTING_UTILIZATION = 0.62
 UTILIZATION_TOLERANCE = 0.015
 CHANNEL_MAX_UM = 12.0
+OUTLINE_RATIO = (1.9, 2.1)      # the top's die width over its height
 SLVT_SHARE_MAX = 0.28
 NOT_CELLS = ("TAPCELL", "FILLER", "DECAP")
 
@@ -100,7 +101,7 @@ def read_macro_sizes(paths):
 def read_settings(path):
     settings = {}
     for line in open(path):
-        match = re.match(r"^\s*([A-Z_]+)\s*:?=\s*(.*?)\s*$", line)
+        match = re.match(r"^\s*(?:export\s+)?([A-Z_]+)\s*:?=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
     return settings
@@ -350,7 +351,7 @@ def check_tiles(design, tile_master, tile_size, failures):
         print(f"row {row} strips and channels um: " + " ".join(f"{gap / units:.3f}" for gap, _ in gaps))
 
 
-# PIN EDGES
+# OUTLINE AND PIN EDGES
 
 def read_pin_shapes(path):
     """{pin: [(x0, y0, x1, y1), ...]} of every signal pin's shapes, in the die's coordinates."""
@@ -453,6 +454,47 @@ def check_table_ports(shapes, edges, failures):
         failures.append(f"pin edges: port {port} of the port table has no pin in the layout")
 
 
+def flow_length(settings, name, units):
+    if name not in settings:
+        raise CheckError(f"the flow's settings give no {name}")
+    return round(float(settings[name]) * units)
+
+
+def check_outline(design, tile_master, tile_size, settings, failures):
+    """The die's aspect ratio, and the north strip, spine and south margin against the flow's settings."""
+    units = design["units"]
+    x0, y0, x1, y1 = design["die"]
+    ratio = (x1 - x0) / (y1 - y0)
+    print(f"outline {(x1 - x0) / units:.3f} x {(y1 - y0) / units:.3f} um, ratio {ratio:.3f}")
+    if not OUTLINE_RATIO[0] <= ratio <= OUTLINE_RATIO[1]:
+        failures.append(f"outline: width over height is {ratio:.3f}, outside {OUTLINE_RATIO[0]} to "
+                        f"{OUTLINE_RATIO[1]}")
+
+    height = round(tile_size[1] * units)
+    rows = {}
+    for name, item in design["components"].items():
+        match = re.match(r"u_tile_([12])_(\d)$", name)
+        if item["master"] == tile_master and match and item["location"]:
+            rows.setdefault(int(match.group(1)), {})[int(match.group(2))] = item["location"][1]
+    if sorted(rows) != [1, 2] or sorted(rows[1]) != sorted(rows[2]):
+        raise CheckError("the outline check needs both rows of tiles, column for column")
+    measured = [
+        ("NORTH_STRIP", "north strip", {column: y1 - (y + height) for column, y in rows[1].items()}),
+        ("SPINE_HEIGHT", "spine", {column: rows[1][column] - (y + height) for column, y in rows[2].items()}),
+        ("SOUTH_MARGIN", "south margin", {column: y - y0 for column, y in rows[2].items()}),
+    ]
+    for setting, label, spans in measured:
+        wanted = flow_length(settings, setting, units)
+        wrong = {}
+        for column, span in sorted(spans.items()):
+            if span != wanted:
+                wrong.setdefault(span, []).append(str(column))
+        for span, columns in sorted(wrong.items()):
+            failures.append(f"outline: the {label} is {span / units:.3f} um at columns {','.join(columns)}, "
+                            f"the flow's {setting} is {wanted / units:.3f} um")
+        print(f"{label} um: " + " ".join(f"{span / units:.3f}" for span in sorted(set(spans.values()))))
+
+
 # LEVELS
 
 TILE_PINS = [(r".*", "south")]
@@ -508,6 +550,7 @@ def main():
         edges = read_port_edges(arguments.port_table)
         check_pin_edges(design, shapes, edges.get, failures)
         check_table_ports(shapes, edges, failures)
+        check_outline(design, "mimo_tile", tile_size, settings, failures)
 
     for failure in failures:
         print(f"FAIL {failure}")
