@@ -378,6 +378,25 @@ ci:
 	$(MAKE) LEVEL=satinwood_mimo early EARLY_INPUT=build/satinwood_mimo/synth.v
 BUILD_TILE := build/mimo_tile
 
+# TILE SUPPLY LANDINGS
+# The tile's IR run is fed where the top's M7 straps land on its M6 supply pins.
+# Both targets read the top's grid and the tile's abstract as they stand and
+# never remake either. The check fails when the committed sources differ from
+# what the script writes now.
+LANDINGS := signoff/mimo_tile.power.toml
+LANDINGS_GRID ?= build/satinwood_mimo/3_power_grid.def
+LANDINGS_TILE_LEF ?= build/mimo_tile/mimo_tile.lef
+LANDINGS_COMMAND := python3 scripts/tile_landings.py $(LANDINGS_GRID) $(LANDINGS_TILE_LEF)
+.PHONY: tile-landings tile-landings-check
+tile-landings:
+	$(LANDINGS_COMMAND) --out $(LANDINGS)
+
+tile-landings-check:
+	mkdir -p build/checks
+	$(LANDINGS_COMMAND) --out build/checks/tile_landings.toml
+	@diff -u $(LANDINGS) build/checks/tile_landings.toml || { echo "tile landings: FAIL, $(LANDINGS) is stale"; exit 1; }
+	@echo "tile landings: PASS"
+
 # SIGN-OFF
 # Every level from its sources to GDS and views, the sign-off of each, and the
 # project's own checks. The tile comes first, since the top reads its views and
@@ -391,8 +410,11 @@ signoff-tile:
 	signoff run signoff/mimo_tile.toml
 	$(MAKE) LEVEL=mimo_tile floorplan-check scan-shift
 
+# The top's grid stands only once its layout is built. A stale landing file
+# means the tile's IR run above was fed at the wrong points.
 signoff-top:
 	$(MAKE) LEVEL=satinwood_mimo final gds views
+	$(MAKE) tile-landings-check
 	signoff run signoff/satinwood_mimo.toml
 	$(MAKE) LEVEL=satinwood_mimo floorplan-check scan-shift flat-timing clock-report
 
