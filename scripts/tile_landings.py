@@ -227,9 +227,9 @@ def write_sources(out, command, chosen, found, pins, units, ranked, named):
         lines.append("# tile's own coordinates, over the one tile that the command names.")
     else:
         lines += [
-            "# tile's own coordinates. Each net takes the tile with the fewest landings of its own, which",
-            "# leaves the most metal unfed, and among equals the one with the longest strap reach from a",
-            "# landing, then the first by name.",
+            "# tile's own coordinates. Each net takes the tile with the fewest landings of its own, and",
+            "# among equals the one with the longest stretch of strap beyond its nearest landing, then the",
+            "# first by name.",
         ]
     for pin, instance in chosen.items():
         counts = sorted({count for count, _, _ in ranked[pin]})
