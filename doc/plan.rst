@@ -765,6 +765,11 @@ The static drop of 3% is shared out as 1.0% in the tile and 2.0% in the top, sin
 levels add. The tile's own drop is counted from the landings of M7 on its M6 pins, so the M6 between two
 landings belongs to the tile's share. The top's share covers M7, the M8 and M9 mesh and the bumps.
 
+Each column of tiles sits at its own offset against the M7 pitch, so the landings differ from column to
+column. The tile's IR run is fed at those of the tile with the fewest landings of each net, and among
+equals the one that leaves the longest stretch of strap beyond its nearest landing. A script writes them
+from the top's grid and the tile's abstract.
+
 Threshold voltages
 ------------------
 
