@@ -26,3 +26,4 @@ top_spine_52f,satinwood_mimo,10_global_route,29.9,0.0,10.0,532,,43011,6299.1,"sp
 tile_wide,mimo_tile,signoff slack,20.9,0.0,8.7,0,0,11718,1654.2,"outline 39.312 x 64.800 um; routed clean; sign-off slack check only"
 top_wide_tile,satinwood_mimo,13_fill,27.3,0.0,6.6,7,1,51233,7148.6,"tile 39.312 x 64.800, spine 62.64 um; ratio 2.06; 86,607 um2; one V4 cut-spacing violation"
 tile_release_mutants,mimo_tile,function,,,,,,,,"tile bench as main bench: mutants 29 of 30 and 11 of 11 at a release; 9.40 mW on its workload; IR 0.51%"
+tile_ir_landings,mimo_tile,signoff,,,,,,,,"--only ir at each column's M7 landings: 0.263% to 0.273%; 0.2686% at the rule's tile (1,4)"

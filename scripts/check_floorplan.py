@@ -12,6 +12,7 @@ GRID_DBU = 144                  # 0.144 um at 1000 units per um
 STARTING_UTILIZATION = 0.62
 UTILIZATION_TOLERANCE = 0.015
 CHANNEL_MAX_UM = 12.0
+OUTLINE_RATIO = (1.9, 2.1)      # the top's die width over its height
 SLVT_SHARE_MAX = 0.28
 NOT_CELLS = ("TAPCELL", "FILLER", "DECAP")
 
@@ -100,7 +101,7 @@ def read_macro_sizes(paths):
 def read_settings(path):
     settings = {}
     for line in open(path):
-        match = re.match(r"^\s*([A-Z_]+)\s*:?=\s*(.*?)\s*$", line)
+        match = re.match(r"^\s*(?:export\s+)?([A-Z_]+)\s*:?=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
     return settings
@@ -350,10 +351,153 @@ def check_tiles(design, tile_master, tile_size, failures):
         print(f"row {row} strips and channels um: " + " ".join(f"{gap / units:.3f}" for gap, _ in gaps))
 
 
+# OUTLINE AND PIN EDGES
+
+def read_pin_shapes(path):
+    """{pin: [(x0, y0, x1, y1), ...]} of every signal pin's shapes, in the die's coordinates."""
+    text = open(path).read()
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
+    if not section:
+        raise CheckError(f"{path}: no PINS section")
+    shapes = {}
+    for statement in section.group(1).split(";"):
+        words = statement.split()
+        if not words or re.search(r"\+ USE (POWER|GROUND)", statement):
+            continue
+        name = words[1]
+        shapes[name] = []
+        for port in re.split(r"\+ PORT\b", statement):
+            rects = re.findall(r"\+ LAYER \w+ (?:MASK \d+ )?\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port)
+            placement = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", port)
+            if not rects and not placement:
+                continue
+            if not rects or not placement:
+                raise CheckError(f"{path}: pin {name} has a shape without a place or a place without a shape")
+            if placement.group(3) != "N":
+                raise CheckError(f"{path}: pin {name} is turned {placement.group(3)}, which is not read")
+            x, y = int(placement.group(1)), int(placement.group(2))
+            shapes[name] += [(x + int(a), y + int(b), x + int(c), y + int(d)) for a, b, c, d in rects]
+    return shapes
+
+
+def read_port_edges(path):
+    """{port: edge} from the Edge column of the port table in the Ports section."""
+    text = open(path).read()
+    section = re.search(r"^Ports\n-+\n(.*?)(?=^\S[^\n]*\n[-=~]+\n|\Z)", text, re.S | re.M)
+    if not section:
+        raise CheckError(f"{path}: no Ports section")
+    rows = []
+    for line in section.group(1).splitlines():
+        cell = re.match(r"^\s*(\* )?- (.*)$", line)
+        if cell:
+            if cell.group(1):
+                rows.append([])
+            elif not rows:
+                raise CheckError(f"{path}: unparsed port table line '{line}'")
+            rows[-1].append(cell.group(2).strip())
+    if not rows:
+        raise CheckError(f"{path}: the Ports section has no table")
+    header = [cell.lower() for cell in rows[0]]
+    if "port" not in header or "edge" not in header:
+        raise CheckError(f"{path}: the port table has no Port or Edge column")
+    edges = {}
+    for row in rows[1:]:
+        if len(row) != len(header):
+            raise CheckError(f"{path}: port table row {row[:1]} has {len(row)} cells, not {len(header)}")
+        edge = row[header.index("edge")]
+        if edge not in ("north", "south", "east", "west"):
+            raise CheckError(f"{path}: port table gives the edge '{edge}'")
+        names = re.findall(r"``(\w+)``", row[header.index("port")])
+        if not names:
+            raise CheckError(f"{path}: port table row without a port name: {row[0]}")
+        for name in names:
+            edges[name] = edge
+    return edges
+
+
+def touched_edges(design, rects):
+    x0, y0, x1, y1 = design["die"]
+    edges = set()
+    for left, bottom, right, top in rects:
+        if left < x0 or bottom < y0 or right > x1 or top > y1:
+            edges.add("outside the die")
+            continue
+        edges |= {edge for edge, touches in (("west", left == x0), ("east", right == x1),
+                                             ("south", bottom == y0), ("north", top == y1)) if touches}
+    return edges
+
+
+def check_pin_edges(design, shapes, wanted_edge, failures):
+    wrong = []
+    for name, rects in sorted(shapes.items()):
+        port = re.sub(r"\[\d+\]$", "", name)
+        wanted = wanted_edge(port)
+        if wanted is None:
+            failures.append(f"pin edges: {name} is not in the port table")
+            continue
+        seen = touched_edges(design, rects)
+        if wanted not in seen:
+            where = ("outside the die" if "outside the die" in seen else
+                     f"on the {' and '.join(sorted(seen))} edge" if seen else "on no edge")
+            wrong.append(f"{name} lies {where}, not on the {wanted} edge")
+    placed = sum(wanted_edge(re.sub(r"\[\d+\]$", "", name)) is not None for name in shapes) - len(wrong)
+    print(f"pin edges: {placed} of {len(shapes)} signal pins on their own edge")
+    for item in wrong[:10]:
+        failures.append(f"pin edges: {item}")
+    if len(wrong) > 10:
+        failures.append(f"pin edges: {len(wrong) - 10} more pins off their edge")
+
+
+def check_table_ports(shapes, edges, failures):
+    present = {re.sub(r"\[\d+\]$", "", name) for name in shapes}
+    for port in sorted(set(edges) - present):
+        failures.append(f"pin edges: port {port} of the port table has no pin in the layout")
+
+
+def flow_length(settings, name, units):
+    if name not in settings:
+        raise CheckError(f"the flow's settings give no {name}")
+    return round(float(settings[name]) * units)
+
+
+def check_outline(design, tile_master, tile_size, settings, failures):
+    """The die's aspect ratio, and the north strip, spine and south margin against the flow's settings."""
+    units = design["units"]
+    x0, y0, x1, y1 = design["die"]
+    ratio = (x1 - x0) / (y1 - y0)
+    print(f"outline {(x1 - x0) / units:.3f} x {(y1 - y0) / units:.3f} um, ratio {ratio:.3f}")
+    if not OUTLINE_RATIO[0] <= ratio <= OUTLINE_RATIO[1]:
+        failures.append(f"outline: width over height is {ratio:.3f}, outside {OUTLINE_RATIO[0]} to "
+                        f"{OUTLINE_RATIO[1]}")
+
+    height = round(tile_size[1] * units)
+    rows = {}
+    for name, item in design["components"].items():
+        match = re.match(r"u_tile_([12])_(\d)$", name)
+        if item["master"] == tile_master and match and item["location"]:
+            rows.setdefault(int(match.group(1)), {})[int(match.group(2))] = item["location"][1]
+    if sorted(rows) != [1, 2] or sorted(rows[1]) != sorted(rows[2]):
+        raise CheckError("the outline check needs both rows of tiles, column for column")
+    measured = [
+        ("NORTH_STRIP", "north strip", {column: y1 - (y + height) for column, y in rows[1].items()}),
+        ("SPINE_HEIGHT", "spine", {column: rows[1][column] - (y + height) for column, y in rows[2].items()}),
+        ("SOUTH_MARGIN", "south margin", {column: y - y0 for column, y in rows[2].items()}),
+    ]
+    for setting, label, spans in measured:
+        wanted = flow_length(settings, setting, units)
+        wrong = {}
+        for column, span in sorted(spans.items()):
+            if span != wanted:
+                wrong.setdefault(span, []).append(str(column))
+        for span, columns in sorted(wrong.items()):
+            failures.append(f"outline: the {label} is {span / units:.3f} um at columns {','.join(columns)}, "
+                            f"the flow's {setting} is {wanted / units:.3f} um")
+        print(f"{label} um: " + " ".join(f"{span / units:.3f}" for span in sorted(set(spans.values()))))
+
+
 # LEVELS
 
 TILE_PINS = [(r".*", "south")]
-TOP_PINS = [(r"in_", "west"), (r"out_", "east"), (r".*", "north")]
 
 
 def main():
@@ -362,6 +506,7 @@ def main():
     parser.add_argument("placed_def", help="the placed and stitched layout")
     parser.add_argument("--floorplan-def", help="the layout at the floorplan, after the scan swap (tile)")
     parser.add_argument("--tile-lef", default="build/mimo_tile/mimo_tile.lef")
+    parser.add_argument("--port-table", default="doc/interface.rst", help="the top's port table, with its edges")
     arguments = parser.parse_args()
 
     failures = []
@@ -391,12 +536,21 @@ def main():
         sizes = read_macro_sizes(sorted(glob.glob(os.path.join(PLATFORM_LEF, "asap7sc7p5t_28_*_1x_*.lef"))))
         check_utilization(start, sizes, core_area, failures)
     else:
-        check_pin_sides(design, TOP_PINS, failures)
         tile_size = read_macro_sizes([arguments.tile_lef]).get("mimo_tile")
         if tile_size is None:
             raise CheckError(f"{arguments.tile_lef}: no size for mimo_tile")
         check_tiles(design, "mimo_tile", tile_size, failures)
         check_chains(design, 20, {"mimo_tile": ("scan_in", "scan_out")}, failures)
+
+    shapes = read_pin_shapes(arguments.placed_def)
+    if arguments.level == "mimo_tile":
+        tile_edge = lambda port: next(side for pattern, side in TILE_PINS if re.match(pattern, port))
+        check_pin_edges(design, shapes, tile_edge, failures)
+    else:
+        edges = read_port_edges(arguments.port_table)
+        check_pin_edges(design, shapes, edges.get, failures)
+        check_table_ports(shapes, edges, failures)
+        check_outline(design, "mimo_tile", tile_size, settings, failures)
 
     for failure in failures:
         print(f"FAIL {failure}")
