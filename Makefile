@@ -398,16 +398,45 @@ signoff-top:
 
 # HAND-OFF
 # The views that chip integration takes for a level: GDS, LEF, Liberty at each
-# corner, the routed netlist, the extracted parasitics and the constraints.
+# corner, the routed netlist, the parasitics and the constraints of each mode
+# at each corner. Each corner's constraints give every port delay as a number,
+# so they need no helper. The timer sessions run OpenROAD, as the sign-off does.
 HANDOFF_DIR := build/handoff/$(LEVEL)
+HANDOFF_MODES := func shift
+HANDOFF_THREADS := 4
+timer = openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit $(1) > $(2) 2>&1 || { tail -3 $(2); exit 1; }
+
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1 while the
+# clock arc keeps its when condition, so in shift mode it leaves the registers
+# behind the clock gates unconstrained. The timer sessions read a run-time copy
+# of the kit's sequential library without that condition, as the sign-off does.
+TIMER_LIBERTY_DIR := build/timer_liberty
+corner_liberty = $(subst _SS_,_$(1)_,$(LIBERTY_LVT) $(LIBERTY_SLVT))
+timer_sequential = $(patsubst $(LIB_DIR)/%,$(TIMER_LIBERTY_DIR)/%,$(filter %.lib,$(call corner_liberty,$(1))))
+timer_liberty = $(call timer_sequential,$(1)) $(filter-out %.lib,$(call corner_liberty,$(1)))
+$(TIMER_LIBERTY_DIR)/%.lib: $(LIB_DIR)/%.lib
+	mkdir -p $(dir $@)
+	sed '/^ *when : "(ENA) + (!ENA \* SE)";$$/d' $< > $@
+	@test $$(grep -c "when : \"(ENA)" $<) -gt 0 && ! grep -q "when : \"(ENA)" $@
+
+define handoff_constraints
+	LIBERTY_FILES="$(call timer_liberty,$(1))" MACRO_LIBERTY="$(subst _SS.,_$(1).,$(MACRO_LIBERTY))" \
+	  DEF_IN=$(BUILD)/final.def SPEF_IN=$(HANDOFF_DIR)/$(LEVEL).spef SDC_FILE=constraints/$(LEVEL).$(2).sdc \
+	  HANDOFF_CORNER=$(1) SDC_OUT=$(HANDOFF_DIR)/$(LEVEL).$(2).$(1).sdc \
+	  $(call timer,flow/handoff_constraints.tcl,$(BUILD)/handoff_$(2)_$(1).log)
+
+endef
+
 .PHONY: handoff
-handoff: final gds views check-views
+handoff: final gds views $(foreach corner,$(VIEW_CORNERS),$(call timer_sequential,$(corner)))
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	cp $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/$(LEVEL).lef $(HANDOFF_DIR)/
 	cp $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(LEVEL)_$(corner).lib) $(HANDOFF_DIR)/
-	cp $(CHECK_DIR)/parasitics.spef $(HANDOFF_DIR)/$(LEVEL).spef
-	cp constraints/$(LEVEL).func.sdc constraints/$(LEVEL).shift.sdc $(HANDOFF_DIR)/
-	ls $(HANDOFF_DIR)
+	DEF_IN=$(BUILD)/final.def SPEF_OUT=$(HANDOFF_DIR)/$(LEVEL).spef \
+	  $(call timer,flow/handoff_parasitics.tcl,$(BUILD)/handoff_parasitics.log)
+	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(call handoff_constraints,$(corner),$(mode))))
+	@grep -h "^ARRIVAL" $(foreach corner,$(VIEW_CORNERS),$(BUILD)/handoff_func_$(corner).log)
+	@ls $(HANDOFF_DIR)
 
 # ECO
 # Repair of the routed layout where it misses timing, as a stage of its own. It
