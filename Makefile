@@ -427,7 +427,7 @@ define handoff_constraints
 
 endef
 
-.PHONY: handoff
+.PHONY: handoff handoff-read
 handoff: final gds views $(foreach corner,$(VIEW_CORNERS),$(call timer_sequential,$(corner)))
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	cp $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/$(LEVEL).lef $(HANDOFF_DIR)/
@@ -437,6 +437,25 @@ handoff: final gds views $(foreach corner,$(VIEW_CORNERS),$(call timer_sequentia
 	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(call handoff_constraints,$(corner),$(mode))))
 	@grep -h "^ARRIVAL" $(foreach corner,$(VIEW_CORNERS),$(BUILD)/handoff_func_$(corner).log)
 	@ls $(HANDOFF_DIR)
+
+# The hand-off folder read in a fresh session for each corner and mode, as
+# integration reads it: its netlist, parasitics and constraints, the kit's
+# cells, and the hand-off LEF and Liberty of the blocks that it places.
+READ_CORNERS := SS FF
+READ_DIR := build/handoff_read/$(LEVEL)
+define handoff_read
+	LIBERTY_FILES="$(call timer_liberty,$(1))" \
+	  BLOCK_LEFS="$(foreach block,$(BLACKBOXES),build/handoff/$(block)/$(block).lef)" \
+	  BLOCK_LIBERTY="$(foreach block,$(BLACKBOXES),build/handoff/$(block)/$(block)_$(1).lib)" \
+	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$(1) HANDOFF_MODE=$(2) READ_OUT=$(READ_DIR)/$(2)_$(1) \
+	  $(call timer,flow/handoff_read.tcl,$(READ_DIR)/$(2)_$(1).log)
+
+endef
+
+handoff-read: $(foreach corner,$(READ_CORNERS),$(call timer_sequential,$(corner)))
+	rm -rf $(READ_DIR) && mkdir -p $(READ_DIR)
+	$(foreach corner,$(READ_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(call handoff_read,$(corner),$(mode))))
+	@cat $(foreach corner,$(READ_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(READ_DIR)/$(mode)_$(corner).rpt))
 
 # ECO
 # Repair of the routed layout where it misses timing, as a stage of its own. It
