@@ -22,3 +22,5 @@ signoff_tile,mimo_tile,signoff,27.7,0.0,9.3,,0,11884,1677.7,"whole run, both mod
 signoff_top,satinwood_mimo,signoff,48.6,0.0,8.9,,0,45126,6504.5,"whole run, both modes, SS TT FF: SIGNOFF PASS; IR 0.64% from the M9 bumps"
 netlist_checks_final,satinwood_mimo,final,21.8,0.0,9.0,,,,,"flat with the 16 routed tiles; SS setup, FF hold; func; on the views 35.1 and 9.0"
 make_signoff_clean,both,signoff,48.6,0.0,8.9,,0,235270,,"fresh clone, one command, 27 minutes: SIGNOFF PASS at both levels and every own check"
+handoff_read,mimo_tile,handoff,27.7,0.0,9.3,,,,,"hand-off folder alone in fresh sessions, both modes at SS and FF; SS setup, FF hold; equal to signoff_tile within 0.001 ps"
+handoff_read,satinwood_mimo,handoff,48.6,0.0,8.9,,,,,"hand-off folder with the tile's LEF and Liberty, both modes at SS and FF; SS setup, FF hold; equal to signoff_top within 0.001 ps"
