@@ -1,9 +1,11 @@
 Satinwood-MIMO integration notes
 ================================
 
-The block is handed over as a hard macro, ``satinwood_mimo``, with the tile ``mimo_tile`` as its own
-signed-off macro inside it. ``make handoff LEVEL=mimo_tile`` and then ``make handoff
-LEVEL=satinwood_mimo`` gather each level's views in ``build/handoff``.
+The block is handed over as a hard macro, ``satinwood_mimo``, which holds 16 copies of the hardened
+tile ``mimo_tile``. The chip places the top only, and the tile's views come along for flows that open
+the top's layout. ``make handoff LEVEL=mimo_tile`` and then ``make handoff LEVEL=satinwood_mimo`` write
+each level's views to ``build/handoff/<level>``. The files and the figures below belong to the layouts
+of runs ``signoff_tile`` and ``signoff_top``, and each figure names the run that gave it.
 
 Views
 -----
@@ -13,53 +15,235 @@ Views
 
    * - View
      - File
-     - Notes
+     - How it is made
    * - layout
      - ``final.gds``
-     - the 16 tiles merged in, pins drawn on datatype 0 as well as 251
+     - the routed DEF merged with the kit's cell layouts and, at the top, the tile's GDS, with the
+       pin shapes copied from datatype 251 to datatype 0
    * - abstract
-     - ``satinwood_mimo.lef``
-     - 394.416 x 220.320 um, signals up to M7, supplies on M9
+     - ``<level>.lef``
+     - from the routed layout, with the layers in use blocked over the whole die
    * - timing
-     - ``satinwood_mimo_{SS,TT,FF}.lib``
-     - one session per corner, from constraints without the driving cell
+     - ``<level>_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - one session per corner, from the ``func`` constraints without the port drivers
    * - netlist
      - ``final.v``
-     - with the tiles as instances of ``mimo_tile``
+     - the routed netlist with all instances, fill and tap cells included, and the top's tiles as
+       instances of ``mimo_tile``
    * - parasitics
-     - ``satinwood_mimo.spef``
-     - extracted from the routed layout with the platform's rules
+     - ``<level>.spef``
+     - extracted from the routed DEF by OpenROAD with the kit's rules and via resistances, as the
+       sign-off extracts
    * - constraints
-     - ``satinwood_mimo.func.sdc``, ``satinwood_mimo.shift.sdc``
-     - in ps and fF; they source the sign-off command's helper for delays counted from the mean clock
-       arrival
+     - ``<level>.<mode>.<corner>.sdc``
+     - the ``func`` and ``shift`` constraints at SS, TT and FF, written from the routed layout
 
-Ports and timing
-----------------
+The top's outline is 394.416 x 220.320 um, with its signal pins on M4 to M7 and its supply pins on
+M9, and the tile's is 35.856 x 71.280 um, with its signal pins on M3 and M5 and its supply pins on M6
+(runs ``signoff_top`` and ``signoff_tile``). The kit's extraction rules hold one model, so one SPEF
+serves all three corners. The sign-off's
+files of the three corners are identical as well. The timing views model the ``func`` mode, with
+``scan_en`` at 0, and carry each clock's clock tree path, against which a chip's tree can balance.
 
-The ports are given in the interface specification. Samples enter on the west edge in sample order,
-symbols leave on the east edge, and the clocks, resets, ring and scan ports are on the north edge. The
-port budgets assume the CD compensation block abuts the west edge (input delay 320 ps) and carrier
-recovery takes the symbols with an output delay of 360 ps, both against the mean clock arrival at the
-block's port registers. Ring ports have 4 ns each way on ``ring_clk``.
+Constraints
+-----------
 
-The clock insertion to the block's port registers is about 349 ps at SS and 208 ps at FF, with 25.6 ps
-of skew over all the top's registers. The chip's clock tree balances against that insertion.
+The flow's constraints count each port budget from the mean clock arrival at the block's
+registers through a helper of the sign-off command. The hand-off files need nothing but the views and
+the kit. They were written from the routed layout, one session per mode and corner, and each holds one
+corner, which its first line names. Every port delay is a number of that corner. The timer counts a
+budget from the register nearest the mean arrival, at its late arrival for a ``-max`` delay and its
+early arrival for a ``-min`` delay, with the 5% derates. An input delay is therefore the budget plus
+that arrival, and an output delay the budget less it. Each file names its register and both arrivals
+in a comment. The clocks are propagated, and the exceptions keep their reasons.
+
+.. list-table:: Mean clock arrival at the registers, in ps (run ``handoff_read``)
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk`` at the top
+     - 351.6
+     - 261.4
+     - 210.5
+   * - ``ring_clk`` at the top
+     - 181.6
+     - 133.3
+     - 106.2
+   * - ``clk`` in the tile
+     - 142.9
+     - 104.6
+     - 82.8
+
+For example the samples' ``-max`` input delay at SS is 320 + 377.2 = 697.2 ps. The means equal those
+that the sign-off measured.
+
+The budgets in ``func`` mode, in ps, counted from the mean arrival of the clock given:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, max and min
+     - Output delay, max and min
+   * - ``in_vld``, ``in_x``, ``in_y``
+     - ``clk``
+     - 320, 0
+     - 
+   * - ``out_vld``, ``out_x``, ``out_y``
+     - ``clk``
+     - 
+     - 360, 0
+   * - ``scan_en``, ``scan_in[0]`` to ``[18]``, ``scan_out[0]`` to ``[18]``
+     - ``clk``
+     - 320, 0
+     - 360, 0
+   * - ``ring_id``, ``ring_i_*``, ``ring_o_*``
+     - ``ring_clk``
+     - 4,000, 0
+     - 4,000, 0
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - ``ring_clk``
+     - 320, 0
+     - 360, 0
+   * - ``rst_n``, ``ring_rst_n``
+     - none
+     - at most 909 to the synchronizers, no hold
+     - 
+
+The input budget assumes the CD compensation block abuts the west edge, and the output budget that
+carrier recovery takes the symbols. In ``shift`` mode both clocks run at 10 ns, ``scan_en`` is held at
+1, each port has 4,000 ps each way on the clock that it has in ``func`` mode, and the resets are
+bounded to 10 ns. Every input is driven by a ``BUFx4_ASAP7_75t_L`` and each output has 4 fF of load.
+The crossings between ``clk`` and ``ring_clk`` are bounded to one cycle of ``clk`` and have no hold
+check, because their handshakes hold the words.
+
+Inside the top, the tile's budgets count from the tile's mean arrival: 150 ps into the tile from
+the spine's registers, 150 ps for the symbols and 400 ps for the gradients, which pass the first adder
+of the tree before their register.
+
+We read the top's folder in a fresh OpenROAD session with only the tile's LEF and Liberty beside it
+(run ``handoff_read``). Setup and hold in both modes at SS and FF equal the sign-off's figures to within
+0.001 ps. OpenSTA passes no clock edge through the kit's clock gates while ``SE`` is held at 1, so in
+``shift`` mode it leaves the registers behind them unconstrained. The read therefore takes a run-time
+copy of the kit's sequential library without the ``when`` condition of the gate's clock arc, as the
+sign-off does. With the library as shipped, shift hold reads 2 to 14 ps too well.
+
+Pins
+----
+
+All signal pins of the top are on its west, east and north edges, in pairs on two layers at a step of
+0.192 um. The abstract gives their exact places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layers
+     - Pins, in order
+   * - west
+     - M4, M6
+     - ``in_vld``, then ``in_x[b]`` and ``in_y[b]`` side by side for b from 0 to 191, so the samples
+       run in sample order from south to north, centred on the spine
+   * - east
+     - M4, M6
+     - ``out_vld``, then ``out_x[b]`` and ``out_y[b]`` side by side for b from 0 to 127, in symbol
+       order from south to north, centred on the spine
+   * - north, above column k
+     - M5, M7
+     - ``scan_in[k]``, ``scan_out[k]``, ``scan_in[8+k]``, ``scan_out[8+k]``, for k from 0 to 7
+   * - north, centre
+     - M5, M7
+     - from west to east ``scan_en``, ``scan_in[19]``, ``ring_id``, ``ring_i_vld``, ``ring_i_cmd``,
+       ``ring_i_addr``, ``ring_i_data``, ``ring_rst_n``, ``ring_clk``, ``clk``, ``rst_n``,
+       ``ring_o_vld``, ``ring_o_cmd``, ``ring_o_addr``, ``ring_o_data``, ``scan_out[19]``
+   * - north, by thirds
+     - M5, M7
+     - ``scan_in[16+t]`` at the west end of third t and ``scan_out[16+t]`` at its east end, for t
+       from 0 to 2
+
+The south edge has no signal pin. The tile has all 399 of its signal pins on its south edge, on M3 and
+M5, with its inputs to the west, its clock at the centre and its outputs to the east.
+
+Clocks
+------
+
+Both clocks enter at the north centre and have separate trees. The chip's tree balances against the
+insertion to the top's registers. The figures come from the clock report on the final layouts (run
+``netlist_checks``), which reads the router's extraction. Its mean at the top's ``clk`` registers
+lies 2.5 ps below the one in the constraints.
+
+.. list-table:: Clock insertion, in ps, midway between the early and the late edge
+   :header-rows: 1
+
+   * - Sinks
+     - SS
+     - FF
+   * - ``clk``, the top's 6,918 registers
+     - 335 to 362
+     - 200 to 215
+   * - ``clk``, the 16 tiles' clock pins
+     - 204 to 221
+     - 125 to 135
+   * - ``clk``, inside the tiles from the pin
+     - 126 to 138
+     - 71 to 82
+   * - ``ring_clk``, the top's 184 registers
+     - 177 to 188
+     - 104 to 110
+
+Between the top's registers and the tile registers that they talk to, the skew is -19.7 to +16.2 ps at
+SS and -10.7 to +12.5 ps at FF. The sign-off gives 25.6 ps of skew over the top's registers (run
+``signoff_top``). TT was not measured by the clock report.
 
 Power
 -----
 
-VDD and VSS are fed at 64 bump pads of 16 um on M9, each rail's bumps 50.4 um apart. The static drop
-inside the block is 0.64% at the workload's 105 mW (TT), of the 2.0% that the top may take, and 0.27%
-in a tile, of its 1.0%. The chip's own grid and bumps come on top of that.
+VDD and VSS are fed only at 80 bump pads of 16 um on M9, 40 for each rail, in a checkerboard of 5 rows
+and 16 columns (the layout of run ``signoff_top``). Counted in um from the block's origin, the pad centres lie at x = 8.208 + 25.2 i
+(i from 0 to 15) and y = 9.36 + 50.4 j (j from 0 to 4), with VDD where i + j is even and VSS where it is
+odd. Each rail's pads are therefore 50.4 um apart along a row. The abstract gives each pad's supply pins
+as the pieces of the M9 straps beneath it. The M8 and M9 mesh has 1.6 um straps at a pitch of 10.08 um.
 
-Resets and configuration
-------------------------
+The specification's static drop of 3% is shared out as 2.0% for the top, from the bumps down to the
+tiles' M6 pins, and 1.0% for each tile. At 105 mW on the workload at TT the top drops 0.64% (run
+``signoff_top``) and a tile 0.27% (run ``signoff_tile``). Drop in the package and in the chip's grid
+is not counted.
 
-``rst_n`` must be held low for at least 64 ``clk`` cycles and ``ring_rst_n`` for at least 8 ``ring_clk``
-cycles, with both clocks running. After a core reset the ring sends its configuration to the core again,
-so software needs to rewrite nothing. The taps restart at the reset spike. ``ring_id`` gives the block's
-position on the ring and must be static.
+Resets
+------
+
+Both resets are active low and asynchronous to their clocks. Each is synchronized inside the block,
+and its clock must run throughout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Takes effect
+   * - ``rst_n``
+     - 64 ``clk`` cycles
+     - top logic at the 3rd ``clk`` edge, tiles at the 4th
+   * - ``ring_rst_n``
+     - 8 ``ring_clk`` cycles
+     - at the 3rd ``ring_clk`` edge
+
+Their order doesn't matter. Either may come alone or with the other, and after either ends the ring
+sends its whole configuration to the core again, so software rewrites nothing. The taps restart at
+the reset spike after a core reset. The interface specification, section "Resets", gives what each
+reset does.
+
+Configuration ring
+------------------
+
+The block is one node of a daisy-chained ring on ``ring_clk`` (100 MHz). It registers each word once
+and answers the requests addressed to it in the same ring cycle. ``ring_id`` gives its position and
+must be static. The word, the register map and the handshakes to the core are given in the interface
+specification, section "Configuration ring".
 
 Scan
 ----
@@ -68,3 +252,15 @@ There are 20 chains, all with their ports on the north edge. Chains 0 to 15 run 
 (1,336 flip-flops each), chains 16 to 18 through the top's ``clk`` registers (2,306 each), and chain 19
 through its ``ring_clk`` registers (184). Each chain holds one clock domain. ``scan_en`` is also the test
 enable of every clock gate. In shift mode both clocks run at 100 MHz.
+
+Limits of this release
+----------------------
+
+- The size is below the requirements' estimate: 235,270 placed cells in all against about 416,000.
+  The top's own logic is 29,590 cells at synthesis against the 16,000 planned, within the
+  specification's limit of 32,000.
+- The tile's control mutants reach the bar only with the tile's own bench, which does not count at a
+  release.
+- The correlation penalty is weak at the workload's signal level (R23 in the design review's table).
+- The timing views model the ``func`` mode only. The hand-off folders were read with OpenROAD's timer
+  alone, at SS and FF.
