@@ -245,14 +245,6 @@ and answers the requests addressed to it in the same ring cycle. ``ring_id`` giv
 must be static. The word, the register map and the handshakes to the core are given in the interface
 specification, section "Configuration ring".
 
-Scan
-----
-
-There are 20 chains, all with their ports on the north edge. Chains 0 to 15 run through the tiles
-(1,336 flip-flops each), chains 16 to 18 through the top's ``clk`` registers (2,306 each), and chain 19
-through its ``ring_clk`` registers (184). Each chain holds one clock domain. ``scan_en`` is also the test
-enable of every clock gate. In shift mode both clocks run at 100 MHz.
-
 Limits of this release
 ----------------------
 
@@ -264,3 +256,11 @@ Limits of this release
 - The correlation penalty is weak at the workload's signal level (R23 in the design review's table).
 - The timing views model the ``func`` mode only. The hand-off folders were read with OpenROAD's timer
   alone, at SS and FF.
+
+Scan
+----
+
+There are 20 chains, all with their ports on the north edge. Chains 0 to 15 run through the tiles
+(1,336 flip-flops each), chains 16 to 18 through the top's ``clk`` registers (2,306 each), and chain 19
+through its ``ring_clk`` registers (184). Each chain holds one clock domain. ``scan_en`` is also the test
+enable of every clock gate. In shift mode both clocks run at 100 MHz.
