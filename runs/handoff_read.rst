@@ -181,6 +181,8 @@ Checks seen to fail
 
 - A tile folder whose ``func`` SS constraints were the flow's own file: the read stops, since the file
   defines ``at_mean_arrival`` and so still sources the helper.
+- A tile folder whose ``func`` SS constraints lack ``set_propagated_clock``: the read stops on the
+  ideal clock ``clk``.
 - A tile folder whose SPEF lacks one net that drives a flip-flop: the read stops on one loaded net
   without parasitics.
 - The constraint writer on a copy of the tile's ``func`` constraints with one budget given as an
