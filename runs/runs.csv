@@ -27,3 +27,5 @@ tile_wide,mimo_tile,signoff slack,20.9,0.0,8.7,0,0,11718,1654.2,"outline 39.312 
 top_wide_tile,satinwood_mimo,13_fill,27.3,0.0,6.6,7,1,51233,7148.6,"tile 39.312 x 64.800, spine 62.64 um; ratio 2.06; 86,607 um2; one V4 cut-spacing violation"
 tile_release_mutants,mimo_tile,function,,,,,,,,"tile bench as main bench: mutants 29 of 30 and 11 of 11 at a release; 9.40 mW on its workload; IR 0.51%"
 tile_ir_landings,mimo_tile,signoff,,,,,,,,"--only ir at each column's M7 landings: 0.263% to 0.273%; 0.2686% at the rule's tile (1,4)"
+handoff_read,mimo_tile,handoff,27.7,0.0,9.3,,,,,"hand-off folder alone in fresh sessions, both modes at SS and FF; SS setup, FF hold; equal to signoff_tile within 0.001 ps"
+handoff_read,satinwood_mimo,handoff,48.6,0.0,8.9,,,,,"hand-off folder with the tile's LEF and Liberty, both modes at SS and FF; SS setup, FF hold; equal to signoff_top within 0.001 ps"
