@@ -98,6 +98,8 @@ $(BUILD)/$(2).odb: $(BUILD)/$(1).odb flow/$(SCRIPT_$(2)).tcl $(FLOW_COMMON)
 	$(STAGE_ENV_$(2)) STAGE_IN=$$< STAGE_OUT=$$(basename $$@) $$(call place_route,flow/$(SCRIPT_$(2)).tcl,$$(basename $$@).log)
 endef
 $(foreach i,2 3 4 5 6 7 8 9 10 11 12 13,$(eval $(call stage_rule,$(word $(shell expr $(i) - 1),$(STAGES)),$(word $(i),$(STAGES)))))
+# A level with hardened blocks stitches their chains into its own.
+$(BUILD)/6_scan_stitch.odb: $(MACRO_CHAINS)
 
 floorplan: $(BUILD)/4_scan_swap.odb
 place: $(BUILD)/8_detail_place.odb

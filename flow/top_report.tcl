@@ -83,10 +83,10 @@ puts $report [format "cell area %.1f um2" $area]
 puts $report [format "utilization of the top's rows %.1f %%" [expr {100.0 * $area / $row_area}]]
 
 # SCAN CHAINS
-# Chains 0 to 15 run from their ports through one tile each, and chains 16 to
-# 19 through the top's flip-flops. Each is traced through buffers and
-# inverters, every scan flip-flop must lie on one chain, and every port must
-# see the true bit.
+# Chains 0 to 15 run from their ports through a segment of the top's
+# flip-flops and then one tile each, and chains 16 to 19 through the top's
+# flip-flops alone. Each is traced through buffers and inverters, every scan
+# flip-flop must lie on one chain, and every port must see the true bit.
 proc next_on_chain {net} {
   set found {}
   set queue [list [list $net 0]]
@@ -150,7 +150,7 @@ for {set chain 0} {$chain < 20} {incr chain} {
   if {$target ne "scan_out\[$chain\]" || $polarity} {
     error "chain $chain reaches $target with polarity $polarity"
   }
-  if {($chain < 16) != ($tiles_on_chain == 1 && $length == 0)} {
+  if {($chain < 16) != ($tiles_on_chain == 1)} {
     error "chain $chain holds $tiles_on_chain tiles and $length flip-flops"
   }
   incr on_chains $length
