@@ -363,9 +363,14 @@ EARLY_INPUT ?= $(PLACED).def
 early:
 	signoff run signoff/$(LEVEL).toml --early $(EARLY_INPUT) --out build/signoff/early_$(LEVEL)
 
-# The placed layout against the floorplan and scan targets.
+# The placed layout against the floorplan and scan targets. SCAN_LISTING_FAULT
+# spoils a copy of the stitcher's listing here as well.
+FLOORPLAN_LISTING := $(if $(SCAN_LISTING_FAULT),$(BUILD)/floorplan_fault.chain,$(PLACED).chain)
 floorplan-check: $(PLACED).def
-	python3 scripts/check_floorplan.py $(LEVEL) $(PLACED).def --floorplan-def $(BUILD)/4_scan_swap.def
+	$(if $(SCAN_LISTING_FAULT),sed -f $(SCAN_LISTING_FAULT) $(PLACED).chain > $(FLOORPLAN_LISTING) \
+	  && ! cmp -s $(PLACED).chain $(FLOORPLAN_LISTING))
+	python3 scripts/check_floorplan.py $(LEVEL) $(PLACED).def --floorplan-def $(BUILD)/4_scan_swap.def \
+	  --listing $(FLOORPLAN_LISTING)
 
 # LANDING CHECKS
 # The sign-off's source, bench, coverage and mutant checks; the tile through

@@ -13,6 +13,7 @@ STARTING_UTILIZATION = 0.62
 UTILIZATION_TOLERANCE = 0.015
 CHANNEL_MAX_UM = 12.0
 SLVT_SHARE_MAX = 0.28
+CHAIN_EXCESS_MAX = 0.10         # a chain over the mean of its clock's chains
 NOT_CELLS = ("TAPCELL", "FILLER", "DECAP")
 
 
@@ -243,9 +244,9 @@ def trace_chains(design, pass_through):
     return chains
 
 
-def clock_root(design, instance, drivers_of_pin):
-    """The clock port that reaches a register, through clock gates and buffers."""
-    net_name = drivers_of_pin.get((instance, "CLK"))
+def clock_root(design, instance, drivers_of_pin, pin="CLK"):
+    """The clock port that reaches a register or a block, through clock gates and buffers."""
+    net_name = drivers_of_pin.get((instance, pin))
     seen = set()
     while net_name and net_name not in seen:
         seen.add(net_name)
@@ -282,7 +283,28 @@ def index_nets(design, sizes_of_macro_outputs):
     return pin_net
 
 
-def check_chains(design, expected, pass_through, failures):
+def read_listing(path):
+    """The stitcher's listing as {chain: [flip-flop, ...]}. A block's flip-flops
+    are named block/flip-flop."""
+    chains = {}
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if len(words) == 3:
+            words.insert(0, "0")
+        if len(words) != 4 or not words[0].isdigit() or not words[1].isdigit() or words[3] not in ("true", "inverted"):
+            raise CheckError(f"{path}:{number}: unreadable line: {line.strip()}")
+        chains.setdefault(int(words[0]), []).append(words[2].replace("\\", ""))
+    if not chains:
+        raise CheckError(f"{path} is empty")
+    return chains
+
+
+def chain_number(port):
+    match = re.search(r"\[(\d+)\]$", port)
+    return int(match.group(1)) if match else 0
+
+
+def check_chains(design, expected, pass_through, listing, failures):
     pin_net = index_nets(design, {"scan_out", "sym", "grd_vld", "sym_vld"})
     chains = trace_chains(design, pass_through)
     registers = {name for name, item in design["components"].items() if item["master"].startswith("SDFH")}
@@ -293,22 +315,64 @@ def check_chains(design, expected, pass_through, failures):
     if len(chains) != expected:
         failures.append(f"scan: {len(chains)} chains found, the plan has {expected}")
     on_chain = set()
-    for port, (members, end) in chains.items():
+    lengths = {}
+    for port, (members, end) in sorted(chains.items(), key=lambda item: chain_number(item[0])):
         wanted_end = port.replace("scan_in", "scan_out")
         if end != wanted_end:
             failures.append(f"scan: the chain from {port} ends at {end}, not {wanted_end}")
         flops = [member for member in members if member in registers]
+        blocks = [member for member in members if member not in registers]
         roots = {clock_root(design, member, pin_net) for member in flops}
+        roots |= {clock_root(design, member, pin_net, pass_through[design["components"][member]["master"]][2])
+                  for member in blocks}
         if len(roots) > 1 or None in roots:
             failures.append(f"scan: the chain from {port} mixes clocks {sorted(map(str, roots))}")
-        if flops and "first_stage" in flops[-1]:
-            failures.append(f"scan: the chain from {port} ends on a synchronizer's first stage")
-        print(f"chain {port} registers {len(flops)} blocks {len(members) - len(flops)} "
+        # The last register ahead of a block ends a segment as a chain's last ends the chain.
+        for index, member in enumerate(members):
+            last = index + 1 == len(members) or members[index + 1] in blocks
+            if member in registers and last and "first_stage" in member:
+                failures.append(f"scan: the chain from {port} has {member}, a synchronizer's first stage, "
+                                f"ahead of {members[index + 1] if index + 1 < len(members) else wanted_end}")
+
+        # The listing must hold the chain's registers in the layout's order and
+        # the blocks that the chain passes through. It gives the chain's length,
+        # flip-flops inside the blocks included.
+        listed = listing.get(chain_number(port))
+        if listed is None:
+            failures.append(f"scan: the chain from {port} is not in the listing")
+            continue
+        listed_flops = [name for name in listed if "/" not in name]
+        listed_blocks = list(dict.fromkeys(name.split("/")[0] for name in listed if "/" in name))
+        layout_flops = [name.replace("\\", "") for name in flops]
+        if listed_flops != layout_flops:
+            index = next((i for i, pair in enumerate(zip(listed_flops, layout_flops)) if pair[0] != pair[1]),
+                         min(len(listed_flops), len(layout_flops)))
+            failures.append(f"scan: the chain from {port} holds {len(layout_flops)} registers, the listing "
+                            f"{len(listed_flops)}, first apart at register {index + 1}")
+        if listed_blocks != [name.replace("\\", "") for name in blocks]:
+            failures.append(f"scan: the chain from {port} passes {blocks}, the listing {listed_blocks}")
+        if len(roots) == 1 and None not in roots:
+            lengths.setdefault(next(iter(roots)), {})[port] = len(listed)
+        print(f"chain {port} registers {len(flops)} blocks {len(blocks)} length {len(listed)} "
               f"clock {','.join(sorted(map(str, roots)))}")
         on_chain.update(flops)
     missing = registers - on_chain
     if missing:
         failures.append(f"scan: {len(missing)} scan flip-flops are on no chain, e.g. {sorted(missing)[0]}")
+
+    # BALANCE
+    # The longest chain sets the shift time of every pattern.
+    for clock, of_clock in sorted(lengths.items()):
+        mean = sum(of_clock.values()) / len(of_clock)
+        limit = mean * (1 + CHAIN_EXCESS_MAX)
+        longest = max(of_clock, key=of_clock.get)
+        print(f"clock {clock} chains {len(of_clock)} mean {mean:.1f} longest {of_clock[longest]} ({longest}) "
+              f"limit {limit:.1f}")
+        for port, length in of_clock.items():
+            if length > limit:
+                failures.append(f"scan: the chain from {port} holds {length} flip-flops, "
+                                f"{length / mean - 1:.1%} above the mean of the {clock} chains, "
+                                f"the plan allows {CHAIN_EXCESS_MAX:.0%}")
 
 
 def check_tiles(design, tile_master, tile_size, failures):
@@ -361,6 +425,7 @@ def main():
     parser.add_argument("level", choices=["mimo_tile", "satinwood_mimo"])
     parser.add_argument("placed_def", help="the placed and stitched layout")
     parser.add_argument("--floorplan-def", help="the layout at the floorplan, after the scan swap (tile)")
+    parser.add_argument("--listing", required=True, help="the stitcher's chain listing")
     parser.add_argument("--tile-lef", default="build/mimo_tile/mimo_tile.lef")
     arguments = parser.parse_args()
 
@@ -368,6 +433,7 @@ def main():
     limits = tomllib.load(open(f"signoff/{arguments.level}.limits.toml", "rb"))
     settings = read_settings(f"flow/{arguments.level}.mk")
     design = read_def(arguments.placed_def)
+    listing = read_listing(arguments.listing)
     unplaced = [name for name, item in design["components"].items() if item["location"] is None]
     if unplaced:
         failures.append(f"placement: {len(unplaced)} instances are not placed, e.g. {unplaced[0]}")
@@ -378,7 +444,7 @@ def main():
 
     if arguments.level == "mimo_tile":
         check_pin_sides(design, TILE_PINS, failures)
-        check_chains(design, 1, {}, failures)
+        check_chains(design, 1, {}, listing, failures)
         if not arguments.floorplan_def:
             raise CheckError("the tile needs --floorplan-def for its starting utilization")
         start = read_def(arguments.floorplan_def)
@@ -396,7 +462,7 @@ def main():
         if tile_size is None:
             raise CheckError(f"{arguments.tile_lef}: no size for mimo_tile")
         check_tiles(design, "mimo_tile", tile_size, failures)
-        check_chains(design, 20, {"mimo_tile": ("scan_in", "scan_out")}, failures)
+        check_chains(design, 20, {"mimo_tile": ("scan_in", "scan_out", "clk")}, listing, failures)
 
     for failure in failures:
         print(f"FAIL {failure}")
