@@ -204,8 +204,6 @@ def main():
         in_port, out_port = ("scan_in", "scan_out") if chain is None else (f"scan_in[{chain}]", f"scan_out[{chain}]")
         number = 0 if chain is None else chain
         listed = listing.get(number)
-        if listed is None and tile_chain is not None and number < 16:
-            listed = tile_listing
         if listed is None:
             problems.append(f"chain {number}: not in the listing {args.listing}")
             continue
@@ -215,15 +213,17 @@ def main():
             problems.append(str(error))
             traced = None
         if traced is not None:
-            if listed is tile_listing and traced:
-                instance = traced[0][0].split("/")[0]
-                listed = [(f"{instance}/{flop}", inverted) for flop, inverted in listed]
             compare(number, traced, listed, problems)
         # The simulation takes the listing's length, so a netlist that differs fails there too.
         lengths[number] = len(listed)
-        report.append(f"chain {number}: {len(listed)} flip-flops listed, "
+        # A chain through a tile lists the tile's flip-flops as tile/flip-flop,
+        # ahead of them the segment of the level's own.
+        tiles = list(dict.fromkeys(flop.split("/")[0] for flop, _ in listed if "/" in flop))
+        own = sum("/" not in flop for flop, _ in listed)
+        through = f", {own} of the level's own and {len(listed) - own} in {', '.join(tiles)}" if tiles else ""
+        report.append(f"chain {number}: {len(listed)} flip-flops listed{through}, "
                       f"{'untraced' if traced is None else str(len(traced)) + ' traced'}")
-    extra = sorted(set(listing) - set(lengths) - ({0} if tile_chain is not None else set()))
+    extra = sorted(set(listing) - set(lengths))
     if extra:
         problems.append(f"chains {extra} of the listing have no ports in the netlist")
     (out / "chains.txt").write_text("\n".join(report) + "\n")
