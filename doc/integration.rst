@@ -64,7 +64,28 @@ position on the ring and must be static.
 Scan
 ----
 
-There are 20 chains, all with their ports on the north edge. Chains 0 to 15 run through the tiles
-(1,336 flip-flops each), chains 16 to 18 through the top's ``clk`` registers (2,306 each), and chain 19
-through its ``ring_clk`` registers (184). Each chain holds one clock domain. ``scan_en`` is also the test
+There are 20 chains, all with their ports on the north edge. Each chain holds one clock domain, and
+every chain's scan output shows the true bit that entered its scan input. ``scan_en`` is also the test
 enable of every clock gate. In shift mode both clocks run at 100 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Contents
+     - Flip-flops
+   * - 0 to 15
+     - a segment of the top's ``clk`` registers near the tile, then tile (``r + 1``, ``k``) for chain
+       ``r * 8 + k``
+     - 1,490 each, 154 of them the top's
+   * - 16 to 18
+     - the rest of the top's ``clk`` registers, from west to east
+     - 1,484, 1,485 and 1,485
+   * - 19
+     - the top's ``ring_clk`` registers
+     - 184
+
+The counts are those of the current netlist at 1,336 flip-flops a tile. The flow sizes the segments at
+every stitch, so that the longest ``clk`` chain stays within 10% of the ``clk`` chains' mean, and the
+counts move with the netlist. The stitcher's listing gives every chain's flip-flops in shift order and
+the polarity that each one holds, the tiles' flip-flops named through their tile instance.

@@ -370,7 +370,7 @@ executed, and an action or snapshot that needs the core waits for ``STATUS.CORE_
 Scan
 ----
 
-``scan_en`` high shifts every chain by one bit per clock edge. Chains 0 to 15 run through the tiles,
-chain ``r * 8 + k`` through tile (``r + 1``, ``k``). Chains 16 to 18 hold the top's ``clk`` registers and
-chain 19 its ``ring_clk`` registers. Each chain holds registers of one clock. In functional use
+``scan_en`` high shifts every chain by one bit per clock edge. Chains 0 to 15 run through some of the
+top's ``clk`` registers and then a tile, chain ``r * 8 + k`` through tile (``r + 1``, ``k``). Chains 16 to
+18 hold the rest of the top's ``clk`` registers and chain 19 its ``ring_clk`` registers. Each chain holds registers of one clock. In functional use
 ``scan_en`` is 0.

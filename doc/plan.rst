@@ -456,9 +456,13 @@ Scan
 ----
 
 Every flip-flop is a scan flip-flop, swapped and stitched by the flow after placement. Each tile has one
-chain. The top has three chains of ``clk`` registers and one of ``ring_clk`` registers. All chains come
-out at the north edge. No chain ends on a synchronizer's first stage. In ``shift`` mode both clocks run at
-100 MHz and ``scan_en`` is held at 1.
+chain. The top has 20 chains, all with their ports on the north edge. Chain ``r * 8 + k`` runs through a
+segment of the top's ``clk`` registers near tile (``r + 1``, ``k``) and then through the tile's chain.
+Chains 16 to 18 hold the rest of the top's ``clk`` registers, and chain 19 holds its ``ring_clk``
+registers. The longest chain sets the shift time of every pattern, so no ``clk`` chain may be more than
+10% longer than the mean of the ``clk`` chains. The stitcher sizes the segments from the flip-flop counts
+that it finds, so they follow the netlist and the tile. No chain, and no segment ahead of a tile, ends on
+a synchronizer's first stage. In ``shift`` mode both clocks run at 100 MHz and ``scan_en`` is held at 1.
 
 Floorplan
 ---------

@@ -18,7 +18,7 @@ sdc = ["constraints/satinwood_mimo.shift.sdc"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps every flip-flop for SDFH and stitches the top's four chains after placement"
+reason = "the flow swaps every flip-flop for SDFH and stitches the top's flip-flops into its 20 chains after placement"
 
 # The scan ports idle in functional mode and are timed like the samples and symbols.
 [[timing.port]]
