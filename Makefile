@@ -346,13 +346,20 @@ check-placed: $(PLACED).odb flow/check_placed.tcl
 	@echo "placed check $(LEVEL): PASS"
 
 # The stitched netlist against the RTL, with scan_en at 0 and the scan outputs
-# left out of both.
+# left out of both. A hardened block's scan_in is left open in both, and in the
+# synthesis stages that guide the proof, since the top's chains feed it from
+# their own flip-flops where the RTL wires a port. The block's own proof shows
+# that it never reads scan_in with scan_en at 0.
+OPEN_BLOCK_PINS := $(addsuffix .scan_in,$(BLACKBOXES))
 equiv-placed: $(PLACED).odb flow/write_netlist.tcl
 	rm -rf $(BUILD)/equiv_placed && mkdir -p $(BUILD)/equiv_placed/in
 	STAGE_IN=$< STAGE_OUT=$(BUILD)/equiv_placed/placed $(call place_route,flow/write_netlist.tcl,$(BUILD)/equiv_placed/write.log)
-	python3 scripts/drop_ports.py $(BUILD)/equiv_placed/placed.v $(BUILD)/equiv_placed/in/net.v scan_out
+	python3 scripts/drop_ports.py $(BUILD)/equiv_placed/placed.v $(BUILD)/equiv_placed/in/net.v scan_out \
+	  $(addprefix --open ,$(OPEN_BLOCK_PINS))
 	$(call reference,$(LEVEL),$(RTL_FILES),$(BUILD)/equiv_placed/in/ref.v,$(LIBERTY_FILES),$(BLACKBOXES),scan_out)
 	cp -r $(BUILD)/stages $(BUILD)/equiv_placed/in/stages
+	$(if $(OPEN_BLOCK_PINS),for netlist in $(BUILD)/equiv_placed/in/ref.v $(BUILD)/equiv_placed/in/stages/*.v; do \
+	  python3 scripts/drop_ports.py $$netlist $$netlist $(addprefix --open ,$(OPEN_BLOCK_PINS)) > /dev/null || exit 1; done)
 	$(call equivalence,$(BUILD)/equiv_placed,$(LEVEL),$(LIBERTY_FILES),$(CLOCKS)) \
 	  || { tail -5 $(BUILD)/equiv_placed/equiv.log; exit 1; }
 	@tail -1 $(BUILD)/equiv_placed/equiv.log
