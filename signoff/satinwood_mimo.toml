@@ -15,10 +15,10 @@ name = "shift"
 sdc = ["constraints/satinwood_mimo.shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "mimo_tile/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps every flip-flop for SDFH and stitches the top's flip-flops into its 20 chains after placement"
+reason = "the flow swaps every flip-flop for SDFH and stitches the top's flip-flops into its 20 chains after placement; each tile's scan_in then comes from a segment of the top's flip-flops where the RTL wires a port, and the tile's own proof shows that it does not read scan_in with scan_en at 0"
 
 # The scan ports idle in functional mode and are timed like the samples and symbols.
 [[timing.port]]
