@@ -243,8 +243,8 @@ proc true_bit_driver {name members input output} {
 }
 
 # A segment ahead of a tile must not end on a flip-flop that also feeds that
-# tile, because the tile's timing model cannot know that two of its inputs
-# then switch as one.
+# tile. The tile's timing view takes its inputs as independent, and two of
+# them would then carry the output of one register.
 proc ends_well {inst tile} {
   if {[string match *first_stage* [$inst getName]]} {
     return 0
