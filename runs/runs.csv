@@ -22,3 +22,4 @@ signoff_tile,mimo_tile,signoff,27.7,0.0,9.3,,0,11884,1677.7,"whole run, both mod
 signoff_top,satinwood_mimo,signoff,48.6,0.0,8.9,,0,45126,6504.5,"whole run, both modes, SS TT FF: SIGNOFF PASS; IR 0.64% from the M9 bumps"
 netlist_checks_final,satinwood_mimo,final,21.8,0.0,9.0,,,,,"flat with the 16 routed tiles; SS setup, FF hold; func; on the views 35.1 and 9.0"
 make_signoff_clean,both,signoff,48.6,0.0,8.9,,0,235270,,"fresh clone, one command, 27 minutes: SIGNOFF PASS at both levels and every own check"
+top_scan_balance,satinwood_mimo,8_detail_place,-1.8,-1.8,21.2,,,44457,6565.8,"clk chains 1484 to 1490, longest from 2306; ideal clocks; slow corner; func; the cached layout re-timed gives the same"
