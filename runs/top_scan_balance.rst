@@ -14,9 +14,9 @@ Fix
 
 The stitcher reads the tile's chain listing, counts the top's ``clk`` registers and the tiles, and finds
 each tile's chain by tracing its ``scan_in`` back to a port. The tile's pin leaves that net, and the
-buffers that global placement had put on it are removed. Each tile chain then gets a segment of the top's registers
-ahead of the tile, as many as bring it to the mean (rounded up), and the rest fill chains 16 to 18 as
-before. The tiles take turns at the free register nearest to their ``scan_in`` pin, so a segment lies
+buffers that global placement had put on it are removed. Each tile chain then gets a segment of the
+top's registers ahead of the tile, as many as bring it to the mean (rounded up), and the rest fill
+chains 16 to 18 as before. The tiles take turns at the free register nearest to their ``scan_in`` pin, so a segment lies
 in the spine next to its tile, 7 to 36 um wide. A buffer, or an inverter after an odd segment, drives the
 tile's ``scan_in`` with the true bit. No segment ends on a synchronizer's first stage or on a register
 that also feeds its own tile, since the tile's timing view takes its inputs as independent. The first
