@@ -29,3 +29,4 @@ tile_release_mutants,mimo_tile,function,,,,,,,,"tile bench as main bench: mutant
 tile_ir_landings,mimo_tile,signoff,,,,,,,,"--only ir at each column's M7 landings: 0.263% to 0.273%; 0.2686% at the rule's tile (1,4)"
 handoff_read,mimo_tile,handoff,27.7,0.0,9.3,,,,,"hand-off folder alone in fresh sessions, both modes at SS and FF; SS setup, FF hold; equal to signoff_tile within 0.001 ps"
 handoff_read,satinwood_mimo,handoff,48.6,0.0,8.9,,,,,"hand-off folder with the tile's LEF and Liberty, both modes at SS and FF; SS setup, FF hold; equal to signoff_top within 0.001 ps"
+top_scan_balance,satinwood_mimo,8_detail_place,-1.8,-1.8,21.2,,,44457,6565.8,"clk chains 1484 to 1490, longest from 2306; ideal clocks; slow corner; func; the cached layout re-timed gives the same"
