@@ -23,7 +23,9 @@ foreach inst [$block getInsts] {
 # The correlation holds over a quarter of the top's cells. Spread over two
 # columns, its own wide products crossed a cut by the hundred, so it is
 # placed whole in one column, its logic with its registers. A gate belongs
-# to the unit whose registers most of its loads lead to.
+# to the unit whose registers most of its loads lead to. The penalty's output
+# registers and their shift logic stay outside, so that they can sit between
+# the fence and the accumulators that they drive at the centre.
 proc owner {inst} {
   global owners
   if {[dict exists $owners $inst]} {
@@ -62,6 +64,8 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set master_name [[$inst getMaster] getName]
   if {[string match TAPCELL* $master_name] || $master_name eq "mimo_tile"} {
+    dict set owners $inst other
+  } elseif {[regexp {^u_correlation\.(penalty|penalty_select)\\?\[} $name]} {
     dict set owners $inst other
   } elseif {[string match u_correlation.* $name]} {
     dict set owners $inst correlation
