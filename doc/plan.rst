@@ -494,10 +494,11 @@ Tile
 ~~~~
 
 The tile's outline follows from its synthesis at ``N_TAPS = 4``: 10,148 cells and 1,336 flip-flops in
-1,409.1 um\ :sup:`2`. Swapping every flip-flop for its scan twin adds 97.4 um\ :sup:`2`. At the
-starting utilization of 62%, twice as tall as wide, the core is 648 sites by 260 rows (34.992 x 70.200
-um), and the cells fill 61.3% of it. A margin of 0.432 um at each side and 0.54 um at top and bottom puts
-the outline on the 0.144 um grid.
+1,409.1 um\ :sup:`2`. Swapping every flip-flop for its scan twin adds 97.4 um\ :sup:`2`. The cells fill
+62% of the core at the start, and the outline's shape is chosen for the top's: 30 row pairs tall, so that
+two rows of tiles and the spine leave the top about twice as wide as tall within its area goal. The core
+is 712 sites by 236 rows (38.448 x 63.720 um), and the cells fill 61.5% of it. A margin of 0.432 um at
+each side and 0.54 um at top and bottom puts the outline on the 0.144 um grid.
 
 .. list-table::
    :header-rows: 1
@@ -506,16 +507,16 @@ the outline on the 0.144 um grid.
      - Value
      - Reason
    * - tile outline
-     - 35.856 x 71.280 um
-     - 249 and 495 steps of 0.144 um
+     - 39.312 x 64.800 um, 2,547 um\ :sup:`2`
+     - 273 and 450 steps of 0.144 um, within the goal of 2,556 um\ :sup:`2`
    * - core
-     - 648 sites by 260 rows
+     - 712 sites by 236 rows
      - an even number of rows, so a tile flipped MX keeps its rails
    * - starting utilization
-     - 61.3%
+     - 61.5%
      - the specification's 62%, rounded to whole sites and row pairs
    * - utilization after routing
-     - 68.9%
+     - 67.5%
      - port buffers, the clock tree and repair
 
 Widths step by 0.432 um and heights by 2.16 um, the least steps that lie on the 0.144 um grid shared by
@@ -527,7 +528,7 @@ of that, so the outline, the column pitch and the top's width shrink with it.
 
 All 399 signal pins of the tile lie on its south edge, the edge that faces the spine. Row 2 is flipped
 MX, so its pins face the spine from above. The pins alternate between M3 and M5 in pairs, one pair every
-0.144 um, and take 28.8 um of the 35.9 um edge, centred. From west to east they follow the data flow:
+0.144 um, and take 28.7 um of the 39.3 um edge, centred. From west to east they follow the data flow:
 reset and configuration, the taps, the windows, the clock at the middle, then the symbol and the
 gradients, with the scan ports at the two ends.
 
@@ -544,29 +545,37 @@ Top
      north strip 10.8 um: clk, rst_n, ring and scan ports and their registers
     +----+--------+----+--------+--  ...  --+--------+----+
     | W  | tile   | ch | tile   |           | tile   | E  |
-    |    | (1,0)  |    | (1,1)  |   row 1   | (1,7)  |    |   71.28 um, R0, pins face down
+    |    | (1,0)  |    | (1,1)  |   row 1   | (1,7)  |    |   64.8 um, R0, pins face down
     |    +--------+----+--------+--  ...  --+--------+    |
-    |    |  spine 64.8 um: windows, tree, accumulators,   |
+    |    |  spine 62.64 um: windows, tree, accumulators,  |
     |    |  correlation (column 5), broadcast, ring, CDC  |
     |    +--------+----+--------+--  ...  --+--------+    |
-    |    | tile   |    | tile   |   row 2   | tile   |    |   71.28 um, MX, pins face up
+    |    | tile   |    | tile   |   row 2   | tile   |    |   64.8 um, MX, pins face up
     |    | (2,0)  |    | (2,1)  |           | (2,7)  |    |
     +----+--------+----+--------+--  ...  --+--------+----+
      south margin 2.16 um
 
-The outline is 394.416 x 220.320 um. Column k holds tiles (1, k) and (2, k), so the window overlap between
-neighbouring symbols stays between neighbouring columns. The channels between tiles and the west and
-east strips are 11.952 um, at most the specification's 12 um, and the column pitch is 47.808 um. The
-samples enter on the west edge in sample order, the symbols leave on the east edge, and the clock, reset,
-ring and scan ports are on the north edge. The top's own cells are placed in the spine and the strips
-only, behind placement blockages over the tiles and their 1.08 um halos.
+The outline is 422.064 x 205.200 um, 86,607 um\ :sup:`2` against the goal of 86,900, and 2.06 times as
+wide as tall. Column k holds tiles (1, k) and (2, k), so the window overlap between neighbouring symbols
+stays between neighbouring columns. The channels between tiles and the west and east strips are 11.952
+um, at most the specification's 12 um, and the column pitch is 51.264 um. The samples enter on the west
+edge in sample order, the symbols leave on the east edge, and the clock, reset, ring and scan ports are on
+the north edge. The top's own cells are placed in the spine and the strips only, behind placement
+blockages over the tiles and their 1.08 um halos.
+
+The width is set by eight columns of tiles and nine channels and strips, so the ratio can only come from
+the height. With the first tile of 35.856 x 71.280 um, a ratio of 1.9 needs a spine of at most 51.84 um,
+which overflowed at global route (the record of run ``top_outline_ratio``). The wider, shorter tile keeps
+its area and its utilization, widens the top to 422 um, and leaves room for a spine of 62.64 um, the
+tallest that keeps the top within its area goal.
 
 Spine height
 ~~~~~~~~~~~~
 
 All east-west traffic between the columns runs in the spine, because the tiles obstruct M1 to M6 and M7
-runs north-south. It may take at most half of the horizontal tracks. Net of the top's own rails and
-straps, M2, M4 and M6 give about 56 tracks per um, so the spine carries 28 signals per um of its height.
+runs north-south. Net of the top's own rails and straps, M2, M4 and M6 give about 62 tracks per um. We
+planned at half of them, but the spine's height is proved by routing: global route with no overflow that
+the detailed router can't absorb, then a clean detailed route.
 
 The signals at each boundary between columns follow the data flow, and each crosses a cut once. The
 input registers at the west edge feed the window registers of every column, so the samples that columns
@@ -653,15 +662,16 @@ parts. The broadcast bus holds the four tap sets of the two rows, 256 bits.
 
 The count alone does not size the spine. Placed, a net across a cut takes 1.3 to 1.5 horizontal tracks
 at the cut, because the wires of the cells beside it share the tracks, and the centre's own units lie on
-both sides of the centre cut. The correlation sets the second bound. With its logic it holds 1,733
+both sides of the centre cut. The correlation sets the second bound. With its logic it holds about 2,100
 um\ :sup:`2`, over a quarter of the top's cells, and spread over two columns its own products crossed a
-cut by the hundred. It is therefore fenced whole into column 5, at 70% of the rows and 42.6 um wide
-within the 47.8 um column pitch, and 2.16 um at each tile edge is left to the tiles' pins.
+cut by the hundred. It is therefore fenced whole into column 5, at 70% of the rows, and 2.16 um at each
+tile edge is left to the tiles' pins. Its output registers, which drive the accumulators at the centre,
+stay outside the fence.
 
-At 62.6 horizontal tracks per um of spine, the centre cut, which carries the most at 1,279 nets on 1,890
-tracks, needs 60.4 um at half use. The correlation's fence needs 58.3 um of rows, and 64.8 um with its
-clearances and the halos, which binds. The spine is 64.8 um (240 rows). With tiles of 35.856 x 71.280 um, channels and side strips of
-11.952 um and a north strip of 10.8 um, the outline is 394.416 x 220.320 um, 1.79 times as wide as tall.
+The spine is 62.64 um (232 rows), the tallest that the area goal leaves: 86,900 um\ :sup:`2` over the
+width of 422.064 um allows 205.9 um of height, and the tiles, the north strip and the south margin take
+142.56 um of it. With the fences, the centre cut uses 56.6% of its tracks at placement, and the top
+routed (record of run ``top_outline_ratio``). A spine of 51.84 um with the first tile did not.
 
 Spine at placement
 ~~~~~~~~~~~~~~~~~~
