@@ -179,7 +179,8 @@ class Core:
     Its update is written at the edge that ends cycle u = c + 13.
 
     The tiles register their configuration inputs, so their fields are looked up one cycle after the
-    cycle of the stage that uses them. MU, BETA and PENALTY are looked up two cycles before the update.
+    cycle of the stage that uses them. MU, BETA and PENALTY, and ERROR_SHIFT for the penalty's shift, are
+    looked up two cycles before the update. The CMA error takes ERROR_SHIFT at its own stage.
     """
 
     def __init__(self, n_taps, config, accumulators=None):
@@ -285,13 +286,18 @@ class Core:
 
         # Correlation and penalty, stages 8 to 13
         leak = self.config_at(c + 7).leak
+        r = list(self.rho)
         for index, lag in enumerate((-1, 0, 1)):
             correlation = cmul(y_x[4], conj(y_y[4 - lag]))
             self.rho[index] = csat(cadd(self.rho[index], crnd(csub(correlation, self.rho[index]), leak)), 16)
-        r = [csat(crnd(rho, 4), 8) for rho in self.rho]
         tap = self.penalty_tap
         terms = self.penalty_terms(tap, windows_x, windows_y, y_x, y_y)
-        penalty = csat(crnd(csum(cmul(r_d, term) for r_d, term in zip(r, terms)), 9), 16)
+        penalty_sum = csum(cmul(r_d, term) for r_d, term in zip(r, terms))
+        shift_config = self.config_at(c + 11)
+        mu = shift_config.mu_co if tap < n_taps else shift_config.mu_cr
+        penalty = (0, 0)
+        if shift_config.penalty:
+            penalty = csat(crnd(penalty_sum, shift_config.error_shift + mu + shift_config.beta), 16)
         self.penalty_tap = (tap + 1) % (2 * n_taps)
 
         # Gradient valid formed in the tile at stage 8, update at the edge that ends c + 13
@@ -299,7 +305,7 @@ class Core:
         self.pending[c + 13] = (gradient_valid, totals_xx + totals_xy, tap, penalty)
         self.trace.append({"cycle": c, "accumulators": list(self.accumulators), "y_x": y_x, "y_y": y_y, "errors": errors_x + errors_y,
                            "gradients": gradients, "totals": totals_xx + totals_xy, "rho": list(self.rho),
-                           "tap": tap, "penalty": penalty})
+                           "tap": tap, "penalty_sum": penalty_sum, "penalty": penalty})
 
     def update_accumulators(self):
         c = self.cycle
@@ -312,12 +318,11 @@ class Core:
             return
         _, totals, tap, penalty = pending
         mu_config = self.config_at(c - 2)
-        penalty_config = self.config_at(c - 2)
         for index in range(2 * self.n_taps):
             mu = mu_config.mu_co if index < self.n_taps else mu_config.mu_cr
             step = crnd(totals[index], mu)
-            if penalty_config.penalty and index == tap:
-                step = csub(step, crnd(penalty, penalty_config.beta))
+            if index == tap:
+                step = csub(step, penalty)
             self.accumulators[index] = csat(cadd(self.accumulators[index], step), 16)
 
     def step(self, valid, samples_x=None, samples_y=None):

@@ -6,8 +6,11 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
 
 import gen_cases
 import satinwood_model
-from satinwood_model import (Core, CoreConfig, CTRL, MODULUS, ERROR_SHIFT, STEP, TAP_WRITE, cmul, csat, cma_error, conj, cneg, fir, partial_gradients,
-                             rnd, row_taps, sat, spike, tap_in_use)
+from satinwood_model import (Core, CoreConfig, CTRL, MODULUS, ERROR_SHIFT, STEP, TAP_WRITE, cadd, cmul, cma_error, conj,
+                             cneg, crnd, csat, csub, fir, partial_gradients, rnd, row_taps, sat, spike, tap_in_use)
+
+ADAPT = gen_cases.ADAPT
+PENALTY = gen_cases.PENALTY
 
 
 # ROUNDING AND SATURATION
@@ -150,13 +153,150 @@ def test_tile_configuration_is_one_cycle_late():
     assert first == 53
 
 
-def test_penalty_acts_below_the_old_dead_zone():
-    # rho_0 settles near -100, where a shift of 8 would give r_0 = 0 and no penalty. Both terms of T_xy
-    # cancel for this input, so only the h_xx taps get a penalty.
-    vectors = gen_cases.all_valid([gen_cases.constant_vector((10, 0), (-10, 0))] * 100)
-    core = Core(3, CoreConfig({CTRL: 2, STEP: gen_cases.step_register(6, 6, 0, 2)})).run(vectors)
-    assert -128 < core.trace[-1]["rho"][1][0] < -64
-    assert all((t["penalty"] != (0, 0)) == (t["tap"] < 3) for t in core.trace[20:])
+# PENALTY
+
+def constant_penalty_core(x, y, registers, accumulators=None, count=12):
+    vectors = gen_cases.all_valid([gen_cases.constant_vector(x, y)] * count)
+    return Core(3, CoreConfig(registers), accumulators).run(vectors)
+
+
+def hand_terms(tap, x, y, y_x, y_y):
+    """T[tap]_d of a constant vector, equal at every lag."""
+    if tap < 3:
+        return cadd(cmul(conj(x), y_y), cmul(conj(y_x), y))
+    return csub(cmul(conj(y), y_y), cmul(conj(y_x), x))
+
+
+def test_penalty_uses_the_average_before_the_update():
+    # Cross taps make rho complex, and LEAK 2 moves it on every vector
+    x = (17, -9)
+    y = (-6, 13)
+    accumulators = spike(3)
+    accumulators[4] = (40 * 256, -24 * 256)
+    registers = {CTRL: PENALTY, ERROR_SHIFT: 0, STEP: gen_cases.step_register(0, 0, 0, 2)}
+    core = constant_penalty_core(x, y, registers, accumulators)
+    assert core.trace[0]["penalty_sum"] == (0, 0)
+    before = (0, 0)
+    moved = 0
+    for t in core.trace:
+        term = hand_terms(t["tap"], x, y, t["y_x"][4], t["y_y"][4])
+        assert len(set(t["rho"])) == 1
+        assert t["penalty_sum"] == cmul((3 * before[0], 3 * before[1]), term)
+        moved += t["rho"][1] != before
+        before = t["rho"][1]
+    assert moved > 6
+
+
+def test_penalty_sum_has_no_dead_zone():
+    # X and Y are opposed, so rho_0 = yx conj(yy) settles near -98 and both terms of T_xy cancel. T_xx is
+    # -200 at every lag, and a shift of 12 still leaves a step of 14.
+    registers = {CTRL: PENALTY, STEP: gen_cases.step_register(6, 6, 0, 2)}
+    core = constant_penalty_core((10, 0), (-10, 0), registers, count=100)
+    assert core.trace[-1]["rho"][1] == (-98, 0)
+    for before, t in zip(core.trace, core.trace[1:]):
+        expected = -600 * before["rho"][1][0] if t["tap"] < 3 else 0
+        assert t["penalty_sum"] == (expected, 0)
+    assert all(t["penalty"] == ((14, 0) if t["tap"] < 3 else (0, 0)) for t in core.trace[60:])
+
+
+def test_penalty_shift_is_error_shift_plus_step_plus_beta():
+    # MU_CO and MU_CR differ, so a tap shifted by the other tap's step gives another p
+    x = (17, -9)
+    y = (-6, 13)
+    accumulators = spike(3)
+    accumulators[4] = (40 * 256, -24 * 256)
+    other_step = 0
+    for error_shift, mu_co, mu_cr, beta in ((0, 1, 5, 3), (4, 5, 1, 0), (2, 0, 3, 6), (7, 2, 2, 2)):
+        registers = {CTRL: PENALTY, ERROR_SHIFT: error_shift, STEP: gen_cases.step_register(mu_co, mu_cr, beta, 2)}
+        core = constant_penalty_core(x, y, registers, accumulators)
+        for t in core.trace[1:]:
+            mu, other = (mu_co, mu_cr) if t["tap"] < 3 else (mu_cr, mu_co)
+            penalty_sum = t["penalty_sum"]
+            assert penalty_sum != (0, 0)
+            assert t["penalty"] == csat(crnd(penalty_sum, error_shift + mu + beta), 16)
+            other_step += t["penalty"] != csat(crnd(penalty_sum, error_shift + other + beta), 16)
+    assert other_step > 20
+
+
+def test_penalty_clear_gives_no_step():
+    x = (17, -9)
+    y = (-6, 13)
+    accumulators = spike(3)
+    accumulators[4] = (40 * 256, -24 * 256)
+    core = constant_penalty_core(x, y, {CTRL: 0, ERROR_SHIFT: 0, STEP: gen_cases.step_register(0, 0, 0, 2)},
+                                 accumulators)
+    assert all(t["penalty"] == (0, 0) for t in core.trace)
+    assert any(t["penalty_sum"] != (0, 0) for t in core.trace)
+
+
+def full_scale_penalty_core(error_shift, mu, beta):
+    # Full-scale samples through taps at 127 saturate every output, and LEAK 0 makes rho the last product
+    accumulators = [(0x7F00, 0x7F00)] * 6
+    registers = {CTRL: PENALTY, ERROR_SHIFT: error_shift, STEP: gen_cases.step_register(mu, mu, beta, 0)}
+    return constant_penalty_core((-32, -32), (-32, 31), registers, accumulators, count=8)
+
+
+def test_penalty_shift_of_33_or_more_gives_zero():
+    for error_shift, mu, beta in ((22, 11, 0), (23, 11, 0), (22, 0, 11), (23, 11, 11)):
+        core = full_scale_penalty_core(error_shift, mu, beta)
+        assert max(abs(part) for t in core.trace for part in t["penalty_sum"]) > 1 << 29
+        assert all(t["penalty"] == (0, 0) for t in core.trace)
+    core = full_scale_penalty_core(18, 11, 0)
+    assert any(abs(part) == 1 for t in core.trace for part in t["penalty"])
+
+
+def test_penalty_saturates_only_after_its_shift():
+    # A P of about 8e8 gives p of about 12,000 at a shift of 16 and saturates at shifts of 14 and less
+    for error_shift, mu, beta, saturated in ((0, 0, 0, True), (6, 4, 4, True), (16, 0, 0, False), (4, 4, 8, False)):
+        core = full_scale_penalty_core(error_shift, mu, beta)
+        for t in core.trace[1:]:
+            penalty_sum = t["penalty_sum"]
+            shifted = crnd(penalty_sum, error_shift + mu + beta)
+            assert all(abs(part) > 2000 for part in shifted)
+            assert any(abs(part) > 32767 for part in shifted) == saturated
+            assert t["penalty"] == csat(shifted, 16)
+            assert all(abs(part) <= 32767 for part in t["penalty"])
+    core = full_scale_penalty_core(0, 0, 0)
+    assert any(abs(part) == 32767 for t in core.trace for part in t["penalty"])
+
+
+def test_penalty_fields_are_taken_two_cycles_before_the_update():
+    # Vector c is updated at the end of c + 13, so a change from cycle 50 on first reaches vector 39, whose
+    # penalty tap is h_xy[0]. MU_CO first reaches the next h_xx tap, vector 42.
+    x = (17, -9)
+    y = (-6, 13)
+    accumulators = spike(3)
+    accumulators[4] = (40 * 256, -24 * 256)
+    registers = {CTRL: PENALTY, ERROR_SHIFT: 4, STEP: gen_cases.step_register(3, 3, 3, 2)}
+    vectors = gen_cases.all_valid([gen_cases.constant_vector(x, y)] * 80)
+    base = Core(3, CoreConfig(registers), accumulators).run(vectors)
+    for change, first_vector in (({ERROR_SHIFT: 6}, 39), ({STEP: gen_cases.step_register(3, 3, 5, 2)}, 39),
+                                 ({STEP: gen_cases.step_register(1, 3, 3, 2)}, 42),
+                                 ({STEP: gen_cases.step_register(3, 1, 3, 2)}, 39), ({CTRL: 0}, 39)):
+        core = Core(3, CoreConfig(registers), accumulators)
+        core.change_config(50, CoreConfig({**registers, **change}))
+        core.run(vectors)
+        first = next(c for c in range(80) if core.trace[c]["penalty"] != base.trace[c]["penalty"])
+        assert first == first_vector, change
+
+
+def test_update_subtracts_the_penalty_from_its_tap():
+    # The update of vector c is seen by vector c + 14
+    registers = {CTRL: ADAPT | PENALTY, MODULUS: 512, ERROR_SHIFT: 5, STEP: gen_cases.step_register(3, 5, 1, 3)}
+    vectors = gen_cases.all_valid(gen_cases.dual_polarization(gen_cases.random.Random(5), 60, 16, 16, 0.6, 0.3, 1.0))
+    core = Core(3, CoreConfig(registers)).run(vectors)
+    penalties = 0
+    for c in range(40):
+        t = core.trace[c]
+        before = core.trace[c + 13]["accumulators"]
+        after = core.trace[c + 14]["accumulators"]
+        for index in range(6):
+            step = crnd(t["totals"][index], 3 if index < 3 else 5)
+            if index == t["tap"]:
+                step = csub(step, t["penalty"])
+            assert after[index] == csat(cadd(before[index], step), 16)
+        penalties += t["penalty"] != (0, 0)
+    assert penalties > 10
 
 
 def test_adapt_off_stops_updates():
