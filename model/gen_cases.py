@@ -233,20 +233,31 @@ def cma_converge(n_taps):
 
 
 def penalty_imbalance(n_taps):
-    # Each vector is constant, and X conj(Y) turns by a quarter turn from one vector to the next, so the
-    # leaky average keeps the part of the correlation that the taps cause and loses the rest. An extra
-    # quarter turn every 2N vectors lets each penalty tap see every phase.
-    phases = [(1, 1), (-1, 1), (-1, -1), (1, -1)]
+    # X = 31 (-1 + j) and Y = 12 (1 + j), constant in each vector. X changes sign on every vector, and once
+    # more every 2N vectors so that each penalty tap sees both signs. X conj(Y) is imaginary and keeps
+    # changing sign, so the leaky average keeps only the part that the cross taps cause, about
+    # a b (|Y|^2 - |X|^2). h_xx sums to a = 124/128 and h_xy to b = 32/128, a gain of 1 (124^2 + 32^2 is
+    # about 128^2).
+    #
+    # The modulus of 1369 sits between the two rows' |y|^2 so that their errors balance, and CMA holds
+    # the gain. With the rows' powers unequal, CMA on its own mixes the polarizations: the cross taps
+    # grow toward the direct ones and |rho_0| about doubles. ERROR_SHIFT now scales the penalty as well,
+    # so a large ERROR_SHIFT would mute both, and the case instead lets the penalty outweigh that pull.
+    # BETA is 0 because at BETA 1 the penalty loses to it at N = 3 and 4.
     vectors = []
     for v in range(800):
-        phase = phases[(v + v // (2 * n_taps)) % 4]
-        vectors.append(constant_vector((18 * phase[0], 18 * phase[1]), (16, 16)))
-    writes = [(MODULUS, 512), (ERROR_SHIFT, 23), (STEP, step_register(0, 0, 0, 5)), (CTRL, ADAPT | PENALTY)]
-    writes += [(TAP_WRITE + t, tap_word((min(320 // n_taps, 127) * 256, 0))) for t in range(n_taps)]
-    writes += [(TAP_WRITE + n_taps + t, tap_word((60 // n_taps * 256, 0))) for t in range(n_taps)]
+        sign = 1 - 2 * ((v + v // (2 * n_taps)) % 2)
+        vectors.append(constant_vector((-31 * sign, 31 * sign), (12, 12)))
+    writes = [(MODULUS, 1369), (ERROR_SHIFT, 12), (STEP, step_register(1, 1, 0, 5)), (CTRL, ADAPT | PENALTY)]
+    writes += [(TAP_WRITE + t, tap_word((tap * 256, 0))) for t, tap in enumerate(split_sum(124, n_taps))]
+    writes += [(TAP_WRITE + n_taps + t, tap_word((tap * 256, 0))) for t, tap in enumerate(split_sum(32, n_taps))]
     case = Case("penalty_imbalance", 3, writes, all_valid(vectors))
     case.check = check_penalty
     return case
+
+
+def split_sum(total, count):
+    return [total // count + (1 if i < total % count else 0) for i in range(count)]
 
 
 def saturation(n_taps):
@@ -262,7 +273,8 @@ def saturation(n_taps):
             vectors.append(([(rng.choice(extremes), rng.choice(extremes)) for _ in range(SAMPLES)],
                             [(rng.choice(extremes), rng.choice(extremes)) for _ in range(SAMPLES)]))
 
-    # MU_CR of 15 and BETA of 13 are stored as 11, and the last tap is written with -32768
+    # MU_CR of 15 and BETA of 13 are stored as 11, and the last tap is written with -32768. The h_xx taps'
+    # penalty is shifted by 0 + 0 + 11 only, so its step saturates.
     writes = [(MODULUS, 0), (ERROR_SHIFT, 0), (STEP, step_register(0, 15, 13, 0)), (CTRL, ADAPT | PENALTY)]
     writes += [(TAP_WRITE + t, tap_word((0x7F00, 0x7F00))) for t in range(n_taps)]
     writes += [(TAP_WRITE + n_taps + t, tap_word((-0x7F00, 0x7F00))) for t in range(n_taps - 1)]
@@ -291,9 +303,10 @@ def adapt_on(n_taps):
 def restart_zero_gradient(n_taps):
     # X = 8 and Y = +-j8 through the spike give |y|^2 = 64 against R = 56, so e is +-1 in one part on both
     # rows, e conj(x) is +-8 and every partial gradient rounds to 0. Y changes sign on every vector, so
-    # rho_d stays within one step of 0, r_d is 0 and the penalty stays on with every P exactly 0.
+    # c_d is +-j64, and at LEAK 8 rnd(c_d - rho_d, 8) is 0. rho_d stays exactly 0 and the penalty stays
+    # on with every P exactly 0, even at the smallest shift.
     vectors = [constant_vector((8, 0), (0, 8 if v % 2 else -8)) for v in range(300)]
-    writes = [(MODULUS, 56), (ERROR_SHIFT, 6), (STEP, step_register(0, 0, 0, 6)), (CTRL, ADAPT | PENALTY)]
+    writes = [(MODULUS, 56), (ERROR_SHIFT, 6), (STEP, step_register(0, 0, 0, 8)), (CTRL, ADAPT | PENALTY)]
     writes += [(TAP_WRITE + t, 0) for t in range(2 * n_taps)]
     case = Case("restart_zero_gradient", 0, writes, all_valid(vectors), event=(100, RESTART, 1))
     case.check = check_zero_gradient
@@ -394,14 +407,39 @@ def check_convergence(case, n_taps, quiet=False):
     return 3 * last < 2 * first
 
 
+def tap_sums(accumulators, n_taps):
+    taps = [tap_in_use(a) for a in accumulators]
+    direct = (sum(h[0] for h in taps[:n_taps]), sum(h[1] for h in taps[:n_taps]))
+    cross = (sum(h[0] for h in taps[n_taps:]), sum(h[1] for h in taps[n_taps:]))
+    return math.hypot(*direct), math.hypot(*cross)
+
+
+def mean_rho_0(core):
+    return quarter_means([math.hypot(*t["rho"][1]) for t in core.trace])
+
+
 def check_penalty(case, n_taps, quiet=False):
-    trace = case.results[0].trace
-    assert all(e == (0, 0) for t in trace for e in t["errors"]), "the CMA term is not off"
-    first, last = quarter_means([math.hypot(*t["rho"][1]) for t in trace])
-    print(f"  mean |rho_0|: first quarter {first:.1f}, last quarter {last:.1f}")
-    accumulators = case.results[0].accumulators
-    print(f"  h_xy accumulators after: {[a[0] for a in accumulators[n_taps:]]} from {60 // n_taps * 256}")
-    assert last < 0.95 * first, "|rho_0| does not fall"
+    """|rho_0| falls with the cross taps, the direct taps hold, and without the penalty it does not fall."""
+    core = case.results[0]
+    first, last = mean_rho_0(core)
+    direct_before, cross_before = tap_sums(case.initial_state(n_taps)[1], n_taps)
+    direct_after, cross_after = tap_sums(core.accumulators, n_taps)
+    errors = sum(e != (0, 0) for t in core.trace for e in t["errors"]) / (16 * len(core.trace))
+
+    unpenalized = copy.copy(case)
+    unpenalized.writes = [(offset, data & ~PENALTY if offset == CTRL else data) for offset, data in case.writes]
+    unpenalized.simulate(n_taps)
+    first_off, last_off = mean_rho_0(unpenalized.results[0])
+
+    print(f"  mean |rho_0|: first quarter {first:.1f}, last quarter {last:.1f}; without the penalty "
+          f"{first_off:.1f}, {last_off:.1f}")
+    print(f"  |sum h_xx| {direct_before:.0f} to {direct_after:.0f}, |sum h_xy| {cross_before:.0f} to "
+          f"{cross_after:.0f} (of 128), nonzero errors {errors:.0%}")
+    assert last < 0.5 * first, "|rho_0| does not fall"
+    assert cross_after < 0.5 * cross_before, "the cross taps do not fall"
+    assert direct_after > 0.75 * direct_before, "the direct taps do not hold"
+    assert last_off > first_off, "|rho_0| falls without the penalty"
+    assert errors > 0.5, "the CMA term is mostly off"
     return True
 
 
@@ -411,11 +449,13 @@ def check_saturation(case, n_taps, quiet=False):
     errors = [part for t in trace for e in t["errors"] for part in e]
     gradients = [part for t in trace for _, g_co, g_cr in t["gradients"] for g in g_co + g_cr for part in g]
     accumulators = [part for t in trace for a in t["accumulators"] for part in a]
+    penalties = [part for t in trace for part in t["penalty"]]
     counts = {"outputs at +127": outputs.count(127), "outputs at -127": outputs.count(-127),
               "errors at +-127": sum(abs(e) == 127 for e in errors),
               "gradients at +127": gradients.count(127), "gradients at -127": gradients.count(-127),
               "accumulators at +32767": accumulators.count(32767),
-              "accumulators at -32767": accumulators.count(-32767)}
+              "accumulators at -32767": accumulators.count(-32767),
+              "penalty steps at +-32767": sum(abs(p) == 32767 for p in penalties)}
     print("  " + ", ".join(f"{name} {count}" for name, count in counts.items()))
     assert all(counts.values()), "a limit is never reached"
     return True
@@ -424,7 +464,7 @@ def check_saturation(case, n_taps, quiet=False):
 def check_zero_gradient(case, n_taps, quiet=False):
     for core in case.results:
         assert all(g == (0, 0) for t in core.trace for _, g_co, g_cr in t["gradients"] for g in g_co + g_cr)
-        assert all(t["penalty"] == (0, 0) for t in core.trace)
+        assert all(t["penalty_sum"] == (0, 0) for t in core.trace)
         assert core.accumulators == spike(n_taps), "the taps moved"
     nonzero = sum(e != (0, 0) for t in case.results[0].trace for e in t["errors"])
     print(f"  {nonzero} nonzero errors, every partial gradient and penalty 0, taps at the spike")

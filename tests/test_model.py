@@ -187,7 +187,7 @@ def test_penalty_uses_the_average_before_the_update():
     assert moved > 6
 
 
-def test_penalty_sum_has_no_dead_zone():
+def test_penalty_acts_below_the_old_dead_zone():
     # X and Y are opposed, so rho_0 = yx conj(yy) settles near -98 and both terms of T_xy cancel. T_xx is
     # -200 at every lag, and a shift of 12 still leaves a step of 14.
     registers = {CTRL: PENALTY, STEP: gen_cases.step_register(6, 6, 0, 2)}
@@ -361,6 +361,17 @@ def test_penalty_check_catches_first_term_only():
             Core.penalty_terms = full
         assert fails(gen_cases.check_penalty, case)
 
+
+
+def test_penalty_check_catches_a_missing_or_muted_penalty():
+    # PENALTY clear leaves |rho_0| rising, and ERROR_SHIFT 23 mutes the CMA error and the penalty alike
+    for n_taps in (2, 4):
+        for offset, change in ((CTRL, lambda data: data & ~PENALTY), (ERROR_SHIFT, lambda data: 23)):
+            case = gen_cases.penalty_imbalance(n_taps)
+            case.n_taps = n_taps
+            case.writes = [(o, change(data) if o == offset else data) for o, data in case.writes]
+            case.simulate(n_taps)
+            assert fails(gen_cases.check_penalty, case), offset
 
 
 def test_error_range_check_catches_a_lost_shift_bit():
