@@ -184,8 +184,10 @@ shift is at most 23 + 11 + 11 = 45, and ``rnd`` of ``P`` is 0 for any shift of 3
 A shift of its own can't serve. Once ``ERROR_SHIFT`` is set for the signal level, the CMA update no
 longer grows with the level, while ``P`` still grows as the cube of the output amplitude: by about 2^13
 from an amplitude of 6 to one of 127 per component. Added to the range from a negligible penalty to one
-of the CMA update's order, that is more than the 12 values of ``BETA`` span. The ratios measured on the
-workload at each level are recorded in the runs' record ``penalty_scaling``.
+of the CMA update's order, that is more than the 12 values of ``BETA`` span. On the workload's kind of
+stimulus at output levels of 6 to 24 per component, the mean penalty step at convergence is 8.6 to 12.7
+times the CMA update of its tap at BETA 0, halves with each step of ``BETA`` and is below 2% of it from
+BETA 8 on, while higher levels were not reached (runs' record "Penalty scaling on the workload").
 
 Update
 ~~~~~~
