@@ -169,6 +169,20 @@ def partial_gradients(error, window):
     return [csat(crnd(cmul(error, conj(x)), 5), 8) for x in window]
 
 
+# CROSS-CORRELATION PENALTY
+
+RHO_FRACTION = 15
+
+
+def average_step(rho, correlation, leak):
+    target = (correlation[0] << RHO_FRACTION, correlation[1] << RHO_FRACTION)
+    return cadd(rho, crnd(csub(target, rho), leak))
+
+
+def penalty_step(penalty_sum, shift):
+    return csat(crnd((8 * penalty_sum[0], 8 * penalty_sum[1]), shift), 16)
+
+
 # CORE
 
 class Core:
@@ -286,10 +300,9 @@ class Core:
 
         # Correlation and penalty, stages 8 to 13
         leak = self.config_at(c + 7).leak
-        r = list(self.rho)
-        for index, lag in enumerate((-1, 0, 1)):
-            correlation = cmul(y_x[4], conj(y_y[4 - lag]))
-            self.rho[index] = csat(cadd(self.rho[index], crnd(csub(correlation, self.rho[index]), leak)), 16)
+        r = [crnd(rho_d, RHO_FRACTION) for rho_d in self.rho]
+        correlations = [cmul(y_x[4], conj(y_y[4 - lag])) for lag in (-1, 0, 1)]
+        self.rho = [average_step(rho_d, c_d, leak) for rho_d, c_d in zip(self.rho, correlations)]
         tap = self.penalty_tap
         terms = self.penalty_terms(tap, windows_x, windows_y, y_x, y_y)
         penalty_sum = csum(cmul(r_d, term) for r_d, term in zip(r, terms))
@@ -297,15 +310,16 @@ class Core:
         mu = shift_config.mu_co if tap < n_taps else shift_config.mu_cr
         penalty = (0, 0)
         if shift_config.penalty:
-            penalty = csat(crnd(penalty_sum, shift_config.error_shift + mu + shift_config.beta), 16)
+            penalty = penalty_step(penalty_sum, shift_config.error_shift + mu + shift_config.beta)
         self.penalty_tap = (tap + 1) % (2 * n_taps)
 
         # Gradient valid formed in the tile at stage 8, update at the edge that ends c + 13
         gradient_valid = self.config_at(c + 8).adapt
         self.pending[c + 13] = (gradient_valid, totals_xx + totals_xy, tap, penalty)
-        self.trace.append({"cycle": c, "accumulators": list(self.accumulators), "y_x": y_x, "y_y": y_y, "errors": errors_x + errors_y,
-                           "gradients": gradients, "totals": totals_xx + totals_xy, "rho": list(self.rho),
-                           "tap": tap, "penalty_sum": penalty_sum, "penalty": penalty})
+        self.trace.append({"cycle": c, "accumulators": list(self.accumulators), "y_x": y_x, "y_y": y_y,
+                           "errors": errors_x + errors_y, "gradients": gradients, "totals": totals_xx + totals_xy,
+                           "correlations": correlations, "r": r, "rho": list(self.rho), "tap": tap,
+                           "penalty_sum": penalty_sum, "penalty": penalty})
 
     def update_accumulators(self):
         c = self.cycle

@@ -6,8 +6,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
 
 import gen_cases
 import satinwood_model
-from satinwood_model import (Core, CoreConfig, CTRL, MODULUS, ERROR_SHIFT, STEP, TAP_WRITE, cadd, cmul, cma_error, conj,
-                             cneg, crnd, csat, csub, fir, partial_gradients, rnd, row_taps, sat, spike, tap_in_use)
+from satinwood_model import (Core, CoreConfig, CTRL, MODULUS, ERROR_SHIFT, STEP, RESTART, TAP_WRITE,
+                             average_step, cadd, cmul, cma_error, conj, cneg, crnd, csat, csub, fir,
+                             partial_gradients, penalty_step, rnd, row_taps, sat, spike, tap_in_use)
 
 ADAPT = gen_cases.ADAPT
 PENALTY = gen_cases.PENALTY
@@ -153,6 +154,71 @@ def test_tile_configuration_is_one_cycle_late():
     assert first == 53
 
 
+# CORRELATION AVERAGE
+
+def level_six_vectors(count):
+    # X is 6 + j6 and Y is 6 + j6 on three vectors of four and -6 + j6 on the fourth, so through the spike
+    # c_d is 72 three times and -j72 once, a mean of 54 - j18
+    return gen_cases.all_valid([gen_cases.constant_vector((6, 6), (-6, 6) if v % 4 == 3 else (6, 6))
+                                for v in range(count)])
+
+
+def test_average_tracks_the_mean_at_level_six():
+    # |c_d| is at most 72, so an average without fraction bits never leaves 0 at LEAK 8 and more
+    registers = {CTRL: PENALTY, STEP: gen_cases.step_register(6, 6, 0, 8)}
+    core = Core(3, CoreConfig(registers)).run(level_six_vectors(2400))
+    assert {c for t in core.trace for c in t["correlations"]} == {(72, 0), (0, -72)}
+    assert all(t["r"] == [(54, -18)] * 3 for t in core.trace[-400:])
+
+    # LEAK 9 to 15 on the average alone, over eight time constants each. The step vanishes within half an
+    # LSB of the mean, and the ripple can then carry r_d one LSB further.
+    for leak in range(9, 16):
+        rho = (0, 0)
+        settled = set()
+        for v in range(8 << leak):
+            rho = average_step(rho, (0, -72) if v % 4 == 3 else (72, 0), leak)
+            if v >= (8 << leak) - 64:
+                settled.add(crnd(rho, 15))
+        assert all(abs(r[0] - 54) <= 1 and abs(r[1] + 18) <= 1 for r in settled), leak
+
+
+def test_average_stays_within_the_range_of_c():
+    # Taps of 127 + j127 on full-scale samples, constant on every other vector, saturate the symbols, so
+    # c_d reaches its extremes. Each step lands between the average and 2^15 c_d.
+    rng = gen_cases.random.Random(11)
+
+    def sample():
+        return (rng.choice((-32, 31)), rng.choice((-32, 31)))
+
+    vectors = [gen_cases.constant_vector(sample(), sample()) if v % 2 else
+               ([sample() for _ in range(16)], [sample() for _ in range(16)]) for v in range(60)]
+    largest = 2 * 127 * 127
+    for leak in (0, 1, 3, 8, 15):
+        registers = {CTRL: PENALTY, STEP: gen_cases.step_register(6, 6, 0, leak)}
+        core = Core(3, CoreConfig(registers), [(0x7F00, 0x7F00)] * 6).run(gen_cases.all_valid(vectors))
+        before = [(0, 0)] * 3
+        for t in core.trace:
+            assert all(part > -128 for y in t["y_x"] + t["y_y"] for part in y)
+            for rho, previous, c in zip(t["rho"], before, t["correlations"]):
+                for part in (0, 1):
+                    target = c[part] << 15
+                    assert min(previous[part], target) <= rho[part] <= max(previous[part], target)
+                    assert abs(rho[part]) <= largest << 15
+            assert all(abs(part) <= largest for r in t["r"] for part in r)
+            before = t["rho"]
+        assert max(abs(part) for t in core.trace for c in t["correlations"] for part in c) == largest
+
+    # From one extreme to the other at every LEAK
+    for leak in range(16):
+        rho = (largest << 15, -largest << 15)
+        for v in range(40):
+            target = (-largest, largest) if v % 2 == 0 else (largest, -largest)
+            following = average_step(rho, target, leak)
+            for part in (0, 1):
+                assert min(rho[part], target[part] << 15) <= following[part] <= max(rho[part], target[part] << 15)
+            rho = following
+
+
 # PENALTY
 
 def constant_penalty_core(x, y, registers, accumulators=None, count=12):
@@ -165,6 +231,10 @@ def hand_terms(tap, x, y, y_x, y_y):
     if tap < 3:
         return cadd(cmul(conj(x), y_y), cmul(conj(y_x), y))
     return csub(cmul(conj(y), y_y), cmul(conj(y_x), x))
+
+
+def expected_step(penalty_sum, shift):
+    return csat(crnd((8 * penalty_sum[0], 8 * penalty_sum[1]), shift), 16)
 
 
 def test_penalty_uses_the_average_before_the_update():
@@ -180,23 +250,25 @@ def test_penalty_uses_the_average_before_the_update():
     moved = 0
     for t in core.trace:
         term = hand_terms(t["tap"], x, y, t["y_x"][4], t["y_y"][4])
+        r = crnd(before, 15)
         assert len(set(t["rho"])) == 1
-        assert t["penalty_sum"] == cmul((3 * before[0], 3 * before[1]), term)
-        moved += t["rho"][1] != before
+        assert t["r"] == [r] * 3
+        assert t["penalty_sum"] == cmul((3 * r[0], 3 * r[1]), term)
+        moved += crnd(t["rho"][1], 15) != r
         before = t["rho"][1]
     assert moved > 6
 
 
 def test_penalty_acts_below_the_old_dead_zone():
-    # X and Y are opposed, so rho_0 = yx conj(yy) settles near -98 and both terms of T_xy cancel. T_xx is
-    # -200 at every lag, and a shift of 12 still leaves a step of 14.
+    # X and Y are opposed, so rho_0 = yx conj(yy) settles at -100 and both terms of T_xy cancel. T_xx is
+    # -200 at every lag, and a shift of 12 leaves a step of 117.
     registers = {CTRL: PENALTY, STEP: gen_cases.step_register(6, 6, 0, 2)}
     core = constant_penalty_core((10, 0), (-10, 0), registers, count=100)
-    assert core.trace[-1]["rho"][1] == (-98, 0)
-    for before, t in zip(core.trace, core.trace[1:]):
-        expected = -600 * before["rho"][1][0] if t["tap"] < 3 else 0
+    assert core.trace[-1]["r"][1] == (-100, 0)
+    for t in core.trace:
+        expected = -600 * t["r"][1][0] if t["tap"] < 3 else 0
         assert t["penalty_sum"] == (expected, 0)
-    assert all(t["penalty"] == ((14, 0) if t["tap"] < 3 else (0, 0)) for t in core.trace[60:])
+    assert all(t["penalty"] == ((117, 0) if t["tap"] < 3 else (0, 0)) for t in core.trace[60:])
 
 
 def test_penalty_shift_is_error_shift_plus_step_plus_beta():
@@ -213,8 +285,8 @@ def test_penalty_shift_is_error_shift_plus_step_plus_beta():
             mu, other = (mu_co, mu_cr) if t["tap"] < 3 else (mu_cr, mu_co)
             penalty_sum = t["penalty_sum"]
             assert penalty_sum != (0, 0)
-            assert t["penalty"] == csat(crnd(penalty_sum, error_shift + mu + beta), 16)
-            other_step += t["penalty"] != csat(crnd(penalty_sum, error_shift + other + beta), 16)
+            assert t["penalty"] == expected_step(penalty_sum, error_shift + mu + beta)
+            other_step += t["penalty"] != expected_step(penalty_sum, error_shift + other + beta)
     assert other_step > 20
 
 
@@ -229,29 +301,63 @@ def test_penalty_clear_gives_no_step():
     assert any(t["penalty_sum"] != (0, 0) for t in core.trace)
 
 
+LARGEST_PENALTY_SUM = 3 * 32258 * 16256
+
+
+def largest_penalty_core(error_shift, mu, beta):
+    # Real taps of 127 in h_xx on samples of -32 - j32 give -127 - j127 on both rows, because the cross
+    # taps are 0. LEAK 0 makes r_d the last c_d.
+    accumulators = [(0x7F00, 0)] * 4 + [(0, 0)] * 4
+    registers = {CTRL: PENALTY, ERROR_SHIFT: error_shift, STEP: gen_cases.step_register(mu, mu, beta, 0)}
+    vectors = gen_cases.all_valid([gen_cases.constant_vector((-32, -32), (-32, -32))] * 10)
+    return Core(4, CoreConfig(registers), accumulators).run(vectors)
+
+
+def test_largest_term_and_correlation_are_exact():
+    # c_d of 32,258 and T_xx of 16,256 are the largest of each, and T_xy cancels
+    core = largest_penalty_core(0, 0, 0)
+    windows = [[(-32, -32)] * 4 for _ in range(8)]
+    for t in core.trace[1:]:
+        assert t["y_x"][3:6] == t["y_y"][3:6] == [(-127, -127)] * 3
+        assert t["correlations"] == t["r"] == [(32258, 0)] * 3
+        assert t["rho"] == [(32258 << 15, 0)] * 3
+        h_xx = t["tap"] < 4
+        terms = core.penalty_terms(t["tap"], windows, windows, t["y_x"], t["y_y"])
+        assert terms == [(16256, 0) if h_xx else (0, 0)] * 3
+        assert t["penalty_sum"] == ((LARGEST_PENALTY_SUM, 0) if h_xx else (0, 0))
+        assert t["penalty"] == ((32767, 0) if h_xx else (0, 0))
+
+
+def test_penalty_shift_of_36_or_more_gives_zero():
+    # 8 P is exact in 36 bits, so from a shift of 36 on every P of 33 bits gives 0
+    for shift in range(36, 46):
+        assert penalty_step(((1 << 32) - 1, 1 - (1 << 32)), shift) == (0, 0)
+    assert penalty_step((1 << 31, -(1 << 31) - 1), 35) == (1, -1)
+
+    # The largest P the core can form still moves its tap at shifts of 33 and 34
+    for error_shift, mu, beta, expected in ((22, 11, 0, (1, 0)), (23, 11, 0, (1, 0)), (12, 11, 11, (1, 0)),
+                                            (23, 11, 1, (0, 0)), (23, 11, 2, (0, 0)), (23, 11, 11, (0, 0))):
+        core = largest_penalty_core(error_shift, mu, beta)
+        h_xx = [t for t in core.trace[1:] if t["tap"] < 4]
+        assert all(t["penalty_sum"] == (LARGEST_PENALTY_SUM, 0) for t in h_xx)
+        assert all(t["penalty"] == expected for t in h_xx), (error_shift, mu, beta)
+
+
 def full_scale_penalty_core(error_shift, mu, beta):
-    # Full-scale samples through taps at 127 saturate every output, and LEAK 0 makes rho the last product
+    # Full-scale samples through taps at 127 saturate every output, and LEAK 0 makes r_d the last c_d
     accumulators = [(0x7F00, 0x7F00)] * 6
     registers = {CTRL: PENALTY, ERROR_SHIFT: error_shift, STEP: gen_cases.step_register(mu, mu, beta, 0)}
     return constant_penalty_core((-32, -32), (-32, 31), registers, accumulators, count=8)
 
 
-def test_penalty_shift_of_33_or_more_gives_zero():
-    for error_shift, mu, beta in ((22, 11, 0), (23, 11, 0), (22, 0, 11), (23, 11, 11)):
-        core = full_scale_penalty_core(error_shift, mu, beta)
-        assert max(abs(part) for t in core.trace for part in t["penalty_sum"]) > 1 << 29
-        assert all(t["penalty"] == (0, 0) for t in core.trace)
-    core = full_scale_penalty_core(18, 11, 0)
-    assert any(abs(part) == 1 for t in core.trace for part in t["penalty"])
-
-
 def test_penalty_saturates_only_after_its_shift():
-    # A P of about 8e8 gives p of about 12,000 at a shift of 16 and saturates at shifts of 14 and less
-    for error_shift, mu, beta, saturated in ((0, 0, 0, True), (6, 4, 4, True), (16, 0, 0, False), (4, 4, 8, False)):
+    # An 8 P of about 6.3e9 gives p of about 24,000 at a shift of 18 and saturates at shifts of 17 and less
+    for error_shift, mu, beta, saturated in ((0, 0, 0, True), (9, 4, 4, True), (10, 4, 4, False),
+                                             (4, 4, 10, False)):
         core = full_scale_penalty_core(error_shift, mu, beta)
         for t in core.trace[1:]:
             penalty_sum = t["penalty_sum"]
-            shifted = crnd(penalty_sum, error_shift + mu + beta)
+            shifted = crnd((8 * penalty_sum[0], 8 * penalty_sum[1]), error_shift + mu + beta)
             assert all(abs(part) > 2000 for part in shifted)
             assert any(abs(part) > 32767 for part in shifted) == saturated
             assert t["penalty"] == csat(shifted, 16)
@@ -278,6 +384,26 @@ def test_penalty_fields_are_taken_two_cycles_before_the_update():
         core.run(vectors)
         first = next(c for c in range(80) if core.trace[c]["penalty"] != base.trace[c]["penalty"])
         assert first == first_vector, change
+
+
+def test_actions_change_neither_the_average_nor_the_tap_counter():
+    # A restart and a tap write change the outputs, but rho and t carry on from where they were
+    x = (17, -9)
+    y = (-6, 13)
+    accumulators = spike(3)
+    accumulators[4] = (40 * 256, -24 * 256)
+    registers = {CTRL: PENALTY, ERROR_SHIFT: 0, STEP: gen_cases.step_register(0, 0, 0, 2)}
+    core = Core(3, CoreConfig(registers), accumulators)
+    core.schedule_action(21, (RESTART, None, None))
+    core.schedule_action(33, (TAP_WRITE, 3, (-50 * 256, 30 * 256)))
+    core.run(gen_cases.all_valid([gen_cases.constant_vector(x, y)] * 45))
+    assert core.trace[21]["y_x"] != core.trace[20]["y_x"] and core.trace[33]["y_x"] != core.trace[32]["y_x"]
+    before = [(0, 0)] * 3
+    for c, t in enumerate(core.trace):
+        assert t["tap"] == c % 6
+        assert t["rho"] == [average_step(rho, c_d, 2) for rho, c_d in zip(before, t["correlations"])]
+        before = t["rho"]
+    assert core.trace[20]["rho"] != [(0, 0)] * 3 and core.trace[32]["rho"] != [(0, 0)] * 3
 
 
 def test_update_subtracts_the_penalty_from_its_tap():
@@ -372,6 +498,16 @@ def test_penalty_check_catches_a_missing_or_muted_penalty():
             case.writes = [(o, change(data) if o == offset else data) for o, data in case.writes]
             case.simulate(n_taps)
             assert fails(gen_cases.check_penalty, case), offset
+
+
+def test_penalty_check_demands_the_margin():
+    # BETA 3 alone passes, but the check also runs BETA 4, where CMA's pull wins at N = 3 and 4
+    for n_taps in (3, 4):
+        case = gen_cases.penalty_imbalance(n_taps)
+        case.n_taps = n_taps
+        case.writes = [(offset, data + (1 << 8) if offset == STEP else data) for offset, data in case.writes]
+        case.simulate(n_taps)
+        assert fails(gen_cases.check_penalty, case)
 
 
 def test_error_range_check_catches_a_lost_shift_bit():
