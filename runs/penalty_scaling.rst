@@ -5,8 +5,9 @@ The penalty step is ``p = sat(rnd(8 P, ERROR_SHIFT + mu + BETA), 16)`` of an exa
 ``r_d = rnd(rho_d, 15)`` of the averages before the vector's own update. The averages keep 15 fraction
 bits. Per update the CMA moves a tap by about ``E[y d conj(x)] / 2^(ERROR_SHIFT + 1 + mu)``, and a tap
 takes the penalty in one vector of ``2N``. The specification therefore expects the penalty to weigh
-``(8 / N) 2^-BETA E[P] / E[y d conj(x)]`` against the CMA update at every signal level, with ``BETA`` = 0
-at the CMA update's order and ``BETA`` = 11 negligible. We measured that weight in the reference model.
+``(8 / N) 2^-BETA E[P] / E[y d conj(x)]`` against the CMA update at every signal level. Before this
+measurement it also stated that ``BETA`` = 0 is at the CMA update's order and that ``BETA`` = 11 leaves
+a negligible penalty, below 1/300 of the CMA update. We measured that weight in the reference model.
 
 The measurement does not bear out the claim for ``BETA`` = 0. There the penalty is 6.9 to 23.9 times
 the CMA update, and the CMA update's order is reached at ``BETA`` 3 and 4. The weight is nearly the
@@ -397,8 +398,9 @@ while adapting, and ``|r_0|`` differs by less than 30%. The absolute weight ther
 traffic and on how far the CMA has converged.
 
 At ``BETA`` 11 the penalty is at most 0.0017 of the CMA update while adapting, which is below the
-specification's 1/300. At the hand-set taps it is 0.0042 to 0.0105 (up to about 1/95) at levels of 8
-and more, above the specification's figure, and only at a level of 6 below it.
+1/300 stated before. At the hand-set taps it is 0.0042 to 0.0105 (up to about 1/95) at levels of 8 and
+more, above that figure, and only at a level of 6 below it. Whether about 1% of the CMA update is
+negligible was not tested.
 
 Compared with the previous rule, the penalty now weighs 4.4 to 7.2 times more at ``BETA`` 0. That is
 less than the factor 8, because the penalty's own disturbance raises the CMA update. The figures of the
