@@ -403,8 +403,8 @@ more, above that figure, and only at a level of 6 below it. Whether about 1% of 
 negligible was not tested.
 
 Compared with the previous rule, the penalty now weighs 4.4 to 7.2 times more at ``BETA`` 0. That is
-less than the factor 8, because the penalty's own disturbance raises the CMA update. The figures of the
-earlier rules come from the earlier version of this record, which gave mean ``|p|`` over mean
+less than the factor 8, mostly because the penalty's own disturbance raises the CMA update. The figures
+of the earlier rules come from the earlier version of this record, which gave mean ``|p|`` over mean
 ``|rnd(G, mu)|``, and are divided by ``2N`` = 8 here to match the ratio above. They were not run
 again:
 
