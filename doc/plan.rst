@@ -196,13 +196,15 @@ with ``mu`` the step of tap ``t``: ``MU_CO`` for ``h_xx`` and ``MU_CR`` for ``h_
 Per update, the CMA step of a tap is about ``E[y d conj(x)] / 2^(ERROR_SHIFT + 1 + mu)``, and a tap takes
 the penalty in one vector of ``2N``. Averaged over those vectors, the penalty weighs
 ``(8 / N) 2^-BETA E[P] / E[y d conj(x)]`` against the CMA update, whatever the signal level and the
-step. The factor 8 is ``2N`` at ``N = 4``, and it was meant to place ``BETA`` = 0 at the CMA update's
-order. In the model at ``N = 4``, the weight at ``BETA`` = 0 came to 6.9 to 8.0 while the CMA adapted on
+step. The factor 8 is ``2N`` at ``N = 4``, and it gives ``BETA`` some room above the CMA update's
+order, which the case ``penalty_imbalance`` needs to decorrelate outputs that start strongly coupled. In
+the model at ``N = 4``, the weight at ``BETA`` = 0 came to 6.9 to 8.0 while the CMA adapted on
 the workload's kind of traffic at output amplitudes of 6 to 24 per component, and to 17.8 to 23.9 at
 taps set by hand for amplitudes of 6 to 123, the largest that four taps give from 6-bit samples. That is
 about an order above the CMA update, whose order is reached at ``BETA`` 3 and 4 (0.52 to 3.0). The
 weight halves with each step of ``BETA`` until ``p`` nears 0. At ``BETA`` = 11 it is at most 0.0017
-while adapting and up to 0.0105 at the hand-set taps. The method and the figures are in the run record
+while adapting and up to 0.0105 at the hand-set taps, a penalty of 1% or less of the CMA update. The
+range of ``BETA`` thus reaches from that to one of the CMA update's order, and beyond it. The method and the figures are in the run record
 "Penalty weight against the CMA update".
 
 A shift of its own can't serve. Once ``ERROR_SHIFT`` is set for the signal level, the CMA update no
