@@ -17,13 +17,13 @@ synthesize = OUT_DIR=$(1) SYNTH_THREADS=$(SYNTH_THREADS) TMPDIR=/tmp \
 place_route = laypnr -exit -no_splash -threads $(PNR_THREADS) -log $(2) $(1) > /dev/null
 
 # SIMULATION
-# $(call verilate,TOP,FILES,INCLUDES,FOLDER): builds the two-state bench binary FOLDER/bench.
-verilate = verilator --binary --timing -Wno-fatal -j $(SIM_THREADS) --top-module $(1) \
+# $(call verilate,TOP,FILES,INCLUDES,FOLDER[,TIMESCALE]): builds the two-state bench binary FOLDER/bench.
+verilate = verilator --binary --timing $(if $(5),--timescale $(5)) -Wno-fatal -j $(SIM_THREADS) --top-module $(1) \
   $(addprefix -I,$(3)) --Mdir $(4) -o bench $(2) > $(4).log 2>&1
 # $(call run_verilated,FOLDER,PLUSARGS,LOG)
 run_verilated = $(1)/bench +verilator+quiet $(2) > $(3) 2>&1
-# $(call simulate,TOP,FILES,INCLUDES,PLUSARGS,LOG): four-state simulation, compiled and run at once.
-simulate = poppy sim --threads 1 --top $(1) $(addprefix -I,$(3)) $(2) $(4) > $(5) 2>&1
+# $(call simulate,TOP,FILES,INCLUDES,PLUSARGS,LOG[,TIMESCALE]): four-state simulation, compiled and run at once.
+simulate = poppy sim --threads 1 $(if $(6),--timescale $(6)) --top $(1) $(addprefix -I,$(3)) $(2) $(4) > $(5) 2>&1
 
 # NETLIST SIMULATION
 # $(call cell_models,LIBERTY,OUT): a model without delays of every cell that the
