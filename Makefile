@@ -170,19 +170,23 @@ synth-top floorplan-top place-top report-top clock-tree-top route-top final-top 
 # Every run of the bench on the RTL, in the two-state and the four-state simulator.
 BENCH_JSON ?= designs/satinwood_mimo.json
 BENCH_DIR := build/bench
+# The clock gates instantiate the kit's cell, which the RTL's simulations take
+# from its behavioural model.
+BENCH_CELLS := tb/cells/ICGx1_ASAP7_75t_L.sv
 bench:
 	rm -rf $(BENCH_DIR) && mkdir -p $(BENCH_DIR)
 	top=$$(python3 scripts/design_json.py $(BENCH_JSON) bench-top) && \
-	files="$$(python3 scripts/design_json.py $(BENCH_JSON) bench-files)" && \
+	files="$(BENCH_CELLS) $$(python3 scripts/design_json.py $(BENCH_JSON) bench-files)" && \
 	includes="$$(python3 scripts/design_json.py $(BENCH_JSON) bench-inc 2>/dev/null)"; \
 	period=$$(python3 scripts/design_json.py $(BENCH_JSON) period) && \
-	$(call verilate,$$top,$$files,$$includes,$(BENCH_DIR)/verilated) && \
+	timescale=$$(python3 scripts/design_json.py $(BENCH_JSON) timescale) && \
+	$(call verilate,$$top,$$files,$$includes,$(BENCH_DIR)/verilated,$$timescale) && \
 	python3 scripts/design_json.py $(BENCH_JSON) runs > $(BENCH_DIR)/runs.txt && \
 	failed=0; \
 	while IFS="$$(printf '\t')" read -r name plusargs; do \
 	  $(call run_verilated,$(BENCH_DIR)/verilated,$$plusargs +period_ns=$$period,$(BENCH_DIR)/$$name.two_state.log); \
 	  python3 scripts/bench_verdict.py $(BENCH_DIR)/$$name.two_state.log || failed=1; \
-	  $(call simulate,$$top,$$files,$$includes,$$plusargs +period_ns=$$period,$(BENCH_DIR)/$$name.four_state.log); \
+	  $(call simulate,$$top,$$files,$$includes,$$plusargs +period_ns=$$period,$(BENCH_DIR)/$$name.four_state.log,$$timescale); \
 	  python3 scripts/bench_verdict.py $(BENCH_DIR)/$$name.four_state.log || failed=1; \
 	done < $(BENCH_DIR)/runs.txt; \
 	test $$failed = 0

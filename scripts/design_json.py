@@ -26,6 +26,8 @@ def main():
         lines = design["files"] + bench["files"]
     elif field == "bench-inc":
         lines = (design.get("inc") or []) + (bench.get("inc") or [])
+    elif field == "timescale":
+        lines = [bench["timescale"]] if bench.get("timescale") else []
     elif field == "period":
         lines = [str(design["clocks"][0]["period_ns"])]
     elif field == "runs":
