@@ -8,8 +8,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from satinwood_model import (CTRL, MODULUS, ERROR_SHIFT, STEP, RESTART, TAP_WRITE, RESET_REGISTERS,
-                             ROOT, SAMPLES, SYMBOLS, PORT_LOOP_CYCLES, Core, CoreConfig, cneg, conj, fir,
-                             read_n_taps, row_taps, spike, store_register, symbol_windows, tap_in_use,
+                             RHO_FRACTION, ROOT, SAMPLES, SYMBOLS, PORT_LOOP_CYCLES, Core, CoreConfig, cneg, conj,
+                             fir, read_n_taps, row_taps, spike, store_register, symbol_windows, tap_in_use,
                              to_signed16)
 
 CASES = ROOT / "tests" / "cases"
@@ -292,14 +292,15 @@ def penalty_imbalance(n_taps):
     #
     # The modulus of 1369 sits between the two rows' |y|^2 so that their errors balance, and CMA holds
     # the gain. With the rows' powers unequal, CMA on its own mixes the polarizations: the cross taps
-    # grow toward the direct ones and |rho_0| about doubles. ERROR_SHIFT now scales the penalty as well,
-    # so a large ERROR_SHIFT would mute both, and the case instead lets the penalty outweigh that pull.
-    # BETA is 0 because at BETA 1 the penalty loses to it at N = 3 and 4.
+    # grow toward the direct ones and |rho_0| about doubles. ERROR_SHIFT scales the penalty as well, so a
+    # large ERROR_SHIFT would mute both, and the case instead lets the penalty outweigh that pull. BETA is
+    # 2 so that the check can demand the same outcome at BETA 3. At BETA 4 the penalty loses at N = 3
+    # and 4.
     vectors = []
     for v in range(800):
         sign = 1 - 2 * ((v + v // (2 * n_taps)) % 2)
         vectors.append(constant_vector((-31 * sign, 31 * sign), (12, 12)))
-    writes = [(MODULUS, 1369), (ERROR_SHIFT, 12), (STEP, step_register(1, 1, 0, 5)), (CTRL, ADAPT | PENALTY)]
+    writes = [(MODULUS, 1369), (ERROR_SHIFT, 12), (STEP, step_register(1, 1, 2, 5)), (CTRL, ADAPT | PENALTY)]
     writes += [(TAP_WRITE + t, tap_word((tap * 256, 0))) for t, tap in enumerate(split_sum(124, n_taps))]
     writes += [(TAP_WRITE + n_taps + t, tap_word((tap * 256, 0))) for t, tap in enumerate(split_sum(32, n_taps))]
     case = Case("penalty_imbalance", 3, writes, all_valid(vectors))
@@ -354,8 +355,9 @@ def adapt_on(n_taps):
 def restart_zero_gradient(n_taps):
     # X = 8 and Y = +-j8 through the spike give |y|^2 = 64 against R = 56, so e is +-1 in one part on both
     # rows, e conj(x) is +-8 and every partial gradient rounds to 0. Y changes sign on every vector, so
-    # c_d is +-j64, and at LEAK 8 rnd(c_d - rho_d, 8) is 0. rho_d stays exactly 0 and the penalty stays
-    # on with every P exactly 0, even at the smallest shift.
+    # c_d is +-j64. At LEAK 8 the average swings by at most 2^21 / 256 = 2^13, a quarter of an LSB of
+    # r_d, so r_d stays 0 and the penalty stays on with every P exactly 0, even at the smallest shift. At
+    # LEAK 7 the first step is 2^14 and r_d rounds to j1.
     vectors = [constant_vector((8, 0), (0, 8 if v % 2 else -8)) for v in range(300)]
     writes = [(MODULUS, 56), (ERROR_SHIFT, 6), (STEP, step_register(0, 0, 0, 8)), (CTRL, ADAPT | PENALTY)]
     writes += [(TAP_WRITE + t, 0) for t in range(2 * n_taps)]
@@ -466,31 +468,40 @@ def tap_sums(accumulators, n_taps):
 
 
 def mean_rho_0(core):
-    return quarter_means([math.hypot(*t["rho"][1]) for t in core.trace])
+    return quarter_means([math.hypot(*t["rho"][1]) / 2 ** RHO_FRACTION for t in core.trace])
 
 
-def check_penalty(case, n_taps, quiet=False):
-    """|rho_0| falls with the cross taps, the direct taps hold, and without the penalty it does not fall."""
-    core = case.results[0]
+def penalty_outcome(case, core, n_taps, label):
     first, last = mean_rho_0(core)
     direct_before, cross_before = tap_sums(case.initial_state(n_taps)[1], n_taps)
     direct_after, cross_after = tap_sums(core.accumulators, n_taps)
     errors = sum(e != (0, 0) for t in core.trace for e in t["errors"]) / (16 * len(core.trace))
+    print(f"  {label}: mean |rho_0| {first:.1f} in the first quarter, {last:.1f} in the last; "
+          f"|sum h_xx| {direct_before:.0f} to {direct_after:.0f}, |sum h_xy| {cross_before:.0f} to "
+          f"{cross_after:.0f} (of 128), nonzero errors {errors:.0%}")
+    return first, last, direct_after > 0.75 * direct_before, cross_after < 0.5 * cross_before, errors
 
+
+def check_penalty(case, n_taps, quiet=False):
+    """|rho_0| falls with the cross taps and the direct taps hold, also at BETA one step weaker, and without
+    the penalty it does not fall."""
+    beta = (case.initial_state(n_taps)[0][STEP] >> 8) & 0xF
+    assert beta < 11, "no weaker BETA to hold the margin at"
+    weaker = copy.copy(case)
+    weaker.writes = [(offset, data + (1 << 8) if offset == STEP else data) for offset, data in case.writes]
+    weaker.simulate(n_taps)
     unpenalized = copy.copy(case)
     unpenalized.writes = [(offset, data & ~PENALTY if offset == CTRL else data) for offset, data in case.writes]
     unpenalized.simulate(n_taps)
-    first_off, last_off = mean_rho_0(unpenalized.results[0])
 
-    print(f"  mean |rho_0|: first quarter {first:.1f}, last quarter {last:.1f}; without the penalty "
-          f"{first_off:.1f}, {last_off:.1f}")
-    print(f"  |sum h_xx| {direct_before:.0f} to {direct_after:.0f}, |sum h_xy| {cross_before:.0f} to "
-          f"{cross_after:.0f} (of 128), nonzero errors {errors:.0%}")
-    assert last < 0.5 * first, "|rho_0| does not fall"
-    assert cross_after < 0.5 * cross_before, "the cross taps do not fall"
-    assert direct_after > 0.75 * direct_before, "the direct taps do not hold"
+    for label, core in ((f"BETA {beta}", case.results[0]), (f"BETA {beta + 1}", weaker.results[0])):
+        first, last, direct_held, cross_fell, errors = penalty_outcome(case, core, n_taps, label)
+        assert last < 0.5 * first, f"|rho_0| does not fall at {label}"
+        assert cross_fell, f"the cross taps do not fall at {label}"
+        assert direct_held, f"the direct taps do not hold at {label}"
+        assert errors > 0.5, f"the CMA term is mostly off at {label}"
+    first_off, last_off = penalty_outcome(case, unpenalized.results[0], n_taps, "penalty clear")[:2]
     assert last_off > first_off, "|rho_0| falls without the penalty"
-    assert errors > 0.5, "the CMA term is mostly off"
     return True
 
 
