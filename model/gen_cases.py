@@ -7,6 +7,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
+import satinwood_model
 from satinwood_model import (CTRL, MODULUS, ERROR_SHIFT, STEP, RESTART, TAP_WRITE, RESET_REGISTERS,
                              RHO_FRACTION, ROOT, SAMPLES, SYMBOLS, PORT_LOOP_CYCLES, Core, CoreConfig, cneg, conj,
                              fir, read_n_taps, row_taps, spike, store_register, symbol_windows, tap_in_use,
@@ -428,8 +429,20 @@ def tap_limits(n_taps):
     return case
 
 
+def average_rounding(n_taps):
+    # A truncated step would let rho fall by up to one LSB of its own on every vector. At LEAK 11 that
+    # adds up over the case and moves r_d on a few percent of the vectors, and BETA 2 carries the change
+    # into the taps. The other cases run at a LEAK too small for the rounding to reach r_d.
+    rng = random.Random(606)
+    vectors = dual_polarization(rng, 400, 16, 16, math.radians(30), math.radians(70), 1.0)
+    writes = [(STEP, step_register(4, 4, 2, 11)), (CTRL, ADAPT | PENALTY)]
+    case = Case("average_rounding", 6, writes, all_valid(vectors))
+    case.check = check_average_rounding
+    return case
+
+
 GENERATORS = [workload, gaps, cma_converge, penalty_imbalance, saturation, adapt_off, adapt_on,
-              restart_zero_gradient, loop_latency, fine_error, coarse_error, tap_limits]
+              restart_zero_gradient, loop_latency, fine_error, coarse_error, tap_limits, average_rounding]
 
 
 # CHECKS
@@ -561,6 +574,26 @@ def check_error_range(case, n_taps, quiet=False):
     assert saturated < 0.05, "too many errors saturate"
     assert zero < 0.2, "too many errors are 0"
     assert moved == 2 * n_taps, "an accumulator did not move"
+    return True
+
+
+def truncated_average_step(rho, correlation, leak):
+    return tuple(part + (((c << RHO_FRACTION) - part) >> leak) for part, c in zip(rho, correlation))
+
+
+def check_average_rounding(case, n_taps, quiet=False):
+    """The average's step truncated instead of rounded changes the taps of this case."""
+    core = case.results[0]
+    rounded = satinwood_model.average_step
+    satinwood_model.average_step = truncated_average_step
+    try:
+        truncated = copy.deepcopy(case).simulate(n_taps)[0]
+    finally:
+        satinwood_model.average_step = rounded
+    changed = sum(a != b for a, b in zip(core.accumulators, truncated.accumulators))
+    if not quiet:
+        print(f"  a truncated average step changes {changed} of {len(core.accumulators)} accumulators")
+    assert changed > 0, "the rounding of the average is not seen at the taps"
     return True
 
 

@@ -541,6 +541,22 @@ def test_tap_limits_check_catches_an_unlimited_tap():
         assert fails(gen_cases.check_tap_limits, case)
 
 
+def test_average_rounding_check_catches_a_truncated_average():
+    for n_taps in (2, 3, 4):
+        case = gen_cases.average_rounding(n_taps)
+        case.n_taps = n_taps
+        case.simulate(n_taps)
+        assert not fails(gen_cases.check_average_rounding, case)
+
+        rounded = satinwood_model.average_step
+        satinwood_model.average_step = gen_cases.truncated_average_step
+        try:
+            case.simulate(n_taps)
+            assert fails(gen_cases.check_average_rounding, case)
+        finally:
+            satinwood_model.average_step = rounded
+
+
 def main():
     failures = 0
     tests = [(name, test) for name, test in globals().items() if name.startswith("test_")]
