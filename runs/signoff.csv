@@ -1,16 +1,16 @@
 name,figure,value
-mimo_tile,cell_area_um2,1677.75
-mimo_tile,core_area_um2,2456.44
-mimo_tile,die_area_um2,2555.82
+mimo_tile,cell_area_um2,1654.16
+mimo_tile,core_area_um2,2449.91
+mimo_tile,die_area_um2,2547.42
 mimo_tile,excepted_endpoints,0
 mimo_tile,exceptions,2
-mimo_tile,hold_slack_ns,0.009304
+mimo_tile,hold_slack_ns,0.008742
 mimo_tile,period_ns,0.909
-mimo_tile,power_mw,9.40199
-mimo_tile,setup_slack_ns,0.027743
+mimo_tile,power_mw,9.3339
+mimo_tile,setup_slack_ns,0.020895
 mimo_tile,synth_cells,10148
 mimo_tile,timed_endpoints,5656
-mimo_tile,wire_length_um,54343.5
+mimo_tile,wire_length_um,52420.9
 satinwood_mimo,bench_latency_cycles,8
 satinwood_mimo,bench_loop_cycles,17
 satinwood_mimo,bench_symbols_per_cycle,16
