@@ -42,11 +42,13 @@ export BUMP_PITCH := 50.4
 # Each column's own registers are fenced to the column at half the rows'
 # room, so that its signals cross each spine cut once. The correlation, logic
 # and all, is fenced to column 5, which has the fewest registers of its own.
+# Its wide products route densely, and at 70% of the rows its fence left a
+# short or two to the detailed router, so it fills 65%.
 PLACE_DENSITY := 0.60
 SCRIPT_5_global_place := top_global_place
 export REGION_FILL := 0.50
 export CORRELATION_COLUMN := 5
-export CORRELATION_FILL := 0.70
+export CORRELATION_FILL := 0.65
 export CORRELATION_CLEARANCE := 2.16
 
 # CLOCK TREE
@@ -60,6 +62,7 @@ SCRIPT_9_clock_tree := top_clock_tree
 
 # TIMING REPAIR
 HOLD_MARGIN := 10
+export SETUP_MARGIN := 20
 REPAIR_FREE_PORTS := scan_en
 
 # ROUTING

@@ -21,7 +21,9 @@ puts "ELECTRICAL $electrical slew, capacitance and fanout violations on global r
 if {$electrical} {
   repair_design
 }
-repair_timing -setup
+# Detailed routing took about 14 ps of setup from the global routes' estimate,
+# so the repair keeps a margin in hand.
+repair_timing -setup -setup_margin $env(SETUP_MARGIN)
 source flow/free_ports.tcl
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
 detailed_placement
