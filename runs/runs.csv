@@ -30,3 +30,7 @@ tile_ir_landings,mimo_tile,signoff,,,,,,,,"--only ir at each column's M7 landing
 handoff_read,mimo_tile,handoff,27.7,0.0,9.3,,,,,"hand-off folder alone in fresh sessions, both modes at SS and FF; SS setup, FF hold; equal to signoff_tile within 0.001 ps"
 handoff_read,satinwood_mimo,handoff,48.6,0.0,8.9,,,,,"hand-off folder with the tile's LEF and Liberty, both modes at SS and FF; SS setup, FF hold; equal to signoff_top within 0.001 ps"
 top_scan_balance,satinwood_mimo,8_detail_place,-1.8,-1.8,21.2,,,44457,6565.8,"clk chains 1484 to 1490, longest from 2306; ideal clocks; slow corner; func; the cached layout re-timed gives the same"
+top_penalty_trial,satinwood_mimo,13_fill,10.6,0.0,6.6,9,4,52115,7471.3,"first penalty netlist on the new outline; sign-off slack +15.9 and +6.1 ps"
+top_penalty_fence,satinwood_mimo,13_fill,12.8,0.0,7.8,8,0,50148,7291.5,"penalty output registers out of the correlation fence; sign-off slack +19.1 and +7.8 ps"
+top_penalty_final1,satinwood_mimo,13_fill,-5.3,-6.0,6.0,6,1,52324,7414.6,"settled penalty netlist; sign-off slack +2.9 and +6.7 ps"
+top_penalty_final,satinwood_mimo,13_fill,22.2,0.0,7.0,9,0,52004,7513.3,"20 ps setup margin at global route; correlation fence at 65%"
