@@ -694,59 +694,64 @@ capacity of the horizontal layers.
    * - Cut
      - Counted
      - Nets across
-     - Tracks used of 4,053
+     - Tracks used of 3,913
      - Share
    * - 0|1
      - 964
-     - 982
-     - 1,387
-     - 34.2%
+     - 981
+     - 1,347
+     - 34.4%
    * - 1|2
      - 852
-     - 869
-     - 1,297
-     - 32.0%
+     - 873
+     - 1,581
+     - 40.4%
    * - 2|3
      - 1,092
-     - 1,106
-     - 1,498
-     - 37.0%
+     - 1,110
+     - 1,477
+     - 37.7%
    * - 3|4
      - 984
-     - 1,279
-     - 1,890
-     - 46.6%
+     - 1,480
+     - 2,465
+     - 63.0%
    * - 4|5
      - 1,272
-     - 1,335
-     - 1,727
-     - 42.6%
+     - 1,736
+     - 2,497
+     - 63.8%
    * - 5|6
      - 788
-     - 805
-     - 1,207
-     - 29.8%
+     - 1,470
+     - 2,523
+     - 64.5%
    * - 6|7
      - 868
-     - 886
-     - 1,585
-     - 39.1%
+     - 887
+     - 1,254
+     - 32.0%
 
-Every cut stays under half of its tracks. Six cuts carry within 7% of the count. The centre cut carries
-30% more, the wires between the accumulators, the tree's total and the broadcast register, which lie on
-both sides of it.
+The cuts away from the centre carry within 4% of the count and use 32 to 40% of their tracks. The centre
+cut carries 50% more than counted, the wires between the accumulators, the tree's total, the broadcast
+register and the penalty's output registers, which lie on both sides of it. The correlation's fence is
+63 um wide, wider than the column pitch, so cuts 4|5 and 5|6 pass through it and also count its own
+wires. These three cuts use 63 to 65% of their tracks at placement, above the planning rule of half, and
+the top still routed with no router violation (run ``top_penalty_final``).
 
 .. figure:: images/satinwood_mimo_placed.png
    :width: 100%
 
-   The top after detailed placement in run ``top_fence_n4``. The fences hold each column's registers in a
-   strip at the column's centre, and the correlation fills most of column 5. The channels and the strips
-   beside the tiles stay empty.
+   The top after detailed placement in run ``top_penalty_final``. The fences hold each column's registers
+   in a strip at the column's centre, and the correlation fills column 5 and reaches into its
+   neighbours' halves of the spine. The channels and the strips beside the tiles stay empty.
 
 Routed top
 ~~~~~~~~~~
 
-The top routes on M1 to M7 with no overflow and no router violation, and over the tiles only on M7.
+The top routes on M1 to M7 with no router violation, and over the tiles only on M7. Global routing
+ends with 9 tracks over capacity on 9 gcell edges, all at the edges of the centre's and the
+correlation's fences, and the detailed router clears them.
 ``clk`` runs from its pin at the north centre down the central channel on M5 to the root buffer at the
 middle of the spine's north edge, and its tree spreads along the spine to the tiles' clock pins and the
 top's registers.
@@ -754,8 +759,8 @@ top's registers.
 .. figure:: images/satinwood_mimo_routed.png
    :width: 100%
 
-   The routed top that passed sign-off in run ``signoff_top``, with the fill cells and supply nets
-   hidden. The tiles' scan
+   The routed top of run ``top_penalty_final``, signed off in run ``signoff_top``, with the fill cells
+   and supply nets hidden. The tiles' scan
    wires cross the north row of tiles on M7, and the ring's wires and the clock trunk come down the
    central channel.
 
@@ -797,11 +802,12 @@ east-west, both 5.4 um apart. The M6 straps are the tile's supply pins. Signals 
 
 The top has its own rails on M1 and M2 and straps on M5 and M6 in its regions. Over the tiles it has only
 M7, which runs north-south, and its straps land on the tiles' M6 pins. Every M6 strap of a tile needs at
-least four landings of its own net, so the M7 pitch of each net is at most the tile's width over four,
-8.96 um, tighter than the 12 um that the requirements allow. A pitch of 8.064 um lies on the M7 track
-pitch and the 0.144 um grid, and gives four landings on every strap wherever a tile sits. The grid stage
-counts the landings and fails below four. M8 and M9 carry a mesh of 1.6 um straps at 10.08 um, fed at 64
-bump pads of 16 um on M9, each rail's bumps 50.4 um apart.
+least four landings of its own net, so the M7 pitch of each net is at most a quarter of the strap's
+length less one M7 width, 9.48 um for straps of 38.4 um, tighter than the 12 um that the requirements
+allow. A pitch of 9.216 um lies on the M7 track pitch and the 0.144 um grid, and gives four landings on
+every strap wherever a tile sits. The grid stage counts the landings and fails below four. M8 and M9
+carry a mesh of 1.6 um straps at 10.08 um, fed at 68 bump pads of 16 um on M9 in 4 rows of 17, each
+rail's bumps 50.4 um apart.
 
 The static drop of 3% is shared out as 1.0% in the tile and 2.0% in the top, since the drops of the two
 levels add. The tile's own drop is counted from the landings of M7 on its M6 pins, so the M6 between two
