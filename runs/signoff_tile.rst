@@ -71,3 +71,43 @@ no router violation, 12,458 markers of rules that stock blocks also break (not c
 
 The top-level bench counts alone at a release, and on it alone the control draw is 7 of 11. The tile's
 own bench does not count there.
+
+Third run: the wider outline
+----------------------------
+
+The tile became 39.312 x 64.800 um, so that the top reaches a ratio of 2.06 within its area goal (run
+``top_outline_ratio``). Its RTL is unchanged. Its own bench, ``tile_tb``, is now its main bench, with a
+workload run that replays what the top feeds tile (1, 0) in the top's workload (run
+``tile_release_mutants``). The IR run is fed at the landings that the top's grid over the new outline
+gives: 48 points of each net, written by ``make tile-landings``. The whole run and the release run
+(``signoff run signoff/mimo_tile.toml --release``, in its own folder) both give SIGNOFF PASS:
+
+::
+
+    SIGNOFF PASS mimo_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mimo_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second run (35.856 x 71.280 um)
+     - Third run (39.312 x 64.800 um)
+   * - setup, func SS
+     - +27.7 ps
+     - +20.9 ps
+   * - hold, func FF
+     - +9.3 ps
+     - +8.7 ps
+   * - static drop, of the tile's 1.0%
+     - 0.27% at 5.2 mW
+     - 0.44% at 9.3 mW
+   * - mutants, general and control draws
+     - 29 of 30, 11 of 11 (with the extra bench)
+     - 29 of 30, 11 of 11 (main bench alone)
+   * - placed cells, utilization
+     - 11,884, 68.3%
+     - 11,718, 67.5%
+
+The power rose because the workload now covers only sustained traffic, where the top's bench spent half
+of its run in reset and ring set-up. The release run records its figures in ``runs/signoff.csv``.
