@@ -110,4 +110,4 @@ gives: 48 points of each net, written by ``make tile-landings``. The whole run a
      - 11,718, 67.5%
 
 The power rose because the workload now covers only sustained traffic, where the top's bench spent half
-of its run in reset and ring set-up. The release run records its figures in ``runs/signoff.csv``.
+of its run in reset and ring set-up. The whole run recorded its figures in ``runs/signoff.csv``.
