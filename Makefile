@@ -81,8 +81,9 @@ SCRIPT_11_detail_route ?= detail_route
 SCRIPT_12_antenna ?= antenna
 SCRIPT_13_fill ?= fill
 FLOW_COMMON := flow/open.tcl flow/save.tcl $(TOOL_HOOKS) flow/summary.tcl flow/free_ports.tcl $(SDC_FUNC) $(LEVEL_SETTINGS)
-# A level that places hardened blocks remakes its layout when their views change.
-FLOW_COMMON += $(MACRO_VIEWS)
+# A level that places hardened blocks remakes its layout when their views change,
+# and a level's stages also depend on the scripts that its settings add.
+FLOW_COMMON += $(MACRO_VIEWS) $(LEVEL_SCRIPTS)
 
 $(BUILD)/1_floorplan.odb: $(BUILD)/synth.v flow/$(SCRIPT_1_floorplan).tcl $(FLOW_COMMON)
 	NETLIST=$< STAGE_OUT=$(basename $@) $(call place_route,flow/$(SCRIPT_1_floorplan).tcl,$(basename $@).log)

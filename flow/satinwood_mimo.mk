@@ -61,15 +61,18 @@ CTS_MAX_SKEW := 20
 SCRIPT_9_clock_tree := top_clock_tree
 
 # TIMING REPAIR
+# The tree and global-route stages keep the port nets out of repair.
+LEVEL_SCRIPTS := flow/port_nets.tcl
 HOLD_MARGIN := 10
 export SETUP_MARGIN := 20
 REPAIR_FREE_PORTS := scan_en
 
 # ROUTING
-# Signals use M1 to M7. Over the tiles only M7 is free, since the tile's
-# abstract obstructs M1 to M6.
+# Signals use M2 to M7, as in the tile. Over the tiles only M7 is free, since
+# the tile's abstract obstructs M1 to M6. Wires on M1 widened the metal over
+# the cells' V0 cuts, which the kit's deck forbids (V0.M1.AUX.3).
 MAX_ROUTING_LAYER := M7
-export ROUTE_SIGNAL_LAYERS := M1-$(MAX_ROUTING_LAYER)
+export ROUTE_SIGNAL_LAYERS := M2-$(MAX_ROUTING_LAYER)
 ROUTE_CLOCK_LAYERS := M4-$(MAX_ROUTING_LAYER)
 # The 385 sample pins on the west edge fill its gcells, so the margin kept
 # back for detailed routing is 10% where the tile took 25%.

@@ -26,7 +26,10 @@ set_propagated_clock [all_clocks]
 # Setup is repaired in the mode as constrained. The scan enable is freed for
 # hold repair alone: held at 0, its paths into the tiles are no functional
 # paths, and as setup ends they would stop the repair of every other path.
+source flow/port_nets.tcl
+set port_nets [keep_port_nets]
 repair_timing -setup
+release_port_nets $port_nets
 source flow/free_ports.tcl
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
 detailed_placement

@@ -22,23 +22,13 @@ if {$electrical} {
   repair_design
 }
 # Detailed routing took about 14 ps of setup from the global routes' estimate,
-# so the repair keeps a margin in hand. The nets of the ports stay as they are:
-# with the margin, the repair rebuffered an input's net and left a gate on the
-# port, which the port buffer rule forbids.
-set port_nets {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend port_nets $net
-  }
-}
+# so the repair keeps a margin in hand.
+source flow/port_nets.tcl
+set port_nets [keep_port_nets]
 repair_timing -setup -setup_margin $env(SETUP_MARGIN)
+release_port_nets $port_nets
 source flow/free_ports.tcl
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
-foreach net $port_nets {
-  $net setDoNotTouch 0
-}
 detailed_placement
 check_placement -verbose
 
