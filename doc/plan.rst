@@ -684,7 +684,7 @@ Spine at placement
 Each column's own registers are fenced to the column over the full height of the spine, at half the
 rows' room: its window, collection and tap registers, the pair sums in the pair's column nearer the
 centre, and the half sums in columns 3 and 4. The correlation has its own fence in column 5. The placed
-top was routed globally on M1 to M7 and read at the middle of each channel, over the height of the spine.
+top was routed globally on M2 to M7 and read at the middle of each channel, over the height of the spine.
 Nets across a cut are the signal nets with pins on both sides. Tracks are the global router's use and
 capacity of the horizontal layers.
 
@@ -749,9 +749,11 @@ the top still routed with no router violation (run ``top_penalty_final``).
 Routed top
 ~~~~~~~~~~
 
-The top routes on M1 to M7 with no router violation, and over the tiles only on M7. Global routing
-ends with 9 tracks over capacity on 9 gcell edges, all at the edges of the centre's and the
-correlation's fences, and the detailed router clears them.
+The top routes its signals on M2 to M7 with no router violation, and over the tiles only on M7. M1
+holds the cells' pins and rails, because wires there widened the metal over the cells' V0 cuts, which
+the kit's deck forbids. Global routing
+ends with 9 tracks over capacity on 9 gcell edges, at the west edges of the fences of columns 1, 3
+and 4 and in the south of the correlation's, and the detailed router clears them.
 ``clk`` runs from its pin at the north centre down the central channel on M5 to the root buffer at the
 middle of the spine's north edge, and its tree spreads along the spine to the tiles' clock pins and the
 top's registers.
@@ -798,7 +800,7 @@ Power grid
 ----------
 
 The tile's grid has M1 and M2 rails along the rows, M5 straps running north-south and M6 straps running
-east-west, both 5.4 um apart. The M6 straps are the tile's supply pins. Signals route on M1 to M6.
+east-west, both 5.4 um apart. The M6 straps are the tile's supply pins. Signals route on M2 to M6.
 
 The top has its own rails on M1 and M2 and straps on M5 and M6 in its regions. Over the tiles it has only
 M7, which runs north-south, and its straps land on the tiles' M6 pins. Every M6 strap of a tile needs at
