@@ -769,8 +769,8 @@ top's registers.
 Clock trees
 -----------
 
-The tile builds its own tree on M5 and M6 from its clock pin at the middle of its south edge. Routed, its
-insertion is 127 to 140 ps at the slow corner, with 11 ps of skew.
+The tile builds its own tree on M5 and M6 from its clock pin on its south edge. Routed, its insertion is
+123 to 135 ps at the slow corner, with 11 ps of skew.
 
 At the top, ``clk`` enters at the north centre and runs down the central channel on M5 to the root
 buffer at the middle of the spine's north edge. The tree spreads along the spine to the 16 tile clock
@@ -785,16 +785,16 @@ view, so the top's registers are balanced against the tiles' registers and not a
      - Slow corner
      - Fast corner
    * - top registers
-     - 359 to 382 ps
-     - 211 to 225 ps
+     - 352 to 387 ps
+     - 204 to 230 ps
    * - tile clock pins
-     - 223 to 238 ps
-     - 132 to 138 ps
+     - 229 to 243 ps
+     - 134 to 147 ps
    * - tile registers, through the tile
-     - about 375 ps
-     - about 221 ps
+     - about 365 ps
+     - about 215 ps
 
-The figures come from run ``top_route_n4`` and the clock report of the routed top.
+The figures come from the clock report of the routed top of run ``top_penalty_final``.
 
 Power grid
 ----------
@@ -825,5 +825,6 @@ Threshold voltages
 
 LVT is the base. Synthesis reads the LVT libraries first, and only the LVT sequential library, so every
 flip-flop and clock gate is LVT. The clock trees are built from LVT buffers. SLVT serves logic only, on
-paths that need it, and is held to at most 28% of the cells of each level. The routed tile has 21.5%
-SLVT cells, and the routed top 14.2% of its own.
+paths that need it, and is held to at most 28% of the cells of each level. At placement the tile has
+21.5% SLVT cells and the top 19.4% of its own, by the floorplan check of runs ``signoff_tile`` and
+``signoff_top``.

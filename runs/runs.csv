@@ -33,4 +33,5 @@ top_scan_balance,satinwood_mimo,8_detail_place,-1.8,-1.8,21.2,,,44457,6565.8,"cl
 top_penalty_trial,satinwood_mimo,13_fill,10.6,0.0,6.6,9,4,52115,7471.3,"first penalty netlist on the new outline; sign-off slack +15.9 and +6.1 ps"
 top_penalty_fence,satinwood_mimo,13_fill,12.8,0.0,7.8,8,0,50148,7291.5,"penalty output registers out of the correlation fence; sign-off slack +19.1 and +7.8 ps"
 top_penalty_final1,satinwood_mimo,13_fill,-5.3,-6.0,6.0,6,1,52324,7414.6,"settled penalty netlist; sign-off slack +2.9 and +6.7 ps"
-top_penalty_final,satinwood_mimo,13_fill,22.2,0.0,7.0,9,0,52004,7513.3,"20 ps setup margin at global route; correlation fence at 65%"
+top_penalty_margin,satinwood_mimo,13_fill,22.2,0.0,7.0,9,0,52004,7513.3,"20 ps setup margin at global route; correlation fence at 65%; sign-off failed port_buffers and V0.M1.AUX.3"
+top_penalty_final,satinwood_mimo,13_fill,36.4,0.0,9.7,9,0,53026,7605.0,"port nets out of setup repair; signals on M2 to M7"

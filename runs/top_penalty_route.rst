@@ -26,6 +26,19 @@ Diagnosis and fixes
   y = 76 to 78 um), among dense AO32 and AOI22 cells of the products. The correlation is larger and
   routes more densely than before, so its fence now fills 65% of its rows instead of 70%, and is 63 um
   wide. It then reaches across cuts 4|5 and 5|6, whose shares now include the correlation's own wires.
+- The whole sign-off of that layout (run ``top_penalty_margin``) failed two checks:
+
+  ::
+
+      fail port_buffers: 1 ports meet logic with no buffer or pad between: ring_i_addr[2]
+      fail rule/V0.M1.AUX.3: 3 of 'V0 must exactly be the same width as M1 along the direction
+      perpendicular to the M1 length' at (301.19, 124.88) ..., (298.81, 99.77) ..., (220.76, 109.22) ...
+
+  Setup repair after the clock tree had rebuffered the port's net and left an AND2 on the port. Setup
+  repair at the tree and at global route now leaves the nets of the ports alone, while hold repair may
+  still buffer them. The three V0 markers lay under the router's M1 wires, which the top used in
+  158,596 pieces where the tile routes from M2. The top's signals now route on M2 to M7 as well. M1 had
+  carried under 1% of the global router's demand.
 
 Figures
 -------
@@ -64,15 +77,22 @@ detailed routing. Sign-off slack from ``signoff run ... --only slack``, or the w
      - -5.3, +6.0 ps
      - 1
      - +2.9, +6.7 ps
-   * - ``top_penalty_final``
+   * - ``top_penalty_margin``
      - settled
      - 20 ps setup margin at global route, correlation at 65%
      - +28.0 ps
      - +22.2, +7.0 ps
      - 0
+     - +31.3, +8.3 ps, port buffer and V0 faults
+   * - ``top_penalty_final``
+     - settled
+     - port nets out of setup repair, signals on M2 to M7
+     - +40.2 ps
+     - +36.4, +9.7 ps
+     - 0
      - see run ``signoff_top``
 
-Placement of ``top_penalty_final``, shares of the horizontal tracks at each cut:
+Placement of ``top_penalty_margin`` and ``top_penalty_final`` (the same placement), shares of the horizontal tracks at each cut:
 
 ::
 
