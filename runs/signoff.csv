@@ -14,16 +14,16 @@ mimo_tile,wire_length_um,52420.9
 satinwood_mimo,bench_latency_cycles,8
 satinwood_mimo,bench_loop_cycles,17
 satinwood_mimo,bench_symbols_per_cycle,16
-satinwood_mimo,cell_area_um2,7513.29
+satinwood_mimo,cell_area_um2,7605.02
 satinwood_mimo,core_area_um2,85975.3
 satinwood_mimo,die_area_um2,86607.5
 satinwood_mimo,excepted_endpoints,468
 satinwood_mimo,exceptions,14
-satinwood_mimo,hold_slack_ns,0.008308
+satinwood_mimo,hold_slack_ns,0.009074
 satinwood_mimo,max_delays_ns,10.909
 satinwood_mimo,period_ns,0.909
-satinwood_mimo,power_mw,175.198
-satinwood_mimo,setup_slack_ns,0.031283
+satinwood_mimo,power_mw,175.536
+satinwood_mimo,setup_slack_ns,0.045396
 satinwood_mimo,synth_cells,34355
 satinwood_mimo,timed_endpoints,38028
-satinwood_mimo,wire_length_um,736112
+satinwood_mimo,wire_length_um,734839
