@@ -317,3 +317,39 @@ Clock insertion on the final top, extracted:
 
 Skew from arrivals midway between early and late edges, over the register paths between the top and
 the tiles: -19.7 to +16.2 ps at SS and -10.7 to +12.5 ps at FF.
+
+Final layouts
+-------------
+
+The checks ran again on the final layouts of both levels (runs ``signoff_tile`` and ``signoff_top``),
+with the wider tile, the 62.64 um spine and the balanced chains. Each passed.
+
+::
+
+    PASS scan shift of mimo_tile: 1 chains, lengths and polarity as listed
+    PASS scan shift of satinwood_mimo: 20 chains, lengths and polarity as listed
+    floorplan check satinwood_mimo: PASS
+    PASS flat timing: setup and hold met flat at every corner and mode
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - scan chains of the top
+     - 1,501 flip-flops in chains 0 to 15 (165 of the top's, then the tile's 1,336), 1,497 in 16 to
+       18, 184 in 19; the longest ``clk`` chain 0.04% above the mean of 1,500.4
+   * - flat timing, SS ``func``
+     - setup +8.1 ps flat (inside tile (2, 2), the tile's own path in the flow's extraction), +36.4 ps
+       on the views; hold +22.9 ps
+   * - flat timing, FF ``func``
+     - hold +9.6 ps flat, +9.7 ps on the views
+   * - clock insertion at SS
+     - top registers 352 to 387 ps, tile pins 229 to 243 ps, inside the tiles 123 to 135 ps
+   * - skew, top to tile registers, midway
+     - -24.3 to +21.3 ps at SS, -19.5 to +15.5 ps at FF
+   * - unknown state after reset
+     - control outputs known from the 1st ``clk`` edge, ``out_x`` and ``out_y`` from the 12th
+
+The flat check reads the flow's extraction, which gives 8.5 to 10% more wire capacitance than the
+sign-off's, so its tile paths read worse than the tile's own sign-off (+20.9 ps).

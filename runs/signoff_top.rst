@@ -85,3 +85,45 @@ at the 909 ps clock, which no mode asks for. Read again on that stage's database
 the worst endpoints are ``u_tile_1_0/scan_en`` at -467.9 ps and the SE pins of the ring node at
 -424 ps. The fill stage and the sign-off time ``func`` with ``scan_en`` at 0 and ``shift`` at 10 ns,
 and both meet.
+
+Run on the final layout
+-----------------------
+
+The top was laid out again after the penalty change, on the 422.064 x 205.200 um outline with the wider
+tile (runs ``top_outline_ratio`` and ``top_penalty_route``), with the balanced scan chains. The first
+whole run of that layout (``top_penalty_margin``) failed the port buffer rule and the deck's rule
+V0.M1.AUX.3, both fixed in the flow as run ``top_penalty_route`` records. The run on the final layout
+gives:
+
+::
+
+    SIGNOFF PASS satinwood_mimo: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Earlier run (394.416 x 220.320 um)
+     - Final layout (422.064 x 205.200 um)
+   * - setup, func SS
+     - +48.6 ps
+     - +45.4 ps
+   * - hold, func FF
+     - +8.9 ps
+     - +9.1 ps
+   * - static drop, of the top's 2.0%
+     - 0.64% at 105 mW
+     - 1.38% at 175.5 mW
+   * - top's own cells, synthesized and placed
+     - 29,590, 45,126
+     - 34,355, 53,010
+   * - clock skew over the top's registers
+     - 25.6 ps
+     - 35.5 ps
+   * - mutants, general and control draws
+     - 27 of 30, 17 of 20
+     - 27 of 30, 17 of 20
+
+The power rose with the tiles' own runs, 9.3 mW each, which now come from the tile's sustained workload.
+The release run (``signoff run signoff/satinwood_mimo.toml --release``) is recorded in run
+``release_1_0``.
