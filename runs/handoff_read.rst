@@ -200,8 +200,8 @@ Final layouts
 -------------
 
 ``make handoff`` and ``make handoff-read`` ran again on the final layouts of runs ``signoff_tile`` and
-``signoff_top``, each level in one call with nothing upstream remade. Every read equals the sign-off's
-figure to the last digit that the report gives:
+``signoff_top``, each level in one call with nothing upstream remade. Every read is within 0.001 ps of
+the sign-off's figure:
 
 .. list-table::
    :header-rows: 1
