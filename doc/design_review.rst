@@ -141,7 +141,8 @@ from "Cross-correlation penalty" to "Update") against the requirements alone, af
      - With ``r_d = sat(rnd(rho_d, 8), 8)`` any ``|rho_d|`` below 128 gives no penalty. At the default
        signal level a cross tap of 0.1 gives ``rho_0`` of about -12, inside the dead zone.
      - moderate
-     - ``r_d`` is rounded at 4 bits, so the penalty acts from ``|rho_d|`` of 8 upward.
+     - ``r_d`` is rounded at 4 bits, so the penalty acts from ``|rho_d|`` of 8 upward. R23 and R24
+       later replaced this by the exact average.
      - Model unit test of the penalty below the old dead zone, and case ``penalty_imbalance``.
    * - R20
      - The tile's ``cfg_error_shift`` ran from its port through stage 9's variable rounding shift and
