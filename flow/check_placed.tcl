@@ -29,6 +29,9 @@ proc read_mode {sdc} {
   return $messages
 }
 
+# The timer's list also holds endpoints that only a max delay from an
+# unclocked input bounds, such as a reset synchronizer's first stage. Those
+# are timed, so an endpoint leaves the list when a path to it is constrained.
 proc unconstrained_endpoints {} {
   sta::redirect_string_begin
   check_setup -verbose -unconstrained_endpoints
@@ -36,9 +39,22 @@ proc unconstrained_endpoints {} {
   set endpoints {}
   foreach line [split $report "\n"] {
     set line [string trim $line]
-    if {$line ne "" && ![string match "Warning:*" $line]} {
-      lappend endpoints $line
+    if {$line eq "" || [string match "Warning:*" $line] || [string match {\[WARNING*} $line]} {
+      continue
     }
+    set pin [get_pins -quiet $line]
+    if {$pin ne ""} {
+      set timed 0
+      foreach path_end [find_timing_paths -to $pin -path_delay max] {
+        if {![$path_end is_unconstrained]} {
+          set timed 1
+        }
+      }
+      if {$timed} {
+        continue
+      }
+    }
+    lappend endpoints $line
   }
   return $endpoints
 }
