@@ -157,8 +157,9 @@ from "Cross-correlation penalty" to "Update") against the requirements alone, af
        correlation over columns 2 to 7, and a net at a cut takes 1.3 to 1.5 tracks.
      - serious
      - Each column's registers are fenced to the column, the correlation whole into column 5, and the
-       spine is 64.8 um.
-     - Run ``top_fence_n4``: every cut at 29.8 to 46.6%.
+       spine was 64.8 um. With the wider tile it is 62.64 um, and routing proves it.
+     - Run ``top_fence_n4``: every cut at 29.8 to 46.6%. Runs ``top_outline_ratio`` and
+       ``top_penalty_route`` for the final spine.
    * - R22
      - The scan swap replaced every flip-flop after the power grid was built, and the new flip-flops' 2,673
        supply pins stayed unconnected until the fill stage.
