@@ -13,7 +13,7 @@ Run
 
 ::
 
-    git clone /work/main release_clone && cd release_clone
+    git clone <repository> release_clone && cd release_clone
     env -i PATH=$PATH HOME=$(mktemp -d) TMPDIR=/tmp make signoff
 
 It built both levels from their sources to GDS and views, ran the sign-off of each, and ran the
