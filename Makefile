@@ -148,6 +148,9 @@ $(BUILD)/final.gds: $(BUILD)/final.def scripts/gds_merge.py $(MACRO_GDS)
 # The block's LEF, with its outline, supply straps and pins, and its Liberty at
 # each corner, each written in a session of its own. The views' constraints
 # leave out the port drivers, which the models would count into every arc.
+# The session frees scan_en as repair does, so one view serves both modes: it
+# holds the func arcs and those of scan_in, scan_en and scan_out, which the
+# check below requires at every scan port of VIEW_SCAN_PORTS.
 VIEW_CORNERS := SS TT FF
 views: $(BUILD)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(LEVEL)_$(corner).lib)
 abstract: $(BUILD)/$(LEVEL).lef
@@ -162,6 +165,7 @@ $(BUILD)/$(LEVEL)_%.lib: $(BUILD)/final.def $(BUILD)/views.sdc flow/views.tcl $(
 	LIBERTY_FILES="$(subst _SS_,_$*_,$(LIBERTY_FILES))" MACRO_LIBERTY="$(subst _SS.,_$*.,$(MACRO_LIBERTY))" \
 	  SDC_FILE=$(BUILD)/views.sdc CLOCK_TREE_BUILT=1 \
 	  STAGE_IN=$(BUILD)/final.odb VIEW_NAME=$(LEVEL)_$* VIEW_OUT=$@ $(call place_route,flow/views.tcl,$(BUILD)/views_$*.log)
+	python3 scripts/view_arcs.py $@ $(foreach port,$(VIEW_SCAN_PORTS),'$(port)')
 
 synth-tile floorplan-tile place-tile report-tile abstract-tile clock-tree-tile route-tile final-tile gds-tile views-tile:
 	$(MAKE) $(@:-tile=) LEVEL=mimo_tile

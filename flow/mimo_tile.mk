@@ -34,6 +34,10 @@ CTS_MAX_SKEW := 20
 HOLD_MARGIN := 10
 REPAIR_FREE_PORTS := scan_en
 
+# TIMING VIEWS
+# Scan ports, each with the clock of its arcs.
+VIEW_SCAN_PORTS := clk:scan_en clk:scan_in clk:scan_out
+
 # ROUTING
 # Signals use M2 to M6, the clock M4 to M6. M1 holds the cells' pins and rails,
 # and M7 belongs to the top.

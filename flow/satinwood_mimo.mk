@@ -67,6 +67,11 @@ HOLD_MARGIN := 10
 export SETUP_MARGIN := 20
 REPAIR_FREE_PORTS := scan_en
 
+# TIMING VIEWS
+# Scan ports, each with the clock of its arcs. Chain 19 holds ring_clk registers.
+VIEW_SCAN_PORTS := clk:scan_en ring_clk:scan_en $(foreach chain,$(shell seq 0 18),clk:scan_in[$(chain)] clk:scan_out[$(chain)]) \
+  ring_clk:scan_in[19] ring_clk:scan_out[19]
+
 # ROUTING
 # Signals use M2 to M7, as in the tile. Over the tiles only M7 is free, since
 # the tile's abstract obstructs M1 to M6. Wires on M1 widened the metal over
