@@ -450,6 +450,7 @@ HANDOFF_DIR := build/handoff/$(LEVEL)
 HANDOFF_MODES := func shift
 HANDOFF_THREADS := 4
 timer = openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit $(1) > $(2) 2>&1 || { tail -3 $(2); exit 1; }
+flat_timer = sta -no_init -no_splash -threads 3 -exit $(1) > $(2) 2>&1 || { tail -3 $(2); exit 1; }
 
 # OpenSTA passes no clock edge through an ICG whose SE is held at 1 while the
 # clock arc keeps its when condition, so in shift mode it leaves the registers
@@ -486,21 +487,32 @@ handoff: final gds views $(foreach corner,$(VIEW_CORNERS),$(call timer_sequentia
 # The hand-off folder read in a fresh session for each corner and mode, as
 # integration reads it: its netlist, parasitics and constraints, the kit's
 # cells, and the hand-off LEF and Liberty of the blocks that it places.
+# At a level with blocks, the same folders are also read flat, each block as
+# its hand-off netlist and parasitics, and the two reads must agree within
+# EDGE_TOLERANCE ps on every path across a block's edge.
 READ_CORNERS := SS FF
+EDGE_TOLERANCE := 5
 READ_DIR := build/handoff_read/$(LEVEL)
 define handoff_read
 	LIBERTY_FILES="$(call timer_liberty,$(1))" \
 	  BLOCK_LEFS="$(foreach block,$(BLACKBOXES),build/handoff/$(block)/$(block).lef)" \
 	  BLOCK_LIBERTY="$(foreach block,$(BLACKBOXES),build/handoff/$(block)/$(block)_$(1).lib)" \
-	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$(1) HANDOFF_MODE=$(2) READ_OUT=$(READ_DIR)/$(2)_$(1) \
-	  $(call timer,flow/handoff_read.tcl,$(READ_DIR)/$(2)_$(1).log)
+	  BLOCK_NETLISTS="$(foreach block,$(BLACKBOXES),build/handoff/$(block)/final.v)" \
+	  BLOCK_PARASITICS="$(foreach block,$(BLACKBOXES),build/handoff/$(block)/$(block).spef)" \
+	  BLOCK_NAMES="$(BLACKBOXES)" HANDOFF_FLAT=$(if $(filter flat,$(3)),1,0) \
+	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$(1) HANDOFF_MODE=$(2) READ_OUT=$(READ_DIR)/$(3)_$(2)_$(1) \
+	  $(call $(if $(filter flat,$(3)),flat_timer,timer),flow/handoff_read.tcl,$(READ_DIR)/$(3)_$(2)_$(1).log)
 
 endef
 
+# The flat reads take about six minutes each and run side by side.
 handoff-read: $(foreach corner,$(READ_CORNERS),$(call timer_sequential,$(corner)))
 	rm -rf $(READ_DIR) && mkdir -p $(READ_DIR)
-	$(foreach corner,$(READ_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(call handoff_read,$(corner),$(mode))))
-	@cat $(foreach corner,$(READ_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(READ_DIR)/$(mode)_$(corner).rpt))
+	$(foreach corner,$(READ_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(call handoff_read,$(corner),$(mode),read)))
+	$(if $(BLACKBOXES),jobs=""; $(foreach corner,$(READ_CORNERS),$(foreach mode,$(HANDOFF_MODES),( $(strip $(call handoff_read,$(corner),$(mode),flat)) ) & jobs="$$jobs $$!"; )) \
+	  failed=0; for job in $$jobs; do wait $$job || failed=1; done; test $$failed = 0)
+	@cat $(foreach corner,$(READ_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(READ_DIR)/read_$(mode)_$(corner).rpt))
+	$(if $(BLACKBOXES),python3 scripts/edge_agreement.py $(READ_DIR) $(EDGE_TOLERANCE) $(HANDOFF_MODES))
 
 # ECO
 # Repair of the routed layout where it misses timing, as a stage of its own. It

@@ -25,7 +25,8 @@ Views
      - from the routed layout, with the layers in use blocked over the whole die
    * - timing
      - ``<level>_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - one session per corner, from the ``func`` constraints without the port drivers
+     - one session per corner, from the ``func`` constraints without the port drivers and with
+       ``scan_en`` left free, so that each view serves both modes
    * - netlist
      - ``final.v``
      - the routed netlist with all instances, fill and tap cells included, and the top's tiles as
@@ -42,8 +43,23 @@ The top's outline is 422.064 x 205.200 um, with its signal pins on M4 to M7 and 
 M9, and the tile's is 39.312 x 64.800 um, with its signal pins on M3 and M5 and its supply pins on M6
 (runs ``signoff_top`` and ``signoff_tile``). The kit's extraction rules hold one model, so one SPEF
 serves all three corners. The sign-off's
-files of the three corners are identical as well. The timing views model the ``func`` mode, with
-``scan_en`` at 0, and carry each clock's clock tree path, against which a chip's tree can balance.
+files of the three corners are identical as well. The timing views carry each clock's clock tree
+path, against which a chip's tree can balance.
+
+Each corner has one timing view for both modes. It was written with ``scan_en`` free, so besides the
+``func`` arcs it holds setup and hold at every ``scan_in`` and at ``scan_en`` against the rising edge of
+the chain's clock, and the delay from that edge to every ``scan_out``. No arc depends on the state of
+``scan_en``, because every clock gate passes the clock in both states and the scan inputs have their own
+setup and hold at the flip-flops. An integrator loads the same view in both modes:
+
+- in ``func``, with ``scan_en`` at 0 by case analysis, the scan ports are timed against the budgets
+  below like the samples and symbols;
+- in ``shift``, with ``scan_en`` at 1 and both clocks at 10 ns, the ``scan_in`` and ``scan_out`` arcs time
+  the chains into and out of the block. At the top the same arcs of the tile's view time each chain's
+  crossing from the top's segment into the tile and out of it to the port.
+
+The ``scan_en`` arcs time a change of ``scan_en`` itself, between shift and capture. Capture is not one
+of the modes signed off here.
 
 Constraints
 -----------
@@ -131,6 +147,12 @@ We read the top's folder in a fresh OpenROAD session with only the tile's LEF an
 ``shift`` mode it leaves the registers behind them unconstrained. The read therefore takes a run-time
 copy of the kit's sequential library without the ``when`` condition of the gate's clock arc, as the
 sign-off does. With the library as shipped, shift hold reads 2 to 14 ps too well.
+
+The same folders were also read flat in OpenSTA, with the tile's hand-off netlist and SPEF in each of
+its 16 places (run ``views_both_modes``). Across every tile's edge, the chain segments through
+``scan_in`` and ``scan_out`` included, the read on the tile's views lies within 4.1 ps of the flat read at
+SS setup and within 2.0 ps at FF hold, in both modes. Out of the tiles the view reads up to 2.0 ps more
+hold slack than flat at FF. Flat, the top gives +20.9 ps of setup at SS and +9.1 ps of hold at FF.
 
 Pins
 ----
@@ -251,8 +273,8 @@ Limits of this release
 - The size is below the requirements' estimate: 240,498 placed cells in all against about 416,000.
   The top's own logic is 34,355 cells at synthesis against the 16,000 planned, within the
   specification's limit of 48,000 (1.5 times its 32,000).
-- The timing views model the ``func`` mode only. The hand-off folders were read with OpenROAD's timer
-  alone, at SS and FF.
+- The hand-off folders were read at SS and FF only, with OpenROAD's timer on the views and with
+  OpenSTA flat.
 
 Scan
 ----

@@ -78,6 +78,19 @@ foreach {side delay} {setup max hold min} {
   }
   puts $report "${side}_out_of_tiles_ps [worst_slack $delay -through $tile_outputs]"
 }
+
+# SCAN PORTS OF EACH TILE
+# The chain segments that cross each tile's edge, into its scan_in from the
+# top's segment and out of its scan_out.
+foreach tile $tile_names {
+  set line "tile_scan $tile"
+  foreach {side delay} {setup max hold min} {
+    set scan_in [get_pins $tile/scan_in]
+    set into [expr {$flat ? [worst_slack $delay -through $scan_in] : [worst_slack $delay -to $scan_in]}]
+    append line " ${side}_in $into ${side}_out [worst_slack $delay -through [get_pins $tile/scan_out]]"
+  }
+  puts $report $line
+}
 if {[dict size $tile_insertion]} {
   puts $report "tile_insertion_ps [format %.1f [tcl::mathfunc::max {*}[dict values $tile_insertion]]]"
 }

@@ -4,24 +4,45 @@ set level $env(LEVEL)
 set corner $env(HANDOFF_CORNER)
 set mode $env(HANDOFF_MODE)
 
+set flat [expr {[info exists env(HANDOFF_FLAT)] && $env(HANDOFF_FLAT)}]
+
 # VIEWS
 # The kit's technology and cells, the hand-off folder of the level and, for a
 # level with blocks, each block's own LEF and Liberty of the same corner.
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-foreach lef $env(BLOCK_LEFS) {
-  read_lef $lef
+# Flat, each block is its own hand-off netlist and parasitics instead, in a
+# timer that links a hierarchy and needs no LEF.
+if {!$flat} {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+  read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+  foreach lef $env(BLOCK_LEFS) {
+    read_lef $lef
+  }
 }
 foreach liberty $env(LIBERTY_FILES) {
   read_liberty $liberty
 }
-foreach liberty $env(BLOCK_LIBERTY) {
-  read_liberty $liberty
+if {$flat} {
+  foreach netlist $env(BLOCK_NETLISTS) {
+    read_verilog $netlist
+  }
+} else {
+  foreach liberty $env(BLOCK_LIBERTY) {
+    read_liberty $liberty
+  }
 }
 read_verilog $views/final.v
 link_design $level
 read_spef $views/$level.spef
+set blocks {}
+foreach name $env(BLOCK_NAMES) {
+  lappend blocks {*}[get_cells -filter "ref_name == $name" *]
+}
+if {$flat} {
+  foreach block $blocks {
+    read_spef -path [get_full_name $block] [lsearch -inline $env(BLOCK_PARASITICS) */[get_property $block ref_name].spef]
+  }
+}
 read_sdc $views/$level.$mode.$corner.sdc
 
 # STANDING ALONE
@@ -75,7 +96,7 @@ if {[llength $unannotated]} {
 
 # SLACK
 set report [open $env(READ_OUT).rpt w]
-puts $report "level $level mode $mode corner $corner"
+puts $report "level $level mode $mode corner $corner [expr {$flat ? "flat" : "on the blocks' views"}]"
 foreach {side delay} {setup max hold min} {
   set worst [sta::worst_slack_cmd $delay]
   set failing [llength [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]]
@@ -88,6 +109,42 @@ foreach {side delay} {setup max hold min} {
       [get_full_name [get_property $path [expr {$edge eq "inputs" ? "startpoint" : "endpoint"}]]]]
   }
 }
+
+# ACROSS THE BLOCKS' EDGES
+# At a level with blocks, the worst path into and out of them, and the chain
+# segments that cross each block's scan ports.
+proc worst_slack {delay args} {
+  set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack {*}$args]
+  if {![llength $paths]} {
+    return none
+  }
+  format %.3f [expr {[[lindex $paths 0] slack] * 1e12}]
+}
+if {[llength $blocks]} {
+  set block_names [lmap block $blocks { get_full_name $block }]
+  set block_inputs [get_pins -filter "direction == input" [lmap name $block_names { string cat $name /* }]]
+  set block_outputs [get_pins -filter "direction == output" [lmap name $block_names { string cat $name /* }]]
+  set into [expr {$flat ? "-through" : "-to"}]
+  foreach {side delay} {setup max hold min} {
+    puts $report "${side}_into_blocks_ps [worst_slack $delay $into $block_inputs]"
+    puts $report "${side}_out_of_blocks_ps [worst_slack $delay -through $block_outputs]"
+  }
+  foreach name $block_names {
+    set line "block_scan $name"
+    foreach {side delay} {setup max hold min} {
+      append line " ${side}_in [worst_slack $delay $into [get_pins $name/scan_in]]"
+      append line " ${side}_out [worst_slack $delay -through [get_pins $name/scan_out]]"
+    }
+    puts $report $line
+  }
+}
 close $report
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $env(READ_OUT).paths
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $env(READ_OUT).paths
+if {[llength $blocks]} {
+  set first [lindex $block_names 0]
+  report_checks -path_delay max $into [get_pins $first/scan_in] -format full_clock_expanded -digits 1 > $env(READ_OUT).scan_paths
+  report_checks -path_delay min $into [get_pins $first/scan_in] -format full_clock_expanded -digits 1 >> $env(READ_OUT).scan_paths
+  report_checks -path_delay max -through [get_pins $first/scan_out] -format full_clock_expanded -digits 1 >> $env(READ_OUT).scan_paths
+  report_checks -path_delay min -through [get_pins $first/scan_out] -format full_clock_expanded -digits 1 >> $env(READ_OUT).scan_paths
+}

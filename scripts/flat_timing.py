@@ -37,6 +37,9 @@ def read_report(path):
             figures[words[0]] = None if words[1] == "none" else float(words[1])
         elif words[0] in ("setup_worst", "hold_worst"):
             figures[words[0]] = " ".join(words[2:])
+        elif words[0] == "tile_scan" and len(words) == 10:
+            figures.setdefault("tile_scan", {})[words[1]] = {
+                words[i]: None if words[i + 1] == "none" else float(words[i + 1]) for i in range(2, 10, 2)}
         else:
             raise Failure(f"{path}: unparsed line: {line}")
     lacking = [name for name in FIGURES + ("unannotated", "header") if name not in figures]
@@ -91,6 +94,22 @@ def main():
                     shown += f" against {abstract_value:.1f}"
                 edges.append(f"{side} {where.replace('_', ' ')} {shown}")
         lines.append(f"{'':12} worst slack, flat against abstract: " + "; ".join(edges))
+        scan = []
+        for side in ("setup", "hold"):
+            for port in ("in", "out"):
+                name = f"{side}_{port}"
+                pairs = [(tile, flat.get("tile_scan", {}).get(tile, {}).get(name), values.get(name))
+                         for tile, values in abstract.get("tile_scan", {}).items()]
+                known = [pair for pair in pairs if None not in pair[1:]]
+                if not pairs or len(known) < len(pairs):
+                    problems.append(f"{corner} {mode}: a tile's scan_{port} has no {side} path in one of the views")
+                    continue
+                tile, flat_value, abstract_value = min(known, key=lambda pair: pair[1])
+                difference = max(abs(pair[1] - pair[2]) for pair in known)
+                scan.append(f"{side} scan_{port} {flat_value:.1f} against {abstract_value:.1f} at {tile}, "
+                            f"differing by up to {difference:.1f}")
+        if scan:
+            lines.append(f"{'':12} worst chain segment across a tile's edge, flat against abstract: " + "; ".join(scan))
         if "tile_insertion_ps" in flat:
             lines.append(f"{'':12} tile clocks start {flat['tile_insertion_ps']:.1f} ps early, the tiles' mean insertion")
         lines.append(f"{'':12} flat worst setup {flat['setup_worst']}")
