@@ -441,8 +441,46 @@ def average_rounding(n_taps):
     return case
 
 
+def penalty_ties(n_taps):
+    # Every sample lies on |x|^2 = 5, so with the spike every symbol from 1 on equals a sample. Sample 0
+    # repeats the previous vector's value, which keeps symbol 0 on the circle too for N of 3 and 4. The CMA
+    # differences are then 0, and T_xy is |Y|^2 - |X|^2 = 0. At N = 4 only the penalty moves accumulators,
+    # those of h_xx, by at most 98 against the 128 that the written values keep from every tap boundary, so
+    # the taps in use hold and c follows the samples exactly.
+    #
+    # At LEAK 1 the average halves its distance to 2^15 c on every vector, and an odd distance is a tie.
+    # c = -5 and then -4 leave rho one LSB below -4 x 2^15, and c = -3 then steps by +16384.5 onto
+    # -3.5 x 2^15, where r_d is a tie as well. Half up gives r_d = -3 there. Any other rule, at these ties or
+    # at the negative ones on the way down, gives -4, and the next vector's penalty then differs by
+    # 6 conj(c) against a shift of 6. The first run is lengthened until that vector's tap t is an h_xx tap.
+    # Random points of the circle follow and give ties of p.
+    circle = [(1, 2), (2, 1), (-1, 2), (2, -1), (1, -2), (-2, 1), (-1, -2), (-2, -1)]
+    x = (1, 2)
+    lead = 18
+    while (lead + 15) % (2 * n_taps) >= n_taps:
+        lead += 1
+    for seed in range(1, 11):
+        rng = random.Random(1000 + seed)
+        pairs = [(x, (-1, -2))] * lead + [(x, (-2, -1))] * 14 + [(x, (1, -2))] * 8
+        pairs += [(rng.choice(circle), rng.choice(circle)) for _ in range(24)]
+        vectors = []
+        previous = pairs[0]
+        for sample_x, sample_y in pairs:
+            vectors.append(([previous[0]] + [sample_x] * (SAMPLES - 1), [previous[1]] + [sample_y] * (SAMPLES - 1)))
+            previous = (sample_x, sample_y)
+        writes = [(MODULUS, 5), (ERROR_SHIFT, 0), (STEP, step_register(0, 0, 6, 1)), (CTRL, ADAPT | PENALTY)]
+        writes += [(TAP_WRITE + t, tap_word((a[0] + 128, a[1] + 128))) for t, a in enumerate(spike(n_taps))]
+        case = Case("penalty_ties", 4, writes, all_valid(vectors))
+        case.simulate(n_taps)
+        if check_penalty_ties(case, n_taps, quiet=True):
+            case.check = check_penalty_ties
+            return case
+    raise AssertionError("no tail gives ties at every rounding of the penalty that reach the taps")
+
+
 GENERATORS = [workload, gaps, cma_converge, penalty_imbalance, saturation, adapt_off, adapt_on,
-              restart_zero_gradient, loop_latency, fine_error, coarse_error, tap_limits, average_rounding]
+              restart_zero_gradient, loop_latency, fine_error, coarse_error, tap_limits, average_rounding,
+              penalty_ties]
 
 
 # CHECKS
@@ -595,6 +633,93 @@ def check_average_rounding(case, n_taps, quiet=False):
         print(f"  a truncated average step changes {changed} of {len(core.accumulators)} accumulators")
     assert changed > 0, "the rounding of the average is not seen at the taps"
     return True
+
+
+# Rules that differ from rounding half up only at ties, and floor, which differs everywhere.
+def round_floor(x, shift):
+    return x >> shift
+
+
+def round_half_down(x, shift):
+    return x if shift == 0 else -((-x + (1 << (shift - 1))) >> shift)
+
+
+def round_half_away(x, shift):
+    return satinwood_model.rnd(x, shift) if x >= 0 else -satinwood_model.rnd(-x, shift)
+
+
+def round_half_even(x, shift):
+    if shift == 0:
+        return x
+    quotient = x >> shift
+    rest = x - (quotient << shift)
+    half = 1 << (shift - 1)
+    return quotient + int(rest > half or (rest == half and quotient % 2 == 1))
+
+
+OTHER_ROUNDINGS = {"floor": round_floor, "half down": round_half_down, "half away from zero": round_half_away,
+                   "half even": round_half_even}
+
+
+def penalty_ties_reached(core, config):
+    """Ties of the average's step, of r_d and of p in the trace, and the shifts of every other rounding."""
+    leak = config.leak
+    rho = [(0, 0)] * 3
+    reached = {"average": 0, "r_d": 0, "p": 0}
+    shifts = {leak, 7, 5, config.error_shift, config.mu_co, config.mu_cr}
+    for t in core.trace:
+        for rho_d, c_d in zip(rho, t["correlations"]):
+            for part, c in zip(rho_d, c_d):
+                difference = (c << RHO_FRACTION) - part
+                reached["average"] += leak > 0 and difference % (1 << leak) == 1 << (leak - 1)
+                reached["r_d"] += part % (1 << RHO_FRACTION) == 1 << (RHO_FRACTION - 1)
+        mu = config.mu_co if t["tap"] < core.n_taps else config.mu_cr
+        shift = config.error_shift + mu + config.beta
+        shifts.add(shift)
+        reached["p"] += sum(shift > 0 and (8 * part) % (1 << shift) == 1 << (shift - 1) for part in t["penalty_sum"])
+        rho = t["rho"]
+    return reached, shifts
+
+
+def check_penalty_ties(case, n_taps, quiet=False):
+    """Each rounding of the penalty reaches ties, and any other rule than half up at one of them changes the
+    outputs or the taps of this case."""
+    core = case.results[0]
+    config = CoreConfig(case.initial_state(n_taps)[0])
+    reached, shifts = penalty_ties_reached(core, config)
+    if not quiet:
+        print("  ties: " + ", ".join(f"{place} {count}" for place, count in reached.items()))
+    if not all(reached.values()):
+        return False
+
+    # r_d is the only rounding at 15 bits in this case, so a rule swapped in at that shift acts on it alone
+    assert RHO_FRACTION not in shifts
+    rounded_average = satinwood_model.average_step
+    rounded_penalty = satinwood_model.penalty_step
+    rounded_pair = satinwood_model.crnd
+    missed = []
+    for name, rule in OTHER_ROUNDINGS.items():
+        variants = {
+            "average": ("average_step", lambda rho, c, leak, rule=rule: satinwood_model.cadd(
+                rho, tuple(rule((part_c << RHO_FRACTION) - part, leak) for part, part_c in zip(rho, c)))),
+            "p": ("penalty_step", lambda total, shift, rule=rule: satinwood_model.csat(
+                tuple(rule(8 * part, shift) for part in total), 16)),
+            "r_d": ("crnd", lambda a, shift, rule=rule: tuple(
+                rule(part, shift) if shift == RHO_FRACTION else satinwood_model.rnd(part, shift) for part in a)),
+        }
+        for place, (function, replacement) in variants.items():
+            setattr(satinwood_model, function, replacement)
+            try:
+                other = copy.deepcopy(case).simulate(n_taps)[0]
+            finally:
+                satinwood_model.average_step = rounded_average
+                satinwood_model.penalty_step = rounded_penalty
+                satinwood_model.crnd = rounded_pair
+            if other.outputs == core.outputs and other.accumulators == core.accumulators:
+                missed.append(f"{name} at {place}")
+    if not quiet:
+        print("  every other rule changes the outputs or taps" if not missed else "  unseen: " + ", ".join(missed))
+    return not missed
 
 
 def fixed_tap_outputs(stimulus, taps, n_taps):

@@ -557,6 +557,22 @@ def test_average_rounding_check_catches_a_truncated_average():
             satinwood_model.average_step = rounded
 
 
+def test_penalty_ties_check_catches_another_tie_rule():
+    for n_taps in (2, 3, 4):
+        case = gen_cases.penalty_ties(n_taps)
+        assert gen_cases.check_penalty_ties(case, n_taps, quiet=True)
+
+        rounded = satinwood_model.average_step
+        satinwood_model.average_step = lambda rho, c, leak: satinwood_model.cadd(
+            rho, tuple(gen_cases.round_half_even((part_c << satinwood_model.RHO_FRACTION) - part, leak)
+                       for part, part_c in zip(rho, c)))
+        try:
+            case.simulate(n_taps)
+            assert not gen_cases.check_penalty_ties(case, n_taps, quiet=True)
+        finally:
+            satinwood_model.average_step = rounded
+
+
 def main():
     failures = 0
     tests = [(name, test) for name, test in globals().items() if name.startswith("test_")]
