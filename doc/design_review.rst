@@ -6,7 +6,9 @@ through it. Every finding below came with a failing case, and the plan was fixed
 written. R1 to R13 come from the first review. R14 to R18 come from a second reading of the plan, and were
 settled in the specification before the units they concern were built. Entries R19 to R23 were found
 while the design was built. R24 to R32 come from the review of the changed penalty sections (Numerics,
-from "Cross-correlation penalty" to "Update") against the requirements alone, after R23 was fixed.
+from "Cross-correlation penalty" to "Update") against the requirements alone, after R23 was fixed. R33
+comes from a check of case ``average_rounding`` against the penalty's formulas alone, by a calculation
+written from the plan's Numerics section and the interface's formats without the model.
 
 .. list-table::
    :header-rows: 1
@@ -229,3 +231,18 @@ from "Cross-correlation penalty" to "Update") against the requirements alone, af
      - minor
      - The section derives the weight and cites the run by its name.
      - None needed.
+   * - R33
+     - Case ``average_rounding`` holds what the formulas give: the calculation reproduces its 400 output
+       vectors and 8 final accumulators, and a truncated step of the average changes ``r_d`` on 20
+       vectors and all 8 accumulators, as the case states. Its ties do not reach the ports. Of 2,400
+       steps of the average one is a tie, no ``r_d`` is a tie, and its two ties of ``p`` are negative.
+       With the step or ``r_d`` rounded half down, half even or half away from zero, or ``p`` rounded half
+       even, it gives the same outputs and taps, and so do the other cases without a timed event. ``p``
+       never saturates in it.
+     - moderate
+     - Case ``penalty_ties`` steers the average at ``LEAK`` 1 onto a step tie that lands on a tie of
+       ``r_d``, then gives ties of ``p``. Floor, half down, half even or half away from zero at any of the
+       three roundings changes its outputs or taps. The saturation of ``p`` is left to case
+       ``saturation``, whose taps change when ``p`` is not saturated.
+     - Case ``penalty_ties``. The RTL with ``r_d`` or the average's step rounded half down fails it and
+       passes every other case.
