@@ -456,12 +456,12 @@ def penalty_ties(n_taps):
     # Random points of the circle follow and give ties of p.
     circle = [(1, 2), (2, 1), (-1, 2), (2, -1), (1, -2), (-2, 1), (-1, -2), (-2, -1)]
     x = (1, 2)
-    lead = 18
-    while (lead + 15) % (2 * n_taps) >= n_taps:
-        lead += 1
+    first_run = 18
+    while (first_run + 15) % (2 * n_taps) >= n_taps:
+        first_run += 1
     for seed in range(1, 11):
         rng = random.Random(1000 + seed)
-        pairs = [(x, (-1, -2))] * lead + [(x, (-2, -1))] * 14 + [(x, (1, -2))] * 8
+        pairs = [(x, (-1, -2))] * first_run + [(x, (-2, -1))] * 14 + [(x, (1, -2))] * 8
         pairs += [(rng.choice(circle), rng.choice(circle)) for _ in range(24)]
         vectors = []
         previous = pairs[0]
