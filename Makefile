@@ -80,7 +80,7 @@ SCRIPT_10_global_route ?= global_route
 SCRIPT_11_detail_route ?= detail_route
 SCRIPT_12_antenna ?= antenna
 SCRIPT_13_fill ?= fill
-FLOW_COMMON := flow/open.tcl flow/save.tcl $(TOOL_HOOKS) flow/summary.tcl flow/free_ports.tcl $(SDC_FUNC) $(LEVEL_SETTINGS)
+FLOW_COMMON := flow/open.tcl flow/save.tcl $(TOOL_HOOKS) flow/summary.tcl flow/free_ports.tcl flow/scan_nets.tcl $(SDC_FUNC) $(LEVEL_SETTINGS)
 # A level that places hardened blocks remakes its layout when their views change,
 # and a level's stages also depend on the scripts that its settings add.
 FLOW_COMMON += $(MACRO_VIEWS) $(LEVEL_SCRIPTS)

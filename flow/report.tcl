@@ -51,36 +51,7 @@ puts $report [format "utilization %.1f %%" [expr {100.0 * $area / $core_um2}]]
 # SCAN CHAIN
 # The chain is traced from scan_in to scan_out through buffers and inverters.
 # Every scan flip-flop must lie on it once, and the port must see the true bit.
-proc next_on_chain {net} {
-  set found {}
-  set queue [list [list $net 0]]
-  while {[llength $queue]} {
-    set queue [lassign $queue item]
-    lassign $item net inversions
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq "scan_out"} {
-        lappend found [list port scan_out $inversions]
-      }
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master_name [[$inst getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
-      if {[string match SDFH* $master_name] && $pin eq "SI"} {
-        lappend found [list flop $inst $inversions]
-      } elseif {[regexp {^(BUF|HB)} $master_name]} {
-        lappend queue [list [[$inst findITerm Y] getNet] $inversions]
-      } elseif {[string match INV* $master_name]} {
-        lappend queue [list [[$inst findITerm Y] getNet] [expr {$inversions + 1}]]
-      }
-    }
-  }
-  return $found
-}
-
+source flow/scan_nets.tcl
 set scan_flops $registers
 set net [[$block findBTerm scan_in] getNet]
 set polarity 0

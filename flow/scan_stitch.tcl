@@ -75,31 +75,8 @@ $net rename scan_out_tied
 $scan_out disconnect
 set scan_out_net [odb::dbNet_create $block scan_out]
 $scan_out connect $scan_out_net
-while {$net ne "NULL"} {
-  set driver ""
-  set loads [llength [$net getBTerms]]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } else {
-      incr loads
-    }
-  }
-  if {$loads || $driver eq ""} {
-    break
-  }
-  set master_name [[$driver getMaster] getName]
-  if {[string match BUF* $master_name]} {
-    set next [[$driver findITerm A] getNet]
-  } elseif {[string match TIE* $master_name]} {
-    set next NULL
-  } else {
-    error "scan_out was driven by [$driver getName], a $master_name, not by a tie cell"
-  }
-  odb::dbInst_destroy $driver
-  odb::dbNet_destroy $net
-  set net $next
-}
+source flow/scan_nets.tcl
+drop_unread $net
 
 set db [ord::get_db]
 if {[llength $chain] % 2} {

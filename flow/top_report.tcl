@@ -87,37 +87,7 @@ puts $report [format "utilization of the top's rows %.1f %%" [expr {100.0 * $are
 # flip-flops and then one tile each, and chains 16 to 19 through the top's
 # flip-flops alone. Each is traced through buffers and inverters, every scan
 # flip-flop must lie on one chain, and every port must see the true bit.
-proc next_on_chain {net} {
-  set found {}
-  set queue [list [list $net 0]]
-  while {[llength $queue]} {
-    set queue [lassign $queue item]
-    lassign $item net inversions
-    foreach bterm [$net getBTerms] {
-      if {[string match scan_out* [$bterm getName]]} {
-        lappend found [list port [$bterm getName] $inversions]
-      }
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master_name [[$inst getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
-      if {[string match SDFH* $master_name] && $pin eq "SI"} {
-        lappend found [list flop $inst $inversions]
-      } elseif {$master_name eq "mimo_tile" && $pin eq "scan_in"} {
-        lappend found [list tile $inst $inversions]
-      } elseif {[regexp {^(BUF|HB)} $master_name]} {
-        lappend queue [list [[$inst findITerm Y] getNet] $inversions]
-      } elseif {[string match INV* $master_name]} {
-        lappend queue [list [[$inst findITerm Y] getNet] [expr {$inversions + 1}]]
-      }
-    }
-  }
-  return $found
-}
+source flow/scan_nets.tcl
 
 set on_chains 0
 for {set chain 0} {$chain < 20} {incr chain} {

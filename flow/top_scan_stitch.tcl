@@ -47,37 +47,7 @@ if {[llength $core_flops] + [llength $ring_flops] != $scan_flops} {
 }
 puts "DOMAINS [llength $core_flops] clk and [llength $ring_flops] ring_clk flip-flops"
 
-# FEEDS
-# Removes the buffers and the tie that drive a net which nothing reads any
-# more, and returns the first net up the path that something still reads.
-proc drop_unread {net} {
-  while {$net ne "NULL"} {
-    set driver ""
-    set loads [llength [$net getBTerms]]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } else {
-        incr loads
-      }
-    }
-    if {$loads || $driver eq ""} {
-      return $net
-    }
-    set master_name [[$driver getMaster] getName]
-    if {[regexp {^(BUF|HB)} $master_name]} {
-      set next [[$driver findITerm A] getNet]
-    } elseif {[string match TIE* $master_name]} {
-      set next NULL
-    } else {
-      error "[$net getName] is driven by [$driver getName], a $master_name, not by a buffer or a tie cell"
-    }
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    set net $next
-  }
-  return NULL
-}
+source flow/scan_nets.tcl
 
 # PORTS
 set ports {}
