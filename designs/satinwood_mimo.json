@@ -72,7 +72,8 @@
       "+test=reset_min",
       "+test=sweep_config",
       "+test=sweep_action",
-      "+test=sweep_snapshot"
+      "+test=sweep_snapshot",
+      "+test=config_resend"
     ]
   },
   "spec": "doc/plan.rst",
