@@ -38,7 +38,7 @@ export SDC_FILE := $(SDC_FUNC)
 .PHONY: equiv synth floorplan abstract place clock-tree route final gds views report image \
   synth-tile floorplan-tile abstract-tile place-tile clock-tree-tile route-tile final-tile gds-tile views-tile report-tile \
   synth-top floorplan-top place-top report-top clock-tree-top route-top final-top gds-top views-top image-top image-routed-top \
-  image-routed bench clean
+  image-routed bench clean mutant-proofs mutant-lockstep
 .DELETE_ON_ERROR:
 
 # SYNTHESIS
@@ -196,6 +196,43 @@ bench:
 
 clean:
 	rm -rf $(BUILD) $(BENCH_DIR)
+
+# SURVIVING MUTANTS
+# A mutant that no test catches is either shown equivalent to the RTL, beside a
+# control mutant that must differ, or run beside the RTL to see what it changes.
+# The clamp of the partial gradients: the tile synthesized with the mutant,
+# proved against the tile's RTL.
+MUTANT_DIR := build/checks/mutants
+TILE_RTL := $(shell python3 scripts/design_json.py designs/mimo_tile.json files)
+mutant-proofs:
+	rm -rf $(MUTANT_DIR)/proofs && mkdir -p $(MUTANT_DIR)/proofs
+	for mutant in gradient_clamp_bit2:0 gradient_clamp_bit7:1; do \
+	  name=$${mutant%:*}; expected=$${mutant#*:}; dir=$(MUTANT_DIR)/proofs/$$name; \
+	  mkdir -p $$dir/equiv/in && cp -r rtl $$dir/rtl && patch -s -p1 -d $$dir < tests/mutants/$$name.patch || exit 1; \
+	  TOP=mimo_tile RTL_FILES="$(patsubst rtl/%,$$dir/rtl/%,$(TILE_RTL))" BLACKBOXES= DONT_USE="$(SYNTH_DONT_USE)" \
+	    SDC_FILE=constraints/mimo_tile.func.sdc $(call synthesize,$$dir) || exit 1; \
+	  $(call reference,mimo_tile,$(TILE_RTL),$$dir/equiv/in/ref.v,$(LIBERTY_FILES),) || exit 1; \
+	  cp $$dir/synth.v $$dir/equiv/in/net.v && cp -r $$dir/stages $$dir/equiv/in/stages; \
+	  $(call equivalence,$$dir/equiv,mimo_tile,$(LIBERTY_FILES),clk); result=$$?; \
+	  echo "$$name: equivalence exit $$result, expected $$expected"; \
+	  test $$result = $$expected || exit 1; \
+	done
+
+# The netlist of a sign-off mutant run beside the RTL, under random traffic,
+# configuration, actions and both resets. A difference in out_x or out_y while
+# out_vld is low is counted apart, because such data carry no meaning.
+MUTANT_RUN ?= build/signoff/release_satinwood_mimo/mutants
+LOCKSTEP_RUNS ?= tests/mutants/lockstep_runs.txt
+LOCKSTEP_RTL := $(filter-out rtl/satinwood_mimo.sv,$(shell python3 scripts/design_json.py designs/satinwood_mimo.json files))
+mutant-lockstep:
+	rm -rf $(MUTANT_DIR)/lockstep && mkdir -p $(MUTANT_DIR)/lockstep
+	$(call verilate_netlist,lockstep_tb,$(MUTANT_RUN)/bench0/models.sv $(LOCKSTEP_RTL) $(MUTANT_RUN)/rtl19.sv \
+	  $(MUTANT_RUN)/nets.v $(MUTANT_RUN)/mutated.v tests/mutants/lockstep_tb.sv,rtl,$(MUTANT_DIR)/lockstep/verilated)
+	grep -v '^#' $(LOCKSTEP_RUNS) | while read -r name plusargs; do \
+	  $(call run_netlist,$(MUTANT_DIR)/lockstep/verilated,$$plusargs,1,$(MUTANT_DIR)/lockstep/$$name.log); \
+	  echo "$$name: $$(grep -h LOCKSTEP $(MUTANT_DIR)/lockstep/$$name.log)"; \
+	done | tee $(MUTANT_DIR)/lockstep/summary.txt
+
 
 # CHECKS ON THE NETLISTS
 # Each check reads the final layout of its level, or the placed one while the
