@@ -37,3 +37,4 @@ top_penalty_margin,satinwood_mimo,13_fill,22.2,0.0,7.0,9,0,52004,7513.3,"20 ps s
 top_penalty_final,satinwood_mimo,13_fill,36.4,0.0,9.7,9,0,53026,7605.0,"port nets out of setup repair; signals on M2 to M7"
 release_1_0,both,signoff release,45.4,0.0,9.1,,0,240498,,"--release at both levels: SIGNOFF PASS, tile 28 checks, top 30 checks"
 make_signoff_release,both,signoff,45.4,0.0,9.1,,0,240498,,"fresh clone of bee51ca, one command, 26 minutes: SIGNOFF PASS at both levels and every own check"
+top_survivor_tests,satinwood_mimo,function,,,,,,,,"run config_resend catches mutant 12: mutants 28 of 30 and 17 of 20; mutant 2 proved equivalent in the tile; 10, 108, 109 and 110 survive"
