@@ -88,8 +88,8 @@ held at 0. As a control, ``gradient_clamp_bit7.patch`` holds bit 7 at 0 instead,
     gradient_clamp_bit2: equivalence exit 0, expected 0
     gradient_clamp_bit7: equivalence exit 1, expected 1
 
-The netlist of the bit-2 mutant was also proved equal to the mutated RTL, so the proof does not rest on
-synthesis having dropped the mutation.
+A run by hand, outside the target, also proved the netlist of the bit-2 mutant equal to the mutated RTL,
+so the proof does not rest on synthesis having dropped the mutation.
 
 Clock gates held open (mutants 10 and 110)
 ------------------------------------------
