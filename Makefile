@@ -201,6 +201,15 @@ bench:
 clean:
 	rm -rf $(BUILD) $(BENCH_DIR)
 
+# PROOFS
+# The tile's symbol-gate mutant against the RTL. PROOF_PATCH takes another
+# mutation of the control, and PROOF_TASK one engine alone.
+PROOF_PATCH ?= tests/proofs/symbol_gate/stage6_open.patch
+PROOF_TASK ?= pdr
+.PHONY: proof-symbol-gate
+proof-symbol-gate:
+	tests/proofs/symbol_gate/prove.sh $(PROOF_PATCH) build/proofs/$(basename $(notdir $(PROOF_PATCH))) $(PROOF_TASK)
+
 # CHECKS ON THE NETLISTS
 # Each check reads the final layout of its level, or the placed one while the
 # level is not yet routed, through a netlist and parasitics written from it.

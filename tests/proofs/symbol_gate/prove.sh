@@ -1,0 +1,50 @@
+#!/bin/bash
+# Usage: prove.sh PATCH OUT_DIR [TASK]
+set -euo pipefail
+
+patch_file=$(realpath "$1")
+out=$2
+task=${3:-}
+here=$(dirname "$(realpath "$0")")
+root=$(realpath "$here/../../..")
+
+rm -rf "$out"
+mkdir -p "$out/src"
+out=$(realpath "$out")
+
+# SOURCES
+for file in mimo_pkg.sv clock_gate.sv tile_control.sv tile_filter.sv tile_error.sv tile_gradient.sv mimo_tile.sv; do
+  cp "$root/rtl/$file" "$out/src/"
+done
+cp "$root/tests/cells/clock_gates.v" "$here/miter.sv" "$here/clock.v" "$here/symbol_gate.sby" "$out/src/"
+mv "$out/src/symbol_gate.sby" "$out/"
+
+# MUTATED COPY
+# The copy keeps the tile's other modules and takes its own names for the top and the control.
+patch --quiet -o "$out/src/tile_control_patched.sv" "$root/rtl/tile_control.sv" < "$patch_file"
+sed 's/^module tile_control (/module tile_control_mutant (/' "$out/src/tile_control_patched.sv" > "$out/src/tile_control_mutant.sv"
+sed -e 's/^module mimo_tile$/module mimo_tile_mutant/' -e 's/^  tile_control u_control (/  tile_control_mutant u_control (/' \
+  "$root/rtl/mimo_tile.sv" > "$out/src/mimo_tile_mutant.sv"
+rm "$out/src/tile_control_patched.sv"
+grep -q '^module tile_control_mutant (' "$out/src/tile_control_mutant.sv"
+grep -q '^module mimo_tile_mutant$' "$out/src/mimo_tile_mutant.sv"
+grep -q '^  tile_control_mutant u_control (' "$out/src/mimo_tile_mutant.sv"
+if cmp -s "$root/rtl/tile_control.sv" <(sed 's/tile_control_mutant/tile_control/' "$out/src/tile_control_mutant.sv"); then
+  echo "the patch changed nothing"
+  exit 1
+fi
+
+# PROOF
+# Only a PASS line from the prover counts, so a time-out, an error or an undecided induction fails.
+cd "$out"
+start=$(date +%s)
+status=0
+timeout 3600 sby -f symbol_gate.sby $task > sby.log 2>&1 || status=$?
+echo "seconds: $(( $(date +%s) - start ))" >> sby.log
+tail -n 4 sby.log
+if [ "$status" -eq 0 ] && grep -q 'DONE (PASS, rc=0)' sby.log; then
+  echo "PROOF PASS"
+else
+  echo "PROOF FAIL"
+  exit 1
+fi
