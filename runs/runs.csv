@@ -39,3 +39,4 @@ release_1_0,both,signoff release,45.4,0.0,9.1,,0,240498,,"--release at both leve
 make_signoff_release,both,signoff,45.4,0.0,9.1,,0,240498,,"fresh clone of bee51ca, one command, 26 minutes: SIGNOFF PASS at both levels and every own check"
 views_both_modes,satinwood_mimo,handoff read,20.9,0.0,9.1,,,240498,,"views of both modes: the read on the tile's views is within 4.1 ps setup and 2.0 ps hold of the flat read across every tile edge"
 tile_survivor_test,mimo_tile,function,,,,,,,,"symbol gate survivor: no test held to the specification fails it; mutants 29 of 30 and 11 of 11; bench 0.52 s"
+tile_symbol_gate_proof,mimo_tile,function,,,,,,,,"proof of survivor 4 undecided: PDR proved 15 of 45 conditions in 16 min; k-induction (z3, yices) and the flushed-reset and enable models gave no answer; bad input stage6_shut failed at step 9 in 19 s and 27 s"

@@ -75,11 +75,122 @@ the release figures again.
 
 The four runs took 0.03 s (workload), 0.20 s and 0.14 s (random, seeds 1 and 2) and 0.16 s (reset).
 
+Proof attempt
+-------------
+
+We set up a proof that mutant 4 and the RTL, from the same reset and the same inputs, give equal
+``sym_vld`` and ``grd_vld`` in every cycle, equal ``sym`` in every cycle with ``sym_vld`` high and equal
+``grd_co`` and ``grd_cr`` in every cycle with ``grd_vld`` high. The proof did not close. Every run on
+mutant 4 ended undecided, and none of them counts as a pass. The equivalence checker takes hints that
+guide its search, but the format of its invariants is not documented in the installed release, so
+SymbiYosys stands in for it here.
+
+The miter (``tests/proofs/symbol_gate``) instantiates the tile and a copy whose ``tile_control`` is
+patched when the proof is built. Both copies share every input, ``scan_en`` is tied low and ``scan_in``
+is free. Nothing is claimed before the first edge that samples ``rst``, because the registers of the
+two copies power up apart. The invariants follow the reasoning under Cause. The valid chain, the
+configuration, window and tap registers of both copies are equal once reset has been sampled, and each
+later stage (products, sums, symbol, difference, error product, error, gradient and the copies of the
+window) is equal while its own valid bit is high. With the outputs these give 45 conditions, checked
+as one property so that the prover takes them together.
+
+The tasks of ``symbol_gate.sby`` come in three forms.
+
+- ``pdr``, ``induction`` and ``yices`` check the claim as stated, with later resets free. The clock
+  gates are the kit's cell models, a latch that is open while the clock is low, so the prover sees one
+  clock edge in every second step. The inputs, ``rst`` among them, may change in every step.
+- ``flush_bmc`` and ``flush_step`` hold ``rst`` for the first 8 edges and never again, which loads every
+  stage of both copies from equal data. Every register but the symbol stage's is then equal outright.
+  ``flush_step`` is the induction step after the flush, and ``flush_bmc`` covers the first 26 steps
+  from reset, which together would prove this narrower claim.
+- ``enable_bmc`` and ``enable_step`` are the same pair on a flat model in which every register behind a
+  clock gate loads on the clock when its gate's enable was high (``gates_to_enables.py``). Each step
+  is then one cycle, and the registers of the model are the RTL's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Task
+     - Result
+     - Time
+   * - ``stage6_open`` (mutant 4)
+     - ``pdr``, 45 properties
+     - 15 of 45 proved, then stopped
+     - 16 min
+   * - ``stage6_open`` (mutant 4)
+     - ``pdr``, one property
+     - no answer, still at frame 2 of its passes
+     - 15 min
+   * - ``stage6_open`` (mutant 4)
+     - ``induction`` (depth 6, z3)
+     - no answer in the first induction step
+     - 4 min
+   * - ``stage6_open`` (mutant 4)
+     - ``yices`` (depth 6)
+     - no answer, base case at step 5, first induction step open
+     - 8 min
+   * - ``stage6_open`` (mutant 4)
+     - ``outputs``, a bounded search on the outputs alone
+     - no difference up to step 8, step 9 open
+     - 5 min
+   * - ``stage6_open`` (mutant 4)
+     - ``flush_bmc`` and ``flush_step``
+     - no answer, at step 15 and in the first induction step
+     - 3 and 4 min
+   * - ``stage6_open`` (mutant 4)
+     - ``enable_bmc`` and ``enable_step``
+     - no answer, at step 8 (the first after the flush) and in the first induction step
+     - 10 min
+   * - ``stage6_shut`` (gate held shut)
+     - ``pdr``, 45 properties
+     - FAIL, the stage-6 window invariant at step 9
+     - 27 s
+   * - ``stage6_shut`` (gate held shut)
+     - ``pdr``, one property (``make proof-symbol-gate``)
+     - no counterexample, stopped
+     - 30 min
+   * - ``stage6_shut`` (gate held shut)
+     - ``outputs``
+     - FAIL, ``sym`` differs with ``sym_vld`` high at step 9
+     - 19 s
+
+The bad input shuts the stage-6 gate, so the symbol register never loads and ``sym`` differs at the
+first valid symbol. Its runs with 45 properties and on the outputs fail with a counterexample, the
+second on an output. The make target, with all conditions in one property, fails it only by being
+stopped, and found no counterexample in 30 minutes, so the target's own failure on a bad input was
+not seen. Note that a gate
+held open at another stage can't serve as a bad input. With stage 5's enable held at 1, for instance,
+no valid output changes either, because stage 6 still loads only with the stage-5 valid.
+
+The multipliers are what stops the proof. Both SMT solvers proved two 8 by 18 bit products equal at
+once when their operand registers were equal outright, and gave no answer in 5 minutes of induction
+when the operands were equal only under a one-bit guard. Products of 8 by 8 bits under a guard took
+10 s. In the clocked model the registers are read through the multiplexers that model the clock
+edge, so even the invariants that hold outright do not reach the solver as equal state, and the
+enable model did not close either. PDR works on gates, where the two copies of each multiplier share
+no structure. The proof therefore needs the datapath of the two copies merged under the invariants,
+for instance by cut points, or the equivalence checker's own invariants, which we have not tried.
+
+::
+
+    make proof-symbol-gate
+    make proof-symbol-gate PROOF_PATCH=tests/proofs/symbol_gate/stage6_shut.patch
+
+The target runs the task ``pdr`` (``PROOF_TASK``) and passes only on the prover's PASS line. A failure,
+a time-out after one hour, an error or an undecided run fails. The tasks ``outputs``, ``*_bmc`` and
+``*_step`` exit 2 on a pass, because none of them is a proof on its own.
+
 Not done
 --------
 
+- The proof of mutant 4 was left undecided, as above. The survivor still rests on the reasoning under
+  Cause and on the bench.
+- The runs above were stopped by hand where the table gives a time and no result. None ran to the
+  script's limit of one hour.
+- ``gates_to_enables.py`` was checked only by its own count (40 registers behind 18 gates) and by
+  reading the model. No run compared it with the clocked model.
 - The survivor stands. A bench check can catch it only once the specification states that ``sym`` holds
   while ``sym_vld`` is low, or that each stage register loads only with its valid or in reset. The
   specification was not changed here.
-- The equivalence of the masked outputs was not proved, as above.
 - The sign-off was run once, with ``--only bench,coverage,mutants``. No whole run was made.
