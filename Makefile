@@ -237,6 +237,14 @@ mutant-lockstep:
 	  echo "$$name: $$(grep -h LOCKSTEP $(MUTANT_DIR)/lockstep/$$name.log)"; \
 	done | tee $(MUTANT_DIR)/lockstep/summary.txt
 
+# PROOFS
+# The tile's symbol-gate mutant against the RTL. PROOF_PATCH takes another
+# mutation of the control, and PROOF_TASK one engine alone.
+PROOF_PATCH ?= tests/proofs/symbol_gate/stage6_open.patch
+PROOF_TASK ?= pdr
+.PHONY: proof-symbol-gate
+proof-symbol-gate:
+	tests/proofs/symbol_gate/prove.sh $(PROOF_PATCH) build/proofs/$(basename $(notdir $(PROOF_PATCH))) $(PROOF_TASK)
 
 # CHECKS ON THE NETLISTS
 # Each check reads the final layout of its level, or the placed one while the
