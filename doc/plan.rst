@@ -434,9 +434,16 @@ Top structure
    * - reset control
      - synchronizers and distribution of both resets, and each reset's copy in the other domain
 
-Clock gates and synchronizers are wrapper modules, ``clock_gate`` and ``sync_2ff``. Every clock gate
-takes ``scan_en`` as its test enable, and its enable includes its domain's reset, because the flip-flops
-have only synchronous resets and a closed gate would hold a register through reset. The snapshot words
+Clock gates and synchronizers are wrapper modules, ``clock_gate`` and ``sync_2ff``. Clock gating
+follows the data. The tile's pipeline stages are gated by their own valid, the stages after the error
+by the gradient valid, and the top's registers by the sample valid, the gradient valid, the penalty's
+valid, the ring's write enables and the transfers of the handshakes. A gate therefore passes the clock
+only in cycles that bring its registers new data. Once the samples, the ring accesses and the resets
+have stopped and the pipelines and handshakes have drained, every gate is closed.
+
+Every clock gate takes ``scan_en`` as its test enable, and its enable includes its domain's reset,
+because the flip-flops have only synchronous resets and a closed gate would hold a register through
+reset. Every gate therefore passes the clock in every cycle of its domain's reset. The snapshot words
 are the exception. Their gate opens only for an accepted snapshot, and they have no reset.
 
 Resets
