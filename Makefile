@@ -108,7 +108,7 @@ clock-tree: $(BUILD)/9_clock_tree.odb
 route: $(BUILD)/13_fill.odb
 
 report: $(BUILD)/report.rpt
-$(BUILD)/report.rpt: $(BUILD)/8_detail_place.odb flow/$(SCRIPT_report).tcl $(FLOW_COMMON)
+$(BUILD)/report.rpt: $(BUILD)/8_detail_place.odb flow/$(SCRIPT_report).tcl flow/report_common.tcl $(FLOW_COMMON)
 	STAGE_IN=$< STAGE_OUT=$(basename $@) $(call place_route,flow/$(SCRIPT_report).tcl,$(basename $@).log)
 	@cat $@
 

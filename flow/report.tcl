@@ -3,40 +3,18 @@ estimate_parasitics -placement
 set report [open $env(STAGE_OUT).rpt w]
 
 # TIMING
-# Slow corner with the SDC's derates and uncertainty, clocks still ideal.
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $env(STAGE_OUT).paths
-report_checks -path_delay min -group_path_count 5 -digits 1 >> $env(STAGE_OUT).paths
-set wns [sta::worst_slack_cmd max]
-set tns [sta::total_negative_slack_cmd max]
-set whs [sta::worst_slack_cmd min]
-puts $report [format "setup WNS %.1f ps" [expr {min(0.0, $wns) * 1e12}]]
-puts $report [format "setup worst slack %.1f ps" [expr {$wns * 1e12}]]
-puts $report [format "setup TNS %.1f ps" [expr {$tns * 1e12}]]
-puts $report [format "hold worst slack %.1f ps" [expr {$whs * 1e12}]]
+source flow/report_common.tcl
+report_stage_timing $report $env(STAGE_OUT).paths
 
 # CELLS
 # Taps and the tie cells count as cells but not as logic.
-set cells 0
-set logic 0
-set slvt 0
-set area 0.0
-set registers 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set name [$master getName]
-  incr cells
-  set area [expr {$area + [$master getWidth] * [$master getHeight] / double($units * $units)}]
-  if {[string match TAPCELL* $name]} {
-    continue
-  }
-  incr logic
-  if {[string match *_ASAP7_75t_SL $name]} {
-    incr slvt
-  }
-  if {[string match SDFH* $name]} {
-    incr registers
-  }
-}
+set counts [count_cells $block $units]
+set logic [dict get $counts logic]
+set cells [expr {$logic + [dict get $counts taps]}]
+set slvt [dict get $counts slvt]
+set registers [dict get $counts registers]
+set area [expr {[dict get $counts logic_area] + [dict get $counts tap_area]}]
+
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set core_um2 [expr {[$core dx] * [$core dy] / double($units * $units)}]

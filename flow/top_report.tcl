@@ -16,16 +16,8 @@ if {[llength $tile_views]} {
 }
 
 # TIMING
-# Slow corner with the SDC's derates and uncertainty, clocks still ideal.
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $env(STAGE_OUT).paths
-report_checks -path_delay min -group_path_count 5 -digits 1 >> $env(STAGE_OUT).paths
-set wns [sta::worst_slack_cmd max]
-set tns [sta::total_negative_slack_cmd max]
-set whs [sta::worst_slack_cmd min]
-puts $report [format "setup WNS %.1f ps" [expr {min(0.0, $wns) * 1e12}]]
-puts $report [format "setup worst slack %.1f ps" [expr {$wns * 1e12}]]
-puts $report [format "setup TNS %.1f ps" [expr {$tns * 1e12}]]
-puts $report [format "hold worst slack %.1f ps" [expr {$whs * 1e12}]]
+source flow/report_common.tcl
+report_stage_timing $report $env(STAGE_OUT).paths
 
 # The worst endpoints, one line each, with the register or port that starts
 # the path, for mapping onto the plan's pipeline stages.
@@ -44,30 +36,12 @@ puts $report "failing endpoints listed $endpoints"
 
 # CELLS
 # The top's own cells, without taps and the tiles.
-set cells 0
-set slvt 0
-set area 0.0
-set registers 0
-set tiles 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set name [$master getName]
-  if {$name eq "mimo_tile"} {
-    incr tiles
-    continue
-  }
-  if {[string match TAPCELL* $name]} {
-    continue
-  }
-  incr cells
-  set area [expr {$area + [$master getWidth] * [$master getHeight] / double($units * $units)}]
-  if {[string match *_ASAP7_75t_SL $name]} {
-    incr slvt
-  }
-  if {[string match SDFH* $name]} {
-    incr registers
-  }
-}
+set counts [count_cells $block $units]
+set tiles [dict get $counts blocks]
+set cells [dict get $counts logic]
+set slvt [dict get $counts slvt]
+set registers [dict get $counts registers]
+set area [dict get $counts logic_area]
 set row_area 0.0
 foreach row [$block getRows] {
   set box [$row getBBox]
