@@ -223,7 +223,9 @@ saturates to -32767 at its next update, and the tap in use is limited as usual.
 ``STATUS`` bits:
 
 - ``CORE_RESET`` is the core reset as seen in the ring domain.
-- ``CONFIG_PENDING`` is set while a configuration set waits for or is in transfer to the core.
+- ``CONFIG_PENDING`` is set while a configuration set waits for or is in transfer to the core. A core
+  reset sets it one ring cycle after ``CORE_RESET``, so a single read can show ``CORE_RESET`` set with
+  ``CONFIG_PENDING`` still clear.
 - ``ACTION_BUSY`` is set from an accepted ``RESTART`` or ``TAP_WRITE`` until the core has applied it.
 - ``SNAPSHOT_READY`` is set once a snapshot has completed and no reset or new request has followed it.
 - ``SNAPSHOT_BUSY`` is set from an accepted ``SNAPSHOT`` until its acknowledge returns.
