@@ -495,7 +495,7 @@ HANDOFF_DIR := build/handoff/$(LEVEL)
 HANDOFF_MODES := func shift
 HANDOFF_THREADS := 4
 timer = openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit $(1) > $(2) 2>&1 || { tail -3 $(2); exit 1; }
-flat_timer = sta -no_init -no_splash -threads 3 -exit $(1) > $(2) 2>&1 || { tail -3 $(2); exit 1; }
+flat_timer = sta -no_init -no_splash -threads 2 -exit $(1) > $(2) 2>&1 || { tail -3 $(2); exit 1; }
 
 # OpenSTA passes no clock edge through an ICG whose SE is held at 1 while the
 # clock arc keeps its when condition, so in shift mode it leaves the registers
@@ -535,7 +535,7 @@ handoff: final gds views $(foreach corner,$(VIEW_CORNERS),$(call timer_sequentia
 # At a level with blocks, the same folders are also read flat, each block as
 # its hand-off netlist and parasitics, and the two reads must agree within
 # EDGE_TOLERANCE ps on every path across a block's edge.
-READ_CORNERS := SS FF
+READ_CORNERS := SS TT FF
 EDGE_TOLERANCE := 5
 READ_DIR := build/handoff_read/$(LEVEL)
 define handoff_read

@@ -142,8 +142,8 @@ the spine's registers, 150 ps for the symbols and 400 ps for the gradients, whic
 of the tree before their register.
 
 We read the top's folder in a fresh OpenROAD session with only the tile's LEF and Liberty beside it
-(run ``handoff_read``). Setup and hold in both modes at SS and FF equal the sign-off's figures to within
-0.001 ps. OpenSTA passes no clock edge through the kit's clock gates while ``SE`` is held at 1, so in
+(runs ``handoff_read`` and ``handoff_read_tt``). Setup and hold in both modes at SS, TT and FF equal the
+sign-off's figures to within 0.001 ps. OpenSTA passes no clock edge through the kit's clock gates while ``SE`` is held at 1, so in
 ``shift`` mode it leaves the registers behind them unconstrained. The read therefore takes a run-time
 copy of the kit's sequential library without the ``when`` condition of the gate's clock arc, as the
 sign-off does. With the library as shipped, shift hold reads 2 to 14 ps too well.
@@ -151,7 +151,8 @@ sign-off does. With the library as shipped, shift hold reads 2 to 14 ps too well
 The same folders were also read flat in OpenSTA, with the tile's hand-off netlist and SPEF in each of
 its 16 places (run ``views_both_modes``). Across every tile's edge, the chain segments through
 ``scan_in`` and ``scan_out`` included, the read on the tile's views lies within 4.1 ps of the flat read at
-SS setup and within 2.0 ps at FF hold, in both modes. Out of the tiles the view reads up to 2.0 ps more
+SS setup, 2.9 ps at TT setup, 2.8 ps at TT hold and 2.0 ps at FF hold, in both modes (runs
+``views_both_modes`` and ``handoff_read_tt``). Out of the tiles the view reads up to 2.0 ps more
 hold slack than flat at FF. Flat, the top gives +20.9 ps of setup at SS and +9.1 ps of hold at FF.
 
 Pins
@@ -273,8 +274,8 @@ Limits of this release
 - The size is below the requirements' estimate: 240,498 placed cells in all against about 416,000.
   The top's own logic is 34,355 cells at synthesis against the 16,000 planned, within the
   specification's limit of 48,000 (1.5 times its 32,000).
-- The hand-off folders were read at SS and FF only, with OpenROAD's timer on the views and with
-  OpenSTA flat.
+- The hand-off folders were read with OpenROAD's timer on the views and with OpenSTA flat. No other
+  timer has read them.
 
 Scan
 ----

@@ -3,7 +3,7 @@ flat read of the same folders, on the paths that cross the blocks' edges.
 
 Usage: edge_agreement.py READ_DIR TOLERANCE_PS MODE...
 
-For each mode, setup at SS and hold at FF: the worst path into and out of the
+For each mode, setup at SS and TT and hold at TT and FF: the worst path into and out of the
 blocks, and for each block the chain segments into its scan_in and out of its
 scan_out. Exit 0 only if every figure is there in both reads and each pair
 agrees within the tolerance."""
@@ -11,7 +11,7 @@ agrees within the tolerance."""
 import sys
 from pathlib import Path
 
-SIDES = (("setup", "SS"), ("hold", "FF"))
+SIDES = (("setup", "SS"), ("setup", "TT"), ("hold", "TT"), ("hold", "FF"))
 
 
 class Failure(Exception):
