@@ -38,7 +38,7 @@ export SDC_FILE := $(SDC_FUNC)
 .PHONY: equiv synth floorplan abstract place clock-tree route final gds views report image \
   synth-tile floorplan-tile abstract-tile place-tile clock-tree-tile route-tile final-tile gds-tile views-tile report-tile \
   synth-top floorplan-top place-top report-top clock-tree-top route-top final-top gds-top views-top image-top image-routed-top \
-  image-routed bench clean mutant-proofs mutant-lockstep
+  image-routed bench clean mutant-proofs mutant-lockstep gating-check
 .DELETE_ON_ERROR:
 
 # SYNTHESIS
@@ -236,6 +236,40 @@ mutant-lockstep:
 	  $(call run_netlist,$(MUTANT_DIR)/lockstep/verilated,$$plusargs,1,$(MUTANT_DIR)/lockstep/$$name.log); \
 	  echo "$$name: $$(grep -h LOCKSTEP $(MUTANT_DIR)/lockstep/$$name.log)"; \
 	done | tee $(MUTANT_DIR)/lockstep/summary.txt
+
+# CLOCK GATING
+# Every clock gate of the level's RTL, or of its sign-off mutant netlist with
+# one mutant switched on, must be closed late in each quiet window and open in
+# every checked cycle of its domain's reset. The runs list gives each run's
+# design and the verdict that it must reach. A run without a verdict line
+# counts as an error, never as an expected failure.
+GATING_DIR := build/checks/gating/$(LEVEL)
+GATING_NETLIST ?= build/signoff/release_$(LEVEL)/mutants
+GATING_RUNS ?= tests/gating/$(LEVEL)_runs.txt
+GATING_SEED ?= 1
+GATING_TB := $(if $(filter mimo_tile,$(LEVEL)),tile_gating_tb,gating_tb)
+GATING_FILES := tests/gating/gate_check.sv tests/gating/$(GATING_TB).sv
+gating-check:
+	rm -rf $(GATING_DIR) && mkdir -p $(GATING_DIR)
+	$(call verilate_netlist,$(GATING_TB),$(BENCH_CELLS) $(RTL_FILES) $(GATING_FILES),,$(GATING_DIR)/rtl)
+	$(call verilate_netlist,$(GATING_TB),$(GATING_NETLIST)/bench0/models.sv rtl/mimo_pkg.sv $(GATING_NETLIST)/nets.v \
+	  $(GATING_NETLIST)/mutated.v $(GATING_FILES),,$(GATING_DIR)/netlist)
+	failed=0; runs=0; \
+	while read -r name design expected plusargs; do \
+	  case "$$name" in ''|'#'*) continue;; esac; \
+	  runs=$$((runs + 1)); \
+	  log=$(GATING_DIR)/$$name.log; start=$$(date +%s%N); \
+	  $(call run_netlist,$(GATING_DIR)/$$design,$$plusargs,$(GATING_SEED),$$log); status=$$?; \
+	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  if test $$status = 0 && grep -q '^GATING PASS' $$log; then seen=pass; \
+	  elif test $$status != 0 && grep -q '^GATING FAIL' $$log; then seen=fail; \
+	  else seen=error; fi; \
+	  echo "$$name: expected $$expected, seen $$seen, exit $$status, $$milliseconds ms"; \
+	  grep -h '^GATING MISS' $$log | head -3; \
+	  test $$seen = $$expected || failed=1; \
+	done < $(GATING_RUNS) > $(GATING_DIR)/summary.txt || failed=1; \
+	cat $(GATING_DIR)/summary.txt; \
+	test $$failed = 0 -a $$runs -gt 0
 
 # PROOFS
 # The tile's symbol-gate mutant against the RTL. PROOF_PATCH takes another
