@@ -292,7 +292,7 @@ CELL_MODELS := build/checks/cells.v
 CLOCK_GATE_MODELS := tests/cells/clock_gates.v
 CHECK_THREADS := 4
 
-.PHONY: check-views tile-views scan-shift scan-shift-run xcheck flat-timing clock-report
+.PHONY: check-views tile-views scan-shift scan-shift-run xcheck gating-routed flat-timing clock-report
 
 $(CELL_MODELS): $(LIBERTY_LVT) $(LIBERTY_SLVT)
 	mkdir -p $(dir $@)
@@ -374,6 +374,19 @@ xcheck: $(CELL_MODELS)
 	python3 scripts/bench_verdict.py $(XCHECK_DIR)/tile_netlist.log || failed=1; \
 	grep -h -E "XCHECK|BENCH FAIL" $(XCHECK_DIR)/top_rtl.log $(XCHECK_DIR)/tile_netlist.log | head -40; \
 	test $$failed = 0
+
+# CLOCK GATING OF THE FINAL LAYOUT
+# The clock gating check on the final netlist of the level, with the tile's
+# final netlist in the top. The flow resizes the clock gates, so every size of
+# the kit's gate is bound to the check.
+GATING_ROUTED_DIR := $(CHECK_DIR)/gating
+gating-routed: check-views tile-views $(CELL_MODELS)
+	rm -rf $(GATING_ROUTED_DIR) && mkdir -p $(GATING_ROUTED_DIR)
+	$(call verilate_netlist,$(GATING_TB),$(CELL_MODELS) $(CLOCK_GATE_MODELS) rtl/mimo_pkg.sv $(TILE_VIEWS) $(CHECK_DIR)/netlist.v \
+	  $(GATING_FILES) tests/gating/gate_check_cells.sv,,$(GATING_ROUTED_DIR)/verilated)
+	$(call run_netlist,$(GATING_ROUTED_DIR)/verilated,,$(GATING_SEED),$(GATING_ROUTED_DIR)/run.log); status=$$?; \
+	grep -h '^GATING' $(GATING_ROUTED_DIR)/run.log | grep -v 'never open with traffic:'; \
+	test $$status = 0 && grep -q '^GATING PASS' $(GATING_ROUTED_DIR)/run.log
 
 # FLAT TIMING
 # The top's netlist with the final netlist of every tile, at the slow and the
