@@ -38,7 +38,7 @@ export SDC_FILE := $(SDC_FUNC)
 .PHONY: equiv synth floorplan abstract place clock-tree route final gds views report image \
   synth-tile floorplan-tile abstract-tile place-tile clock-tree-tile route-tile final-tile gds-tile views-tile report-tile \
   synth-top floorplan-top place-top report-top clock-tree-top route-top final-top gds-top views-top image-top image-routed-top \
-  image-routed bench clean mutant-proofs mutant-lockstep
+  image-routed bench clean mutant-proofs mutant-lockstep gating-check
 .DELETE_ON_ERROR:
 
 # SYNTHESIS
@@ -237,6 +237,40 @@ mutant-lockstep:
 	  echo "$$name: $$(grep -h LOCKSTEP $(MUTANT_DIR)/lockstep/$$name.log)"; \
 	done | tee $(MUTANT_DIR)/lockstep/summary.txt
 
+# CLOCK GATING
+# Every clock gate of the level's RTL, or of its sign-off mutant netlist with
+# one mutant switched on, must be closed late in each quiet window and open in
+# every checked cycle of its domain's reset. The runs list gives each run's
+# design and the verdict that it must reach. A run without a verdict line
+# counts as an error, never as an expected failure.
+GATING_DIR := build/checks/gating/$(LEVEL)
+GATING_NETLIST ?= build/signoff/release_$(LEVEL)/mutants
+GATING_RUNS ?= tests/gating/$(LEVEL)_runs.txt
+GATING_SEED ?= 1
+GATING_TB := $(if $(filter mimo_tile,$(LEVEL)),tile_gating_tb,gating_tb)
+GATING_FILES := tests/gating/gate_check.sv tests/gating/$(GATING_TB).sv
+gating-check:
+	rm -rf $(GATING_DIR) && mkdir -p $(GATING_DIR)
+	$(call verilate_netlist,$(GATING_TB),$(BENCH_CELLS) $(RTL_FILES) $(GATING_FILES),,$(GATING_DIR)/rtl)
+	$(call verilate_netlist,$(GATING_TB),$(GATING_NETLIST)/bench0/models.sv rtl/mimo_pkg.sv $(GATING_NETLIST)/nets.v \
+	  $(GATING_NETLIST)/mutated.v $(GATING_FILES),,$(GATING_DIR)/netlist)
+	failed=0; runs=0; \
+	while read -r name design expected plusargs; do \
+	  case "$$name" in ''|'#'*) continue;; esac; \
+	  runs=$$((runs + 1)); \
+	  log=$(GATING_DIR)/$$name.log; start=$$(date +%s%N); \
+	  $(call run_netlist,$(GATING_DIR)/$$design,$$plusargs,$(GATING_SEED),$$log); status=$$?; \
+	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  if test $$status = 0 && grep -q '^GATING PASS' $$log; then seen=pass; \
+	  elif test $$status != 0 && grep -q '^GATING FAIL' $$log; then seen=fail; \
+	  else seen=error; fi; \
+	  echo "$$name: expected $$expected, seen $$seen, exit $$status, $$milliseconds ms"; \
+	  grep -h '^GATING MISS' $$log | head -3; \
+	  test $$seen = $$expected || failed=1; \
+	done < $(GATING_RUNS) > $(GATING_DIR)/summary.txt || failed=1; \
+	cat $(GATING_DIR)/summary.txt; \
+	test $$failed = 0 -a $$runs -gt 0
+
 # PROOFS
 # The tile's symbol-gate mutant against the RTL. PROOF_PATCH takes another
 # mutation of the control, and PROOF_TASK one engine alone.
@@ -258,7 +292,7 @@ CELL_MODELS := build/checks/cells.v
 CLOCK_GATE_MODELS := tests/cells/clock_gates.v
 CHECK_THREADS := 4
 
-.PHONY: check-views tile-views scan-shift scan-shift-run xcheck flat-timing clock-report
+.PHONY: check-views tile-views scan-shift scan-shift-run xcheck gating-routed flat-timing clock-report
 
 $(CELL_MODELS): $(LIBERTY_LVT) $(LIBERTY_SLVT)
 	mkdir -p $(dir $@)
@@ -340,6 +374,19 @@ xcheck: $(CELL_MODELS)
 	python3 scripts/bench_verdict.py $(XCHECK_DIR)/tile_netlist.log || failed=1; \
 	grep -h -E "XCHECK|BENCH FAIL" $(XCHECK_DIR)/top_rtl.log $(XCHECK_DIR)/tile_netlist.log | head -40; \
 	test $$failed = 0
+
+# CLOCK GATING OF THE FINAL LAYOUT
+# The clock gating check on the final netlist of the level, with the tile's
+# final netlist in the top. The flow resizes the clock gates, so every size of
+# the kit's gate is bound to the check.
+GATING_ROUTED_DIR := $(CHECK_DIR)/gating
+gating-routed: check-views tile-views $(CELL_MODELS)
+	rm -rf $(GATING_ROUTED_DIR) && mkdir -p $(GATING_ROUTED_DIR)
+	$(call verilate_netlist,$(GATING_TB),$(CELL_MODELS) $(CLOCK_GATE_MODELS) rtl/mimo_pkg.sv $(TILE_VIEWS) $(CHECK_DIR)/netlist.v \
+	  $(GATING_FILES) tests/gating/gate_check_cells.sv,,$(GATING_ROUTED_DIR)/verilated)
+	$(call run_netlist,$(GATING_ROUTED_DIR)/verilated,,$(GATING_SEED),$(GATING_ROUTED_DIR)/run.log); status=$$?; \
+	grep -h '^GATING' $(GATING_ROUTED_DIR)/run.log | grep -v 'never open with traffic:'; \
+	test $$status = 0 && grep -q '^GATING PASS' $(GATING_ROUTED_DIR)/run.log
 
 # FLAT TIMING
 # The top's netlist with the final netlist of every tile, at the slow and the
