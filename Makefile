@@ -240,11 +240,12 @@ mutant-lockstep:
 # CLOCK GATING
 # Every clock gate of the level's RTL, or of its sign-off mutant netlist with
 # one mutant switched on, must be closed late in each quiet window and open in
-# every checked cycle of its domain's reset. The runs list gives each run's
-# design and the verdict that it must reach. A run without a verdict line
-# counts as an error, never as an expected failure.
+# every checked cycle of its domain's reset. The netlist is that of the level's
+# whole sign-off run, whose draw numbers its mutants as the release run does.
+# The runs list gives each run's design and the verdict that it must reach. A
+# run without a verdict line counts as an error, never as an expected failure.
 GATING_DIR := build/checks/gating/$(LEVEL)
-GATING_NETLIST ?= build/signoff/release_$(LEVEL)/mutants
+GATING_NETLIST ?= build/signoff/$(LEVEL)/mutants
 GATING_RUNS ?= tests/gating/$(LEVEL)_runs.txt
 GATING_SEED ?= 1
 GATING_TB := $(if $(filter mimo_tile,$(LEVEL)),tile_gating_tb,gating_tb)
@@ -523,7 +524,7 @@ signoff: signoff-tile signoff-top
 signoff-tile:
 	$(MAKE) LEVEL=mimo_tile final gds views
 	signoff run signoff/mimo_tile.toml
-	$(MAKE) LEVEL=mimo_tile floorplan-check scan-shift
+	$(MAKE) LEVEL=mimo_tile floorplan-check scan-shift gating-check gating-routed
 
 # The top's grid stands only once its layout is built. A stale landing file
 # means the tile's IR run above was fed at the wrong points.
@@ -531,7 +532,7 @@ signoff-top:
 	$(MAKE) LEVEL=satinwood_mimo final gds views
 	$(MAKE) tile-landings-check
 	signoff run signoff/satinwood_mimo.toml
-	$(MAKE) LEVEL=satinwood_mimo floorplan-check scan-shift flat-timing clock-report
+	$(MAKE) LEVEL=satinwood_mimo floorplan-check scan-shift gating-check gating-routed flat-timing clock-report
 
 # HAND-OFF
 # The views that chip integration takes for a level: GDS, LEF, Liberty at each
