@@ -217,6 +217,11 @@ Probes run by hand tested the check's limits:
 - The tile's final netlist with the stage-6 gate's enable tied high fails with that gate open in every
   quiet cycle. Built without the binds of the other gate sizes, it fails with 0 gates found of 9.
 
+``make signoff`` runs ``gating-check`` and ``gating-routed`` at both levels after the level's whole
+sign-off run, on that run's mutant netlist, whose draw numbers the mutants as the release run does.
+On the whole runs of release 1.1 ``gating-check`` took 10 s at the tile and 25 s at the top, with every
+verdict as expected, and ``gating-routed`` passed at both levels (13 s and 2 minutes 53 seconds).
+
 Not checked
 -----------
 
