@@ -246,6 +246,15 @@ PROOF_TASK ?= pdr
 proof-symbol-gate:
 	tests/proofs/symbol_gate/prove.sh $(PROOF_PATCH) build/proofs/$(basename $(notdir $(PROOF_PATCH))) $(PROOF_TASK)
 
+# Tile (1, 4)'s valid chain without its reset against the RTL, in unit proofs
+# joined by the top's connections. The controls must each end on a counterexample.
+.PHONY: proof-valid-reset proof-valid-reset-controls
+proof-valid-reset:
+	tests/proofs/valid_reset/prove.sh proofs build/proofs/valid_reset
+
+proof-valid-reset-controls:
+	tests/proofs/valid_reset/prove.sh controls build/proofs/valid_reset_controls
+
 # CHECKS ON THE NETLISTS
 # Each check reads the final layout of its level, or the placed one while the
 # level is not yet routed, through a netlist and parasitics written from it.
