@@ -100,8 +100,8 @@ module valid_reset_control
   // cycle of rst. From the 4th edge on, each column register holds the inverted sample of rst_n from
   // three edges before, so a tile reset lasts exactly as many cycles as its run of low samples. A tile
   // reset that ends after the 4th cycle lasts TILE_CYCLES at least. Shorter ones can come only from the
-  // power-up values of the four registers ahead of the tiles. From zeros there are none, and the claims
-  // hold from the first step.
+  // power-up values of the four registers ahead of the tiles. From zeros there are none, the claims hold
+  // from the first step, and both resets are high from the 3rd cycle on, where the tile's proof starts.
 `ifdef ZERO_START
   localparam int FIRST_FALL = 0;
   localparam int FIRST_CYCLE = 0;
@@ -128,6 +128,11 @@ module valid_reset_control
       if (edges >= FIRST_FALL && !tile_reset[c] && tile_run[c] != 0) begin
         assert (tile_run[c] >= TILE_CYCLES);
       end
+`ifdef ZERO_START
+      if (edges >= 2 && edges < LOW_SAMPLES) begin
+        assert (core_reset && tile_reset[c]);
+      end
+`endif
     end
   end
 
