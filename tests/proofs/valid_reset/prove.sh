@@ -9,7 +9,7 @@ root=$(realpath "$here/../../..")
 
 case "$set_name" in
   proofs)
-    parts="joins tile tile_clocks tile_valids reset reset_zero tree"
+    parts="joins tile tile_clocks tile_valids tile_cover reset reset_zero reset_cover tree tree_cover"
     ;;
   controls)
     parts="joins_read tile_clocks_short tile_valids_short tile_core_short tile_free_window reset_short reset_window_core tree_free_valid"

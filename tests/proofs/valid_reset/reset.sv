@@ -136,4 +136,19 @@ module valid_reset_control
     end
   end
 
+  // REACHED STATES
+  // A later tile reset, with valid vectors before and after it.
+  logic fell_once = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (edges >= LOW_SAMPLES && !tile_reset[0] && tile_run[0] != 0) begin
+      fell_once <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    cover (tile_run[0] == TILE_CYCLES && !tile_reset[0] && edges >= LOW_SAMPLES && fell_once);
+    cover (win_vld && fell_once);
+  end
+
 endmodule

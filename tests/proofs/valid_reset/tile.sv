@@ -124,4 +124,19 @@ module valid_reset_tile #(
 `endif
   end
 
+  // REACHED STATES
+  // The rules must leave room for the mutant to differ and for valids after a later reset.
+  logic later_reset = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (started && !core_reset) begin
+      later_reset <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    cover (reference.valid != mutant.valid && later_reset);
+    cover (!rst && reference_gradient_valid && later_reset);
+  end
+
 endmodule

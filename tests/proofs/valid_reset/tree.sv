@@ -108,4 +108,19 @@ module valid_reset_tree
     assert (reference_step_vld == mutant_step_vld);
   end
 
+  // REACHED STATES
+  // A step that a gradient valid after a core reset brought, and valids that differ later on.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (started && core_reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    cover (reference_grd_vld != mutant_grd_vld && reset_seen);
+    cover (reference_step_vld && reset_seen && !core_reset && reference.tree_vld == 3'b111);
+  end
+
 endmodule
