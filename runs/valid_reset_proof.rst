@@ -105,7 +105,13 @@ Results
 
 ``make proof-valid-reset`` runs the parts and passes only on the prover's PASS line of each.
 ``make proof-valid-reset-controls`` runs the bad inputs and passes only when each ends on a
-counterexample. A time-out, an error or an undecided run fails both.
+counterexample. A time-out, an error or an undecided run fails both. Because a proof under assumptions
+that exclude every run would pass as well, each unit also has a cover task (``*_cover``, SMT with z3)
+that must reach states beyond its start. The tile reaches chains that differ in a later reset (step 23)
+and a gradient valid outside reset after it (step 35). The reset control reaches a second tile reset
+(step 45) and a valid window after the first reset (step 27). The tree reaches
+valids that differ after a reset (step 3) and a step with its valid after three valid gradients
+(step 9).
 
 .. list-table::
    :header-rows: 1
@@ -115,35 +121,50 @@ counterexample. A time-out, an error or an undecided run fails both.
      - Seconds
    * - ``joins``, connections of the top
      - PASS, 7 of 7 checks
-     - 1
+     - 0
    * - ``tile``, all claims, core reset 9 cycles
      - PASS, PDR proved
-     - 1
+     - 2
    * - ``tile_clocks``, core reset 7 cycles
      - PASS, PDR proved
      - 1
    * - ``tile_valids``, core reset 8 cycles
      - PASS, PDR proved
      - 1
+   * - ``tile_cover``
+     - PASS, 2 of 2 reached
+     - 2
    * - ``reset``, from any state
      - PASS, PDR proved
-     - 5
+     - 6
    * - ``reset_zero``, from zeros
      - PASS, PDR proved
-     - 6
+     - 8
+   * - ``reset_cover``
+     - PASS, 2 of 2 reached
+     - 1
    * - ``tree``
      - PASS, PDR proved
-     - 67
+     - 99
+   * - ``tree_cover``
+     - PASS, 2 of 2 reached
+     - 272
+
+The whole target took 6 minutes 33 seconds, while the run on counters up to 63 (see Not covered) took
+a second core. The tree's proof took 66 s in an earlier run that differed only in its cover statements.
 
 ::
 
-    joins: PASS in 1 s
-    tile: PASS in 1 s
+    joins: PASS in 0 s
+    tile: PASS in 2 s
     tile_clocks: PASS in 1 s
     tile_valids: PASS in 1 s
-    reset: PASS in 5 s
-    reset_zero: PASS in 6 s
-    tree: PASS in 67 s
+    tile_cover: PASS in 2 s
+    reset: PASS in 6 s
+    reset_zero: PASS in 8 s
+    reset_cover: PASS in 1 s
+    tree: PASS in 99 s
+    tree_cover: PASS in 272 s
     VALID RESET proofs PASS
 
 Controls
@@ -197,7 +218,9 @@ Not covered
   whole top. ``joins`` checks the connections that the argument uses, in the RTL only.
 - The proof reads the RTL with the mutation applied as a patch, not the sign-off's mutated netlist.
 - Scan mode. The tiles' scan chains are stitched after placement and the RTL has none.
-- The 63-cycle length was also claimed with counters up to 63 (``reset_63``, not in the target).
-  It was left undecided, as recorded below. The length follows from the proved delay of three edges.
+- The 63-cycle length was also claimed directly, with 63 low samples assumed and counters up to 63
+  (task ``reset_63``, not in the target). PDR gave no answer before the time-out of 25 minutes, so that
+  run counts for nothing. The length follows instead from the proved delay of three edges between
+  ``rst_n`` and each column register.
 - The sign-off was not run. It still counts mutant 109 as a survivor, because its check allows core
   resets that the specification does not.
