@@ -12,7 +12,7 @@ case "$set_name" in
     parts="joins tile tile_clocks tile_valids tile_cover reset reset_zero reset_cover tree tree_cover"
     ;;
   controls)
-    parts="joins_read tile_clocks_short tile_valids_short tile_core_short tile_free_window reset_short reset_window_core tree_free_valid"
+    parts="joins_read tile_cover_held tile_clocks_short tile_valids_short tile_core_short tile_free_window reset_short reset_window_core tree_free_valid"
     ;;
   *)
     echo "unknown set $set_name"
@@ -83,7 +83,7 @@ for part in $parts; do
       if [ "$status" -eq 0 ] && grep -q 'DONE (PASS, rc=0)' "$out/$part.log"; then
         result=PASS
       elif [ "$status" -eq 2 ] && grep -q 'DONE (FAIL, rc=2)' "$out/$part.log" \
-          && grep -q 'failed assertion' "$out/$part.log"; then
+          && grep -q 'failed assertion\|unreached cover statement' "$out/$part.log"; then
         result=FAIL
       else
         result=ERROR
@@ -93,7 +93,7 @@ for part in $parts; do
   seconds=$(( $(date +%s) - start ))
   printf '%-20s %-8s %s\n' "$part" "$result" "$seconds" >> "$out/results.txt"
   echo "$part: $result in $seconds s"
-  grep -h 'failed assertion' "$out/$part.log" | sed 's/^.*summary: *//' | sort -u || true
+  grep -h 'failed assertion\|unreached cover statement' "$out/$part.log" | sed 's/^.*summary: *//' | sort -u || true
   if { [ "$set_name" = proofs ] && [ "$result" != PASS ]; } || { [ "$set_name" = controls ] && [ "$result" != FAIL ]; }; then
     failed=1
   fi

@@ -96,6 +96,9 @@ module valid_reset_tile #(
 `ifndef FREE_WINDOW
     assume (!(rst && win_vld));
 `endif
+`ifdef HELD_RESET
+    assume (core_reset);
+`endif
   end
 
   // CLAIMS
