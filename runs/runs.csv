@@ -43,4 +43,4 @@ top_survivor_tests,satinwood_mimo,function,,,,,,,,"run config_resend catches mut
 tile_symbol_gate_proof,mimo_tile,function,,,,,,,,"proof of survivor 4 undecided: PDR proved 15 of 45 conditions in 16 min; k-induction (z3, yices) and the flushed-reset and enable models gave no answer; bad input stage6_shut failed at step 9 in 19 s and 27 s"
 release_1_1,both,signoff release,45.4,0.0,9.1,,0,240498,,"whole and --release runs at both levels: SIGNOFF PASS; mutants tile 29 of 30 and 11 of 11, top 28 of 30 and 17 of 20"
 make_signoff_1_1,both,signoff,45.4,0.0,9.1,,0,240498,,"fresh clone of 94fd32d, one command, 25 minutes: SIGNOFF PASS at both levels and every own check, layouts and views byte for byte those of release 1.0"
-valid_reset_proof,satinwood_mimo,function,,,,,,,,"mutant 109 proved to change no output with core resets of 9 cycles or more, from zeros: 7 proofs and 3 covers pass in 393 s (tree 99 s), 8 controls fail; smallest reset 7 for the gated clocks, 8 for the valids, 9 at the tree"
+valid_reset_proof,satinwood_mimo,function,,,,,,,,"mutant 109 proved to change no output with core resets of 9 cycles or more, from zeros: 7 proofs and 3 covers pass in 463 s (tree 101 s), 9 controls fail; smallest reset 7 for the gated clocks, 8 for the valids, 9 at the tree"

@@ -46,7 +46,10 @@ as a signal of its own (``multiclock on``), so that every gated clock is checked
 
 The parts join as follows. From zeros, tile (1, 4)'s ``rst`` is low in the first two cycles, where the
 mutation does nothing, and both resets are high in the third, where the tile proof starts. The reset
-part gives the tile proof's assumptions, with core resets of at least 63 cycles. The tile's filter,
+part and the connections give the tile proof's assumptions. ``rst`` is ``core_reset`` through the
+column register, ``win_vld`` is low in every cycle of ``rst``, and by the delay of three edges each core
+reset lasts as long as its run of low samples, at least 63 cycles (the counter claim alone gives 9,
+from 9 samples). The tile's filter,
 error and gradient stages are the same RTL in both designs, clocked by equal gated clocks and fed equal
 data, so ``sym``, ``grd_co`` and ``grd_cr`` stay equal. The tile's claim on ``core_reset`` is the tree
 proof's assumption, and every other register of the top reads only signals that are already equal. So
@@ -121,10 +124,10 @@ valids that differ after a reset (step 3) and a step with its valid after three 
      - Seconds
    * - ``joins``, connections of the top
      - PASS, 7 of 7 checks
-     - 0
+     - 1
    * - ``tile``, all claims, core reset 9 cycles
      - PASS, PDR proved
-     - 2
+     - 1
    * - ``tile_clocks``, core reset 7 cycles
      - PASS, PDR proved
      - 1
@@ -136,42 +139,45 @@ valids that differ after a reset (step 3) and a step with its valid after three 
      - 2
    * - ``reset``, from any state
      - PASS, PDR proved
-     - 6
+     - 5
    * - ``reset_zero``, from zeros
      - PASS, PDR proved
-     - 8
+     - 7
    * - ``reset_cover``
      - PASS, 2 of 2 reached
      - 1
    * - ``tree``
      - PASS, PDR proved
-     - 99
+     - 101
    * - ``tree_cover``
      - PASS, 2 of 2 reached
-     - 272
+     - 342
 
-The whole target took 6 minutes 33 seconds, while the run on counters up to 63 (see Not covered) took
-a second core. The tree's proof took 66 s in an earlier run that differed only in its cover statements.
+The whole target took 7 minutes 43 seconds on one core. Most of it is z3 unrolling the tree's adders
+for its covers.
 
 ::
 
-    joins: PASS in 0 s
-    tile: PASS in 2 s
+    joins: PASS in 1 s
+    tile: PASS in 1 s
     tile_clocks: PASS in 1 s
     tile_valids: PASS in 1 s
     tile_cover: PASS in 2 s
-    reset: PASS in 6 s
-    reset_zero: PASS in 8 s
+    reset: PASS in 5 s
+    reset_zero: PASS in 7 s
     reset_cover: PASS in 1 s
-    tree: PASS in 99 s
-    tree_cover: PASS in 272 s
+    tree: PASS in 101 s
+    tree_cover: PASS in 342 s
     VALID RESET proofs PASS
+
+The controls took 16 seconds together.
 
 Controls
 --------
 
-Each part was run once on a bad input, and each failed with a counterexample. The tile's controls also
-passed with the unpatched copy in place of the mutant, so their failures come from the mutation.
+Each part was run once on a bad input, and each failed, with a counterexample or, for the cover, with
+unreached states. The four tile controls passed with the unpatched copy in place of the mutant, so their
+failures come from the mutation.
 
 .. list-table::
    :header-rows: 1
@@ -204,6 +210,9 @@ passed with the unpatched copy in place of the mutant, so their failures come fr
    * - ``joins_read``
      - the correlation's ``win_vld`` taken from ``grd_vld``
      - FAIL, ``grd_vld`` read by ``u_correlation``
+   * - ``tile_cover_held``
+     - ``core_reset`` held high in every cycle
+     - FAIL, both cover statements of the tile unreached in 40 steps
 
 A step is half a clock cycle.
 
@@ -218,6 +227,8 @@ Not covered
   whole top. ``joins`` checks the connections that the argument uses, in the RTL only.
 - The proof reads the RTL with the mutation applied as a patch, not the sign-off's mutated netlist.
 - Scan mode. The tiles' scan chains are stitched after placement and the RTL has none.
+- Timing within a clock phase. Each phase is one step of the prover, so equal enables give equal
+  gated clocks only as far as the cell model goes, and glitches within a phase are not modelled.
 - The 63-cycle length was also claimed directly, with 63 low samples assumed and counters up to 63
   (task ``reset_63``, not in the target). PDR gave no answer before the time-out of 25 minutes, so that
   run counts for nothing. The length follows instead from the proved delay of three edges between
