@@ -170,7 +170,8 @@ for its covers.
     tree_cover: PASS in 342 s
     VALID RESET proofs PASS
 
-The controls took 16 seconds together.
+The controls took 16 seconds together. An early run of the target, with a task line the prover could
+not parse, ended every part in ERROR, and the target failed as it must.
 
 Controls
 --------
