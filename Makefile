@@ -528,7 +528,7 @@ tile-landings-check:
 # its sign-off report.
 .PHONY: signoff signoff-tile signoff-top
 signoff: signoff-tile signoff-top
-	$(MAKE) xcheck
+	$(MAKE) xcheck proof-valid-reset proof-valid-reset-controls
 
 signoff-tile:
 	$(MAKE) LEVEL=mimo_tile final gds views
