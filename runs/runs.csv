@@ -46,3 +46,5 @@ make_signoff_1_1,both,signoff,45.4,0.0,9.1,,0,240498,,"fresh clone of 94fd32d, o
 handoff_read_tt,both,handoff read,260.8,,16.1,,,,,"hand-off folders read at TT in both modes: equal to the sign-off at TT at both levels; within 2.9 ps of the flat read across the tiles' edges"
 gating_check,both,function,,,,,,,,"clock gating check: RTL, unmutated netlist and final netlists pass at both levels; survivors 4 (tile), 10, 108 and 110 (top) fail; runs 0.02 to 0.41 s, 3.8 s routed"
 valid_reset_proof,satinwood_mimo,function,,,,,,,,"mutant 109 proved to change no output with core resets of 9 cycles or more, from zeros: 7 proofs and 3 covers pass in 463 s (tree 101 s), 9 controls fail; smallest reset 7 for the gated clocks, 8 for the valids, 9 at the tree"
+make_signoff_1_2,both,signoff,45.4,0.0,9.1,,0,240498,,"fresh clone of 8e6bf9e, one command, 36 minutes: SIGNOFF PASS at both levels and every own check with the gating check and the valid-chain proof; layouts and views byte for byte those of release 1.0"
+release_1_2,both,signoff release,45.4,0.0,9.1,,0,240498,,"--release runs at both levels: SIGNOFF PASS; mutants tile 29 of 30 and 11 of 11, top 28 of 30 and 17 of 20; every survivor failed by the gating check or proved"
