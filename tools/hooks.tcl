@@ -9,3 +9,10 @@ proc tree_skew_bound {max_skew} {
 proc check_routed_wiring {} {
   check_wiring
 }
+
+# HOLD REPAIR
+# laypnr pads ends that meet the hold margin narrowly, for crosstalk that the
+# sign-off does not time. Only ends that miss the margin are repaired.
+proc hold_repair_options {} {
+  return [list -hold_missed_only]
+}
