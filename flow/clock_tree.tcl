@@ -26,7 +26,7 @@ source flow/free_ports.tcl
 
 # TIMING REPAIR
 repair_timing -setup
-repair_timing -hold -hold_margin $env(HOLD_MARGIN)
+repair_hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

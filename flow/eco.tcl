@@ -23,7 +23,7 @@ if {$setup_before >= 0 && $hold_before >= 0} {
   set_routing_layers -signal $env(ROUTE_SIGNAL_LAYERS) -clock $env(ROUTE_CLOCK_LAYERS)
   global_route -start_incremental
   repair_timing -setup
-  repair_timing -hold -hold_margin $env(HOLD_MARGIN)
+  repair_hold
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {

@@ -1,4 +1,5 @@
 source flow/open.tcl
+source $env(TOOL_HOOKS)
 source flow/free_ports.tcl
 
 # ROUTING LAYERS
@@ -13,7 +14,7 @@ source flow/summary.tcl
 # REPAIR ON GLOBAL ROUTES
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $env(HOLD_MARGIN)
+repair_hold
 detailed_placement
 check_placement -verbose
 

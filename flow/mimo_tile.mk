@@ -29,9 +29,11 @@ CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASA
 CTS_MAX_SKEW := 20
 
 # TIMING REPAIR
-# The hold margin covers the difference between the flow's estimate and the
-# extracted layout, and the few ps that flat timing at the top adds.
-HOLD_MARGIN := 10
+# The hold margin covers the difference between the flow's estimates and the
+# sign-off. On release 1.2 the routed tile read 1.2 ps of hold less than its
+# global routes and the sign-off 0.1 ps more than the flow, and flat timing at
+# the top read the same hold inside the tile as the tile alone.
+HOLD_MARGIN := 5
 REPAIR_FREE_PORTS := scan_en
 
 # TIMING VIEWS

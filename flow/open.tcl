@@ -62,3 +62,12 @@ set_dont_use $env(DONT_USE)
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 set units [$block getDefUnits]
+
+# HOLD REPAIR
+# Hold repair alone may use the kit's delay cells, which DONT_USE bars with
+# the other small cells: one of them does the work of two or three buffers.
+proc repair_hold {} {
+  unset_dont_use $::env(HOLD_CELLS)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}[hold_repair_options]
+  set_dont_use $::env(HOLD_CELLS)
+}

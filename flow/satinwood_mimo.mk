@@ -63,7 +63,9 @@ SCRIPT_9_clock_tree := top_clock_tree
 # TIMING REPAIR
 # The tree and global-route stages keep the port nets out of repair.
 LEVEL_SCRIPTS := flow/port_nets.tcl
-HOLD_MARGIN := 10
+# The sign-off read the routed top of release 1.2 0.6 ps apart from the flow's
+# hold, and its routes 1.4 ps better than its global routes.
+HOLD_MARGIN := 5
 export SETUP_MARGIN := 20
 REPAIR_FREE_PORTS := scan_en
 

@@ -31,7 +31,7 @@ set port_nets [keep_port_nets]
 repair_timing -setup
 release_port_nets $port_nets
 source flow/free_ports.tcl
-repair_timing -hold -hold_margin $env(HOLD_MARGIN)
+repair_hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

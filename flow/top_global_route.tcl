@@ -1,4 +1,5 @@
 source flow/open.tcl
+source $env(TOOL_HOOKS)
 
 # ROUTING LAYERS
 # Over the tiles only M7 is open, since their abstracts obstruct M1 to M6.
@@ -28,7 +29,7 @@ set port_nets [keep_port_nets]
 repair_timing -setup -setup_margin $env(SETUP_MARGIN)
 release_port_nets $port_nets
 source flow/free_ports.tcl
-repair_timing -hold -hold_margin $env(HOLD_MARGIN)
+repair_hold
 detailed_placement
 check_placement -verbose
 
