@@ -95,14 +95,18 @@ $(BUILD)/1_floorplan.odb: $(BUILD)/synth.v flow/$(SCRIPT_1_floorplan).tcl $(FLOW
 LATE_STAGES := 9_clock_tree 10_global_route 11_detail_route 12_antenna 13_fill
 $(foreach stage,$(LATE_STAGES),$(eval STAGE_ENV_$(stage) := FAST_LIBERTY_FILES="$$(LIBERTY_FAST)"))
 $(foreach stage,$(filter-out 9_clock_tree,$(LATE_STAGES)),$(eval STAGE_ENV_$(stage) += CLOCK_TREE_BUILT=1))
+STAGE_ENV_9_clock_tree += CHAIN_LISTING_IN=$(BUILD)/6_scan_stitch.chain
 
 define stage_rule
 $(BUILD)/$(2).odb: $(BUILD)/$(1).odb flow/$(SCRIPT_$(2)).tcl $(FLOW_COMMON)
 	$(STAGE_ENV_$(2)) STAGE_IN=$$< STAGE_OUT=$$(basename $$@) $$(call place_route,flow/$(SCRIPT_$(2)).tcl,$$(basename $$@).log)
 endef
 $(foreach i,2 3 4 5 6 7 8 9 10 11 12 13,$(eval $(call stage_rule,$(word $(shell expr $(i) - 1),$(STAGES)),$(word $(i),$(STAGES)))))
-# A level with hardened blocks stitches their chains into its own.
+# A level with hardened blocks stitches their chains into its own. Behind the
+# tree each chain is ordered again by clock leaf, and its listing written anew.
 $(BUILD)/6_scan_stitch.odb: $(MACRO_CHAINS)
+$(BUILD)/9_clock_tree.odb: flow/scan_order.tcl
+CHAIN_LISTING := 9_clock_tree.chain
 
 floorplan: $(BUILD)/4_scan_swap.odb
 place: $(BUILD)/8_detail_place.odb
@@ -343,16 +347,16 @@ SCAN_FAULT ?=
 SCAN_LISTING_FAULT ?=
 SCAN_DIR := $(CHECK_DIR)/scan$(if $(SCAN_FAULT)$(SCAN_LISTING_FAULT),_fault)
 SCAN_NETLIST := $(if $(SCAN_FAULT),$(SCAN_DIR)/netlist.v,$(CHECK_DIR)/netlist.v)
-SCAN_LISTING := $(if $(SCAN_LISTING_FAULT),$(SCAN_DIR)/listing.chain,$(CHECK_LAYOUTS)/6_scan_stitch.chain)
+SCAN_LISTING := $(if $(SCAN_LISTING_FAULT),$(SCAN_DIR)/listing.chain,$(CHECK_LAYOUTS)/$(CHAIN_LISTING))
 SCAN_SEED ?= 1
 SCAN_TB := $(if $(filter mimo_tile,$(LEVEL)),tile_scan_shift_tb,scan_shift_tb)
 scan-shift: check-views tile-views $(CELL_MODELS)
 	mkdir -p $(SCAN_DIR)
 	$(if $(SCAN_FAULT),sed -f $(SCAN_FAULT) $(CHECK_DIR)/netlist.v > $(SCAN_NETLIST) && ! cmp -s $(CHECK_DIR)/netlist.v $(SCAN_NETLIST))
-	$(if $(SCAN_LISTING_FAULT),sed -f $(SCAN_LISTING_FAULT) $(CHECK_LAYOUTS)/6_scan_stitch.chain > $(SCAN_LISTING) \
-	  && ! cmp -s $(CHECK_LAYOUTS)/6_scan_stitch.chain $(SCAN_LISTING))
+	$(if $(SCAN_LISTING_FAULT),sed -f $(SCAN_LISTING_FAULT) $(CHECK_LAYOUTS)/$(CHAIN_LISTING) > $(SCAN_LISTING) \
+	  && ! cmp -s $(CHECK_LAYOUTS)/$(CHAIN_LISTING) $(SCAN_LISTING))
 	python3 scripts/scan_shift.py --level $(LEVEL) --netlist $(SCAN_NETLIST) --listing $(SCAN_LISTING) \
-	  $(if $(TILE_VIEWS),--tile-netlist $(TILE_CHECK_DIR)/netlist.v --tile-listing build/mimo_tile/6_scan_stitch.chain) \
+	  $(if $(TILE_VIEWS),--tile-netlist $(TILE_CHECK_DIR)/netlist.v --tile-listing build/mimo_tile/$(CHAIN_LISTING)) \
 	  --out $(SCAN_DIR) --run "$(MAKE) --no-print-directory scan-shift-run LEVEL=$(LEVEL) CHECK_STAGE=$(CHECK_STAGE) \
 	  CHECK_LAYOUTS=$(CHECK_LAYOUTS) \
 	  SCAN_FAULT=$(SCAN_FAULT) SCAN_LISTING_FAULT=$(SCAN_LISTING_FAULT) SCAN_SEED=$(SCAN_SEED)"

@@ -15,6 +15,7 @@ clock_tree_synthesis -root_buf $env(CTS_ROOT_BUFFER) -buf_list $env(CTS_BUFFERS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 1
+source flow/scan_order.tcl
 
 # CONSTRAINTS BEHIND THE TREE
 # The port delays are set again, now against the mean clock arrival.

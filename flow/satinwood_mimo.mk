@@ -11,8 +11,8 @@ MACRO_LIBERTY := $(wildcard build/mimo_tile/mimo_tile_SS.lib)
 MACRO_FAST_LIBERTY := $(wildcard build/mimo_tile/mimo_tile_FF.lib)
 MACRO_VIEWS := $(MACRO_LEFS) $(MACRO_LIBERTY) $(MACRO_FAST_LIBERTY)
 MACRO_GDS := build/mimo_tile/final.gds
-# The top's chains repeat the tile's chain as its own stitcher listed it.
-MACRO_CHAINS := build/mimo_tile/6_scan_stitch.chain
+# The top's chains repeat the tile's chain as its clock-tree stage listed it.
+MACRO_CHAINS := build/mimo_tile/9_clock_tree.chain
 export MACRO_LEFS MACRO_LIBERTY MACRO_FAST_LIBERTY MACRO_CHAINS
 
 # LAYOUT
