@@ -36,6 +36,13 @@ CTS_MAX_SKEW := 20
 HOLD_MARGIN := 5
 REPAIR_FREE_PORTS := scan_en
 
+# POWER RECOVERY
+# Setup slack kept at the slow corner when cells on paths with slack are made
+# smaller after the repairs on global routes. The sign-off read the routed tile
+# 16 ps better than the flow's global routes, and the flow's own extraction 3 ps
+# better, so 10 ps leaves room for a layout that reads worse.
+RECOVERY_MARGIN := 10
+
 # TIMING VIEWS
 # Scan ports, each with the clock of its arcs.
 VIEW_SCAN_PORTS := clk:scan_en clk:scan_in clk:scan_out

@@ -69,6 +69,11 @@ HOLD_MARGIN := 5
 export SETUP_MARGIN := 20
 REPAIR_FREE_PORTS := scan_en
 
+# POWER RECOVERY
+# The recovery keeps the margin that the repairs on global routes keep, since
+# detailed routing has taken up to 14 ps of setup from their estimate here.
+RECOVERY_MARGIN := $(SETUP_MARGIN)
+
 # TIMING VIEWS
 # Scan ports, each with the clock of its arcs. Chain 19 holds ring_clk registers.
 VIEW_SCAN_PORTS := clk:scan_en ring_clk:scan_en $(foreach chain,$(shell seq 0 18),clk:scan_in[$(chain)] clk:scan_out[$(chain)]) \
