@@ -20,7 +20,10 @@ PIN_ORDER := rst cfg_adapt cfg_modulus* cfg_error_shift* scan_en scan_in \
   sym_vld sym* grd_vld grd_co* grd_cr* scan_out
 
 # PLACEMENT
-PLACE_DENSITY := 0.70
+# Cells pack closer than the outline's 62% so that wires stay short: at 0.80
+# the routed wires were 5% shorter than at 0.70 and the workload's power 1.3%
+# lower, and detailed routing stayed clean. At 0.90 global routes overflowed.
+PLACE_DENSITY := 0.80
 
 # CLOCK TREE
 CTS_WIRE_LAYER := M5
