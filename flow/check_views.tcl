@@ -5,9 +5,12 @@ source flow/open.tcl
 write_verilog -remove_cells {FILLER* TAPCELL* DECAP*} $env(CHECK_OUT)/netlist.v
 
 # PARASITICS
-# A routed layout is extracted with the flow's rules. A layout without signal
-# wires has its parasitics estimated from the placement, and the note says so.
+# A routed layout is extracted with the flow's rules. A layout with global
+# routes but no signal wires has its parasitics estimated from the routes, as
+# the global route stage does, and one with neither from the placement. The
+# note says which.
 set routed 0
+set guided 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} {
     continue
@@ -16,12 +19,18 @@ foreach net [$block getNets] {
     set routed 1
     break
   }
+  if {[llength [$net getGuides]] > 0} {
+    set guided 1
+  }
 }
 set note [open $env(CHECK_OUT)/parasitics.txt w]
 if {$routed} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $env(CHECK_OUT)/parasitics.spef
   puts $note "extracted from the routed layout [file tail $env(STAGE_IN)]"
+} elseif {$guided} {
+  estimate_parasitics -global_routing -spef_file $env(CHECK_OUT)/parasitics.spef
+  puts $note "estimated from the global routes of [file tail $env(STAGE_IN)], no signal wires"
 } else {
   estimate_parasitics -placement -spef_file $env(CHECK_OUT)/parasitics.spef
   puts $note "estimated from the placement of [file tail $env(STAGE_IN)], no signal wires"
