@@ -34,6 +34,11 @@ cell_models = gatesyn models $(addprefix --lib ,$(1)) -o $(2) > $(2).log 2>&1
 # whose registers start from a random state.
 verilate_netlist = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(SIM_THREADS) \
   --x-initial unique --x-assign unique --top-module $(1) $(addprefix -I,$(3)) --Mdir $(4) -o bench $(2) > $(4).log 2>&1
+# $(call verilate_activity,TOP,FILES,INCLUDES,FOLDER,TIMESCALE): the same binary, which writes a SAIF
+# file of every signal, those that start with an underscore too, where the bench calls $dumpfile.
+verilate_activity = verilator --binary --timing --timescale $(5) --trace-saif --trace-underscore -Wno-fatal -Wno-lint \
+  -Wno-style -j $(SIM_THREADS) --x-initial unique --x-assign unique --top-module $(1) $(addprefix -I,$(3)) --Mdir $(4) \
+  -o bench $(2) > $(4).log 2>&1
 # $(call run_netlist,FOLDER,PLUSARGS,SEED,LOG)
 run_netlist = $(1)/bench +verilator+quiet +verilator+rand+reset+2 +verilator+seed+$(3) $(2) > $(4) 2>&1
 
