@@ -439,6 +439,50 @@ clock-report: check-views tile-views
 	python3 scripts/clock_report.py $(CLOCK_DIR) $(foreach corner,$(FLAT_CORNERS),$(corner):build/mimo_tile/mimo_tile_$(corner).lib)
 clock-report: PNR_THREADS := $(CHECK_THREADS)
 
+# POWER
+# The bench's workload runs on a stage's netlist without cell delays, from its
+# start to its end, and the place-and-route tool reads the activity at the
+# typical corner with the stage's parasitics. The top's tiles run as RTL, since
+# each tile's power comes from its own run. The check fails when the activity
+# annotates less than POWER_MIN_ANNOTATED percent of the pins. POWER_SPEF may
+# name other parasitics of the same layout.
+# POWER_ACTIVITY_FAULT names a sed script of tests/cases/power_faults that
+# spoils a copy of the activity, to see the check fail.
+POWER_STAGE ?= 10_global_route
+POWER_MIN_ANNOTATED := 95
+POWER_ACTIVITY_FAULT ?=
+POWER_VIEWS := build/checks/$(LEVEL)/$(POWER_STAGE)
+POWER_SPEF ?= $(POWER_VIEWS)/parasitics.spef
+POWER_DIR := $(POWER_VIEWS)/power$(if $(POWER_ACTIVITY_FAULT),_fault)
+POWER_ACTIVITY := $(POWER_DIR)/activity$(if $(POWER_ACTIVITY_FAULT),_fault).saif
+POWER_TREE := $(if $(filter $(LATE_STAGES) final,$(POWER_STAGE)),CLOCK_TREE_BUILT=1)
+POWER_BLOCK_VIEWS := $(foreach block,$(BLACKBOXES),build/$(block)/$(block)_TT.lib)
+.PHONY: power
+power: $(CELL_MODELS)
+	@for view in $(POWER_BLOCK_VIEWS); do test -f $$view || { echo "no typical view $$view"; exit 1; }; done
+	$(MAKE) --no-print-directory check-views LEVEL=$(LEVEL) CHECK_LAYOUTS=$(CHECK_LAYOUTS) CHECK_STAGE=$(POWER_STAGE)
+	rm -rf $(POWER_DIR) && mkdir -p $(POWER_DIR)
+	bench=$$(python3 scripts/design_json.py $(DESIGN_JSON) bench-top) && \
+	files="$$(python3 scripts/design_json.py $(DESIGN_JSON) bench-files | grep -v -x -F 'rtl/$(LEVEL).sv')" && \
+	includes="$$(python3 scripts/design_json.py $(DESIGN_JSON) bench-inc 2>/dev/null)"; \
+	period=$$(python3 scripts/design_json.py $(DESIGN_JSON) period) && \
+	timescale=$$(python3 scripts/design_json.py $(DESIGN_JSON) timescale) && \
+	$(call verilate_activity,$$bench,$(CELL_MODELS) $(CLOCK_GATE_MODELS) $$files $(POWER_VIEWS)/netlist.v \
+	  tests/power/activity_dump.sv tests/power/$${bench}_bind.sv,$$includes,$(POWER_DIR)/verilated,$$timescale) \
+	  || { tail -5 $(POWER_DIR)/verilated.log; exit 1; }; \
+	$(call run_netlist,$(POWER_DIR)/verilated,+test=workload +period_ns=$$period +activity=$(POWER_DIR)/activity.saif,1,$(POWER_DIR)/bench.log); \
+	python3 scripts/bench_verdict.py $(POWER_DIR)/bench.log
+	$(if $(POWER_ACTIVITY_FAULT),sed -f $(POWER_ACTIVITY_FAULT) $(POWER_DIR)/activity.saif > $(POWER_ACTIVITY) \
+	  && ! cmp -s $(POWER_DIR)/activity.saif $(POWER_ACTIVITY))
+	bench=$$(python3 scripts/design_json.py $(DESIGN_JSON) bench-top) && \
+	LIBERTY_FILES="$(LIBERTY_TYPICAL)" MACRO_LIBERTY="$(POWER_BLOCK_VIEWS)" $(POWER_TREE) \
+	  STAGE_IN=$(CHECK_LAYOUTS)/$(POWER_STAGE).odb POWER_SPEF=$(POWER_SPEF) \
+	  POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_SCOPE=$$bench/dut POWER_OUT=$(POWER_DIR) \
+	  $(call place_route,flow/power.tcl,$(POWER_DIR)/power.log) || { grep -h -i "error" $(POWER_DIR)/power.log; exit 1; }
+	python3 scripts/power_summary.py $(POWER_DIR) --activity $(POWER_ACTIVITY) --blocks $(BLACKBOXES) \
+	  --min-annotated $(POWER_MIN_ANNOTATED) --title "power $(LEVEL) $(POWER_STAGE) at TT"
+power: PNR_THREADS := $(CHECK_THREADS)
+
 # PLACED CHECKS
 .PHONY: check-placed equiv-placed early floorplan-check ci
 # The stitched placement is held to its constraints in each mode: every warning

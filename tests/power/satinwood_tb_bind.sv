@@ -1,0 +1,1 @@
+bind satinwood_tb activity_dump u_activity_dump ();

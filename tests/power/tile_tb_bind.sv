@@ -1,0 +1,1 @@
+bind tile_tb activity_dump u_activity_dump ();
