@@ -457,7 +457,7 @@ POWER_DIR := $(POWER_VIEWS)/power$(if $(POWER_ACTIVITY_FAULT),_fault)
 POWER_ACTIVITY := $(POWER_DIR)/activity$(if $(POWER_ACTIVITY_FAULT),_fault).saif
 POWER_TREE := $(if $(filter $(LATE_STAGES) final,$(POWER_STAGE)),CLOCK_TREE_BUILT=1)
 POWER_BLOCK_VIEWS := $(foreach block,$(BLACKBOXES),build/$(block)/$(block)_TT.lib)
-.PHONY: power
+.PHONY: power power-breakdown
 power: $(CELL_MODELS)
 	@for view in $(POWER_BLOCK_VIEWS); do test -f $$view || { echo "no typical view $$view"; exit 1; }; done
 	$(MAKE) --no-print-directory check-views LEVEL=$(LEVEL) CHECK_LAYOUTS=$(CHECK_LAYOUTS) CHECK_STAGE=$(POWER_STAGE)
@@ -482,6 +482,16 @@ power: $(CELL_MODELS)
 	python3 scripts/power_summary.py $(POWER_DIR) --activity $(POWER_ACTIVITY) --blocks $(BLACKBOXES) \
 	  --min-annotated $(POWER_MIN_ANNOTATED) --title "power $(LEVEL) $(POWER_STAGE) at TT"
 power: PNR_THREADS := $(CHECK_THREADS)
+
+# The power session's table by class of cell, with the cells added and resized
+# since synthesis, by unit in the tile and by column at the top. Rebuffers that
+# the placed layout already holds count as the placement's own repair.
+power-breakdown:
+	python3 scripts/power_breakdown.py --power $(POWER_DIR)/instances.tsv --netlist $(POWER_VIEWS)/netlist.v \
+	  --synth $(CHECK_LAYOUTS)/synth.v --lef $(CELL_LEFS) $(MACRO_LEFS) --def $(CHECK_LAYOUTS)/$(POWER_STAGE).def \
+	  --placed $(CHECK_LAYOUTS)/8_detail_place.def --level $(LEVEL) --clock-ports $(CLOCKS) \
+	  $(if $(CORRELATION_COLUMN),--correlation-column $(CORRELATION_COLUMN)) \
+	  --title "$(LEVEL) at $(POWER_STAGE)" --out $(POWER_DIR)/breakdown.rst
 
 # PLACED CHECKS
 .PHONY: check-placed equiv-placed early floorplan-check ci
