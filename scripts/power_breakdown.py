@@ -21,7 +21,8 @@ ADDED_NAMES = [
     ("clock tree", re.compile(r"^(clkbuf|clkload)_")),
     ("hold repair", re.compile(r"^hold\d+$")),
     ("setup repair", re.compile(r"^(rebuffer|split|remap)\d+$")),
-    ("electrical repair, ports and limits", re.compile(r"^(input|output|max_length|load_slew|wire|fanout)\d+$|_port_buffer\d*$|_driver(_\d+)?$")),
+    ("electrical repair, ports and limits",
+     re.compile(r"^(input|output|max_length|load_slew|wire|fanout)\d+$|_port_buffer\d*$|_driver(_\d+)?$")),
 ]
 # The placement script's owner rule ignores these inputs: a register is not
 # owned through its scan or clock pins.
@@ -274,7 +275,7 @@ def column_places(design, places, regions, groups, correlation_column):
     low = min(box[1] for box in regions.values())
     high = max(box[3] for box in regions.values())
     result = {}
-    for name in design.netlist:
+    for name in places:
         if name in member:
             result[name] = member[name]
         elif places.get(name) and low <= places[name][1] < high:
@@ -342,12 +343,14 @@ def power_table(design, classes, power, title):
     return list_table(title, header, rows)
 
 
-def added_table(design, classes, places, order, synthesized, title):
+def added_table(design, classes, places, order, synthesized, power, title):
+    # Tap and edge cells may be in the power table alone, since a netlist written
+    # for simulation leaves them out.
     counts = defaultdict(Counter)
-    for name, (master, _) in design.netlist.items():
+    for name, (master, _) in power.items():
         if name in synthesized or FILLER.match(master):
             continue
-        counts[classes[name]][places[name]] += 1
+        counts[classes.get(name, "physical")][places.get(name, "no unit")] += 1
     rows = []
     for label in [label for label in CLASS_ORDER if label in counts]:
         row = counts[label]
@@ -455,14 +458,15 @@ def main():
         by = "unit"
 
     text = power_table(design, classes, power, f"Power by class, {arguments.title}")
-    text += "\n" + added_table(design, classes, cell_places, order, synthesized,
+    text += "\n" + added_table(design, classes, cell_places, order, synthesized, power,
                                f"Cells added after synthesis, by cause and {by}, {arguments.title}")
     text += "\n" + resized_table(design, synthesized, f"Cells resized after synthesis, {arguments.title}")
     if arguments.out:
         with open(arguments.out, "w") as handle:
             handle.write(text)
         print(f"{arguments.out}: {len(power)} cells, {sum(row[1][3] for row in power.values()):.3f} mW, "
-              f"{sum(1 for name in netlist if name not in synthesized)} added after synthesis")
+              f"{sum(1 for name, row in power.items() if name not in synthesized and not FILLER.match(row[0]))} "
+              "added after synthesis, fill cells left out")
     else:
         sys.stdout.write(text)
 
