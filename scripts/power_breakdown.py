@@ -363,6 +363,22 @@ def added_table(design, classes, places, order, synthesized, power, title):
     return list_table(title, ["Cause"] + order + ["Total"], rows) + "\n" + note
 
 
+def added_power_table(design, classes, power, synthesized, title):
+    totals = defaultdict(lambda: defaultdict(float))
+    for name, (master, figures) in power.items():
+        if name in synthesized or name not in design.netlist or PHYSICAL.match(master):
+            continue
+        totals[classes[name]][design.owner(name) or "no unit"] += figures[3]
+    units = sorted({unit for row in totals.values() for unit in row} - {"no unit"}) + ["no unit"]
+    rows = []
+    for label in [label for label in CLASS_ORDER if label in totals]:
+        row = totals[label]
+        rows.append([label] + [f"{row[unit]:.3f}" for unit in units] + [f"{sum(row.values()):.3f}"])
+    column_totals = [sum(totals[label][unit] for label in totals) for unit in units]
+    rows.append(["total"] + [f"{total:.3f}" for total in column_totals] + [f"{sum(column_totals):.3f}"])
+    return list_table(title, ["Cause"] + units + ["Total"], rows)
+
+
 # The kit's large clock inverters are inverters of another name.
 FUNCTION_ALIASES = {"CKINVDC": "INV"}
 
@@ -460,6 +476,8 @@ def main():
     text = power_table(design, classes, power, f"Power by class, {arguments.title}")
     text += "\n" + added_table(design, classes, cell_places, order, synthesized, power,
                                f"Cells added after synthesis, by cause and {by}, {arguments.title}")
+    text += "\n" + added_power_table(design, classes, power, synthesized,
+                                     f"Power of the added cells in mW, by cause and unit, {arguments.title}")
     text += "\n" + resized_table(design, synthesized, f"Cells resized after synthesis, {arguments.title}")
     if arguments.out:
         with open(arguments.out, "w") as handle:
