@@ -48,3 +48,4 @@ gating_check,both,function,,,,,,,,"clock gating check: RTL, unmutated netlist an
 valid_reset_proof,satinwood_mimo,function,,,,,,,,"mutant 109 proved to change no output with core resets of 9 cycles or more, from zeros: 7 proofs and 3 covers pass in 463 s (tree 101 s), 9 controls fail; smallest reset 7 for the gated clocks, 8 for the valids, 9 at the tree"
 make_signoff_1_2,both,signoff,45.4,0.0,9.1,,0,240498,,"fresh clone of 8e6bf9e, one command, 36 minutes: SIGNOFF PASS at both levels and every own check with the gating check and the valid-chain proof; layouts and views byte for byte those of release 1.0"
 release_1_2,both,signoff release,45.4,0.0,9.1,,0,240498,,"--release runs at both levels: SIGNOFF PASS; mutants tile 29 of 30 and 11 of 11, top 28 of 30 and 17 of 20; every survivor failed by the gating check or proved"
+power_breakdown_1_2,both,final and 10_global_route,,,,,,,,"flow's own power at TT on the workload: tile 9.461 mW final (sign-off 9.334), 9.285 at global route; top's own cells 26.721 (26.193), 25.698; within 0.3% on the sign-off's parasitics; added cells draw 13.1 of the top's 26.2 mW, 7.9 in 12,673 placement buffers"
