@@ -61,7 +61,7 @@ def main():
     parser.add_argument("--activity", type=Path, required=True)
     parser.add_argument("--title", required=True)
     parser.add_argument("--blocks", nargs="*", default=[], help="masters of hardened blocks")
-    parser.add_argument("--min-annotated", type=float, default=95.0, help="percent of pins")
+    parser.add_argument("--min-annotated", type=float, required=True, help="percent of pins")
     arguments = parser.parse_args()
     folder = arguments.folder
 
