@@ -61,8 +61,9 @@ CTS_MAX_SKEW := 20
 SCRIPT_9_clock_tree := top_clock_tree
 
 # TIMING REPAIR
-# The tree and global-route stages keep the port nets out of repair.
-LEVEL_SCRIPTS := flow/port_nets.tcl
+# The tree and global-route stages keep the port nets out of repair, and
+# placement turns off the buffering against crosstalk for every stage after it.
+LEVEL_SCRIPTS := flow/port_nets.tcl $(TOP_TOOL_HOOKS)
 HOLD_MARGIN := 10
 export SETUP_MARGIN := 20
 REPAIR_FREE_PORTS := scan_en

@@ -1,4 +1,5 @@
 source flow/open.tcl
+source $env(TOP_TOOL_HOOKS)
 
 # COLUMN GROUPS
 # Each column keeps its own registers and clock gates: the column window
@@ -141,6 +142,12 @@ foreach column [lsort -integer [dict keys $members]] {
 }
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $env(PLACE_DENSITY)
+# Buffering against crosstalk is off from here on. No constraint asks for it,
+# and with it the placer's own repair put 18,297 buffers into the top, where the
+# limits need about 2,000 on the finished placement. The placer weights nets by
+# timing but changes no cells: its repair on the half-spread placement put
+# inverter pairs on the tiles' scan inputs, which the stitcher refuses.
+skip_crosstalk_cures
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $env(PLACE_DENSITY)
 
 source flow/save.tcl
