@@ -48,3 +48,15 @@ gating_check,both,function,,,,,,,,"clock gating check: RTL, unmutated netlist an
 valid_reset_proof,satinwood_mimo,function,,,,,,,,"mutant 109 proved to change no output with core resets of 9 cycles or more, from zeros: 7 proofs and 3 covers pass in 463 s (tree 101 s), 9 controls fail; smallest reset 7 for the gated clocks, 8 for the valids, 9 at the tree"
 make_signoff_1_2,both,signoff,45.4,0.0,9.1,,0,240498,,"fresh clone of 8e6bf9e, one command, 36 minutes: SIGNOFF PASS at both levels and every own check with the gating check and the valid-chain proof; layouts and views byte for byte those of release 1.0"
 release_1_2,both,signoff release,45.4,0.0,9.1,,0,240498,,"--release runs at both levels: SIGNOFF PASS; mutants tile 29 of 30 and 11 of 11, top 28 of 30 and 17 of 20; every survivor failed by the gating check or proved"
+top_growth_release,satinwood_mimo,10_global_route,40.2,0.0,8.3,9,,53026,7605.0,"release 1.2 rebuilt from its netlist; placer's own repair kept; 12961 setup-repair and 3448 hold buffers"
+top_growth_no_placer_repair,satinwood_mimo,10_global_route,15.4,0.0,7.8,22,,55766,7950.7,"placer makes no repair; crosstalk buffering on; not adopted"
+top_growth_second_pass,satinwood_mimo,10_global_route,14.9,0.0,3.0,10,,55326,7784.8,"placer keeps only its repair at overflow 0.18; not adopted"
+top_growth_electrical_first,satinwood_mimo,10_global_route,10.8,0.0,9.7,7,,52492,7400.2,"placement, electrical repair, incremental timed placement; not adopted"
+top_growth_setup_first,satinwood_mimo,10_global_route,21.4,0.0,7.2,22,,48179,7324.5,"placer makes no repair; setup repair before the tree; not adopted"
+top_growth_setup_margin20,satinwood_mimo,10_global_route,21.5,0.0,9.2,26,,49923,7413.8,"as top_growth_setup_first with a 20 ps margin; not adopted"
+top_growth_setup_margin40,satinwood_mimo,10_global_route,31.8,0.0,9.6,23,,50858,7501.7,"as top_growth_setup_first with a 40 ps margin; not adopted"
+top_growth_area_price,satinwood_mimo,10_global_route,35.7,0.0,7.2,13,,50296,7552.3,"as top_growth_setup_first with a lower price of area for period; not adopted"
+top_growth_cures_placer,satinwood_mimo,6_scan_stitch,,,,,,,,"crosstalk buffering off, placer's repair kept: the stitcher stopped on an inverter pair at a tile's scan input"
+top_growth_cures_setup_first,satinwood_mimo,10_global_route,30.2,0.0,3.0,10,,43303,6588.3,"crosstalk buffering off; placer makes no repair; setup repair before the tree; not adopted"
+top_growth,satinwood_mimo,10_global_route,27.4,0.0,9.4,9,,43441,6569.4,"crosstalk buffering off; placer makes no repair; 43425 placed cells of the top's own; 2001 setup-repair and 3787 hold buffers"
+top_growth,satinwood_mimo,13_fill,36.6,0.0,9.2,9,0,43441,6569.4,"extracted; no router, antenna or fill violations; no sign-off run"
