@@ -1,8 +1,6 @@
 # HOOKS
 # Procedures that hold the place-and-route tool's own options, for the flow's stages.
 export TOOL_HOOKS := tools/hooks.tcl
-# Those of the top's stages alone, which the tile's layout does not depend on.
-export TOP_TOOL_HOOKS := tools/top_hooks.tcl
 
 # THREADS
 SYNTH_THREADS := 4
