@@ -63,7 +63,7 @@ SCRIPT_9_clock_tree := top_clock_tree
 # TIMING REPAIR
 # The tree and global-route stages keep the port nets out of repair, and
 # placement turns off the buffering against crosstalk for every stage after it.
-LEVEL_SCRIPTS := flow/port_nets.tcl $(TOP_TOOL_HOOKS)
+LEVEL_SCRIPTS := flow/port_nets.tcl
 # The sign-off read the routed top of release 1.2 0.6 ps apart from the flow's
 # hold, and its routes 1.4 ps better than its global routes.
 HOLD_MARGIN := 5

@@ -1,5 +1,5 @@
 source flow/open.tcl
-source $env(TOP_TOOL_HOOKS)
+source $env(TOOL_HOOKS)
 
 # COLUMN GROUPS
 # Each column keeps its own registers and clock gates: the column window
