@@ -25,3 +25,11 @@ proc hold_repair_options {} {
 proc skip_crosstalk_cures {} {
   set_signoff_parts -noise_cures 0
 }
+
+# WORKLOAD POWER
+# laypnr's placement and repairs price the power of a test of the ports, here
+# the bench's workload, as a share of area. The setting ends with the session,
+# so each stage that places or repairs sets it again.
+proc price_workload_power {} {
+  set_power_test -input_vcd $::env(POWER_TEST_VCD) -scope $::env(POWER_TEST_SCOPE)
+}

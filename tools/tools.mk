@@ -20,6 +20,9 @@ place_route = laypnr -exit -no_splash -threads $(PNR_THREADS) -log $(2) $(1) > /
 # $(call verilate,TOP,FILES,INCLUDES,FOLDER[,TIMESCALE]): builds the two-state bench binary FOLDER/bench.
 verilate = verilator --binary --timing $(if $(5),--timescale $(5)) -Wno-fatal -j $(SIM_THREADS) --top-module $(1) \
   $(addprefix -I,$(3)) --Mdir $(4) -o bench $(2) > $(4).log 2>&1
+# $(call verilate_ports,TOP,FILES,INCLUDES,FOLDER[,TIMESCALE]): the same binary, which writes VCD where the bench calls $dumpfile.
+verilate_ports = verilator --binary --timing --trace $(if $(5),--timescale $(5)) -Wno-fatal -Wno-lint -Wno-style -j $(SIM_THREADS) \
+  --top-module $(1) $(addprefix -I,$(3)) --Mdir $(4) -o bench $(2) > $(4).log 2>&1
 # $(call run_verilated,FOLDER,PLUSARGS,LOG)
 run_verilated = $(1)/bench +verilator+quiet $(2) > $(3) 2>&1
 # $(call simulate,TOP,FILES,INCLUDES,PLUSARGS,LOG[,TIMESCALE]): four-state simulation, compiled and run at once.
