@@ -22,7 +22,7 @@ ADDED_NAMES = [
     ("hold repair", re.compile(r"^hold\d+$")),
     ("setup repair", re.compile(r"^(rebuffer|split|remap)\d+$")),
     ("electrical repair, ports and limits",
-     re.compile(r"^(input|output|max_length|load_slew|wire|fanout)\d+$|_port_buffer\d*$|_driver(_\d+)?$")),
+     re.compile(r"^(input|output|max_length|max_cap|load_slew|wire|fanout)\d+$|_port_buffer\d*$|_driver(_\d+)?$")),
 ]
 # The placement script's owner rule ignores these inputs: a register is not
 # owned through its scan or clock pins.
