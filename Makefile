@@ -84,9 +84,29 @@ SCRIPT_12_detail_route ?= detail_route
 SCRIPT_13_antenna ?= antenna
 SCRIPT_14_fill ?= fill
 FLOW_COMMON := flow/open.tcl flow/save.tcl $(TOOL_HOOKS) flow/summary.tcl flow/free_ports.tcl flow/scan_nets.tcl $(SDC_FUNC) $(LEVEL_SETTINGS)
+# Placement and repairs price the power of the bench's workload at the ports.
+POWER_TEST_VCD := $(BUILD)/workload_ports.vcd
+POWER_TEST_SCOPE := $(shell python3 scripts/design_json.py $(DESIGN_JSON) bench-top)/dut
+export POWER_TEST_VCD POWER_TEST_SCOPE
+FLOW_COMMON += $(POWER_TEST_VCD)
 # A level that places hardened blocks remakes its layout when their views change,
 # and a level's stages also depend on the scripts that its settings add.
 FLOW_COMMON += $(MACRO_VIEWS) $(LEVEL_SCRIPTS)
+
+# WORKLOAD AT THE PORTS
+# The bench's workload on the RTL, with the ports of the device under test
+# written as VCD for the layout stages.
+PORTS_DIR := $(BUILD)/workload_ports
+$(POWER_TEST_VCD): $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh) tests/power/port_dump.sv
+	rm -rf $(PORTS_DIR) && mkdir -p $(PORTS_DIR)
+	bench=$$(python3 scripts/design_json.py $(DESIGN_JSON) bench-top) && \
+	files="$(BENCH_CELLS) $$(python3 scripts/design_json.py $(DESIGN_JSON) bench-files)" && \
+	includes="$$(python3 scripts/design_json.py $(DESIGN_JSON) bench-inc 2>/dev/null)"; \
+	period=$$(python3 scripts/design_json.py $(DESIGN_JSON) period) && \
+	timescale=$$(python3 scripts/design_json.py $(DESIGN_JSON) timescale) && \
+	$(call verilate_ports,$$bench,$$files tests/power/port_dump.sv tests/power/$${bench}_ports.sv,$$includes,$(PORTS_DIR)/verilated,$$timescale) && \
+	$(call run_verilated,$(PORTS_DIR)/verilated,+test=workload +period_ns=$$period +ports=$@,$(PORTS_DIR)/run.log) && \
+	python3 scripts/bench_verdict.py $(PORTS_DIR)/run.log && test -s $@
 
 $(BUILD)/1_floorplan.odb: $(BUILD)/synth.v flow/$(SCRIPT_1_floorplan).tcl $(FLOW_COMMON)
 	NETLIST=$< STAGE_OUT=$(basename $@) $(call place_route,flow/$(SCRIPT_1_floorplan).tcl,$(basename $@).log)

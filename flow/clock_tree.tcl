@@ -1,5 +1,6 @@
 source flow/open.tcl
 source $env(TOOL_HOOKS)
+price_workload_power
 
 # CLOCK WIRES
 # The tree is routed high, so its wires are estimated on M5 and not at the

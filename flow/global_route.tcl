@@ -1,5 +1,6 @@
 source flow/open.tcl
 source $env(TOOL_HOOKS)
+price_workload_power
 source flow/free_ports.tcl
 
 # ROUTING LAYERS

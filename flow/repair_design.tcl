@@ -1,4 +1,6 @@
 source flow/open.tcl
+source $env(TOOL_HOOKS)
+price_workload_power
 estimate_parasitics -placement
 
 # PORT BUFFERS

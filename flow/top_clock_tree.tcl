@@ -1,5 +1,6 @@
 source flow/open.tcl
 source $env(TOOL_HOOKS)
+price_workload_power
 
 # CLOCK WIRES
 set_wire_rc -clock -layer $env(CTS_WIRE_LAYER)

@@ -1,5 +1,6 @@
 source flow/open.tcl
 source $env(TOOL_HOOKS)
+price_workload_power
 
 # COLUMN GROUPS
 # Each column keeps its own registers and clock gates: the column window

@@ -1,5 +1,6 @@
 source flow/open.tcl
 source $env(TOOL_HOOKS)
+price_workload_power
 
 # ROUTING LAYERS
 # Over the tiles only M7 is open, since their abstracts obstruct M1 to M6.

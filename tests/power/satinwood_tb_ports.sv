@@ -1,0 +1,1 @@
+bind satinwood_tb port_dump u_port_dump ();

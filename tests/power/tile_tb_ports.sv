@@ -1,0 +1,1 @@
+bind tile_tb port_dump u_port_dump ();
