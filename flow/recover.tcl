@@ -1,5 +1,6 @@
 source flow/open.tcl
 source $env(TOOL_HOOKS)
+price_workload_power
 
 # ROUTES
 set_routing_layers -signal $env(ROUTE_SIGNAL_LAYERS) -clock $env(ROUTE_CLOCK_LAYERS)
@@ -11,8 +12,8 @@ source flow/summary.tcl
 # CANDIDATES
 # Each cell of the data paths may take a smaller or slower twin of the same
 # function: the low-Vt cell of the same size first, then smaller sizes of that
-# threshold. Registers and clock gates stay as they are, since their clock pins
-# load the tree, and so do clock buffers, hold cells, port buffers and ties.
+# threshold. Clock gates, clock buffers, hold cells, port buffers and ties
+# stay as they are.
 proc cell_family {name} {
   if {[regexp {^(.*?)x[0-9p]+[a-z]*_ASAP7_75t_(L|SL)$} $name -> family threshold]} {
     return [list $family $threshold]
@@ -96,7 +97,10 @@ proc watched_pins {inst} {
 # POWER RECOVERY
 # Once setup is met, each cell with more slack than the recovery margin at the
 # slow corner takes a slower twin if every path through it, and through the
-# drivers of its inputs, keeps that margin.
+# drivers of its inputs, keeps that margin. A change that lowers the worst
+# slack of the layout below the margin, or below its slack before the
+# recovery, is taken back too: a register's clock pin loads the tree, and
+# moves many ends at once.
 # Two passes let a cell go down a second step. Hold is repaired again behind
 # it, since the routes of a new session read a few ps apart.
 set setup_before [sta::worst_slack_cmd max]
@@ -104,15 +108,20 @@ if {$setup_before < 0} {
   puts [format "RECOVERY skipped: setup %.1f ps" [expr {$setup_before * 1e12}]]
 } else {
   global_route -start_incremental
+  estimate_parasitics -global_routing
+  source flow/summary.tcl
+  set setup_before [sta::worst_slack_cmd max]
   set margin $env(RECOVERY_MARGIN)
+  set floor [expr {min($margin * 1e-12, $setup_before)}]
   set changed 0
+  set original {}
   set tried 0
   set area_before $summary_area
   foreach pass {1 2} {
     foreach inst [get_cells *] {
       set name [get_name $inst]
       set master_name [get_property $inst ref_name]
-      if {[regexp {^(hold|clkbuf|clkload|input|output)} $name] || [regexp {^(SDF|DFF|ICG|TIE|TAPCELL|FILLER|DECAP)} $master_name]
+      if {[regexp {^(hold|clkbuf|clkload|input|output)} $name] || [regexp {^(ICG|TIE|TAPCELL|FILLER|DECAP)} $master_name]
           || ![llength [cell_family $master_name]]} {
         continue
       }
@@ -124,18 +133,47 @@ if {$setup_before < 0} {
       incr tried
       foreach twin [twins $master_name] {
         replace_cell $inst $twin
-        if {[worst_slack_at $pins] >= $margin} {
+        if {[worst_slack_at $pins] >= $margin && [sta::worst_slack_cmd max] >= $floor} {
           incr changed
+          if {![dict exists $original $name]} {
+            dict set original $name $master_name
+          }
           break
         }
         replace_cell $inst $master_name
       }
     }
   }
+
+  # Paths that still end below the floor, as the timer reads them once all
+  # changes stand, get their changed cells back.
+  set restored 0
+  while {[sta::worst_slack_cmd max] < $floor} {
+    set path ""
+    foreach candidate [find_timing_paths -path_delay max -group_path_count 1] {
+      if {$path eq "" || [get_property $candidate slack] < [get_property $path slack]} {
+        set path $candidate
+      }
+    }
+    set found 0
+    foreach point [get_property $path points] {
+      set inst [get_cells -of_objects [get_property $point pin]]
+      set name [get_name $inst]
+      if {[dict exists $original $name]} {
+        replace_cell $inst [dict get $original $name]
+        dict unset original $name
+        incr restored
+        set found 1
+      }
+    }
+    if {!$found} {
+      break
+    }
+  }
   estimate_parasitics -global_routing
   source flow/summary.tcl
-  puts [format "RECOVERY %d of %d cells with slack took a slower twin, area %.1f to %.1f um2" \
-    $changed $tried $area_before $summary_area]
+  puts [format "RECOVERY %d of %d cells with slack took a slower twin, %d restored, area %.1f to %.1f um2" \
+    [dict size $original] $tried $restored $area_before $summary_area]
 
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
     + [sta::max_fanout_violation_count]}]

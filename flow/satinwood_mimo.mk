@@ -64,16 +64,19 @@ SCRIPT_9_clock_tree := top_clock_tree
 # The tree and global-route stages keep the port nets out of repair, and
 # placement turns off the buffering against crosstalk for every stage after it.
 LEVEL_SCRIPTS := flow/port_nets.tcl
-# The sign-off read the routed top of release 1.2 0.6 ps apart from the flow's
-# hold, and its routes 1.4 ps better than its global routes.
-HOLD_MARGIN := 5
+# The last hold repair's estimate came out up to 6 ps above the routed top's
+# hold, mostly on scan inputs into a late leaf, and the sign-off read release
+# 1.2 within 0.6 ps of the flow.
+HOLD_MARGIN := 10
 export SETUP_MARGIN := 20
 REPAIR_FREE_PORTS := scan_en
 
 # POWER RECOVERY
-# The recovery keeps the margin that the repairs on global routes keep, since
-# detailed routing has taken up to 14 ps of setup from their estimate here.
-RECOVERY_MARGIN := $(SETUP_MARGIN)
+# Detailed routing took up to 20 ps of setup from the recovered global routes,
+# where the recovery leaves many paths at its margin, and the sign-off read the
+# routed top of release 1.2 9 ps better than the flow. A margin of 30 ps keeps
+# the sign-off's slack positive.
+RECOVERY_MARGIN := 30
 
 # TIMING VIEWS
 # Scan ports, each with the clock of its arcs. Chain 19 holds ring_clk registers.
