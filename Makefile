@@ -32,7 +32,7 @@ RTL_FILES ?= $(shell python3 scripts/design_json.py $(DESIGN_JSON) files)
 SDC_FUNC ?= constraints/$(LEVEL).func.sdc
 
 export LEVEL PLATFORM_DIR DONT_USE UTILIZATION ASPECT OUTLINE PIN_ORDER PLACE_DENSITY
-export CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW HOLD_MARGIN HOLD_CELLS RECOVERY_MARGIN REPAIR_FREE_PORTS \
+export CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW HOLD_MARGIN HOLD_CELLS ECO_HOLD_MARGIN RECOVERY_MARGIN REPAIR_FREE_PORTS \
   ROUTE_SIGNAL_LAYERS ROUTE_CLOCK_LAYERS ROUTE_ADJUSTMENT FILL_CELLS
 export LIBERTY_FILES := $(LIBERTY_LVT) $(LIBERTY_SLVT)
 export SDC_FILE := $(SDC_FUNC)
@@ -67,7 +67,7 @@ $(BUILD)/equiv/equiv.log: $(BUILD)/synth.v
 # Each stage reads the database of the one before and saves its own, so a
 # change restarts the flow from the stage that it touches.
 STAGES := 1_floorplan 2_tapcell 3_power_grid 4_scan_swap 5_global_place 6_scan_stitch 7_repair_design 8_detail_place \
-  9_clock_tree 10_global_route 11_recover 12_detail_route 13_antenna 14_fill
+  9_clock_tree 10_global_route 11_recover 12_detail_route 13_antenna 14_fill 15_eco
 SCRIPT_1_floorplan ?= floorplan
 SCRIPT_2_tapcell ?= tapcell
 SCRIPT_3_power_grid ?= power_grid
@@ -83,6 +83,7 @@ SCRIPT_11_recover ?= recover
 SCRIPT_12_detail_route ?= detail_route
 SCRIPT_13_antenna ?= antenna
 SCRIPT_14_fill ?= fill
+SCRIPT_15_eco ?= eco
 FLOW_COMMON := flow/open.tcl flow/save.tcl $(TOOL_HOOKS) flow/summary.tcl flow/free_ports.tcl flow/scan_nets.tcl $(SDC_FUNC) $(LEVEL_SETTINGS)
 # Placement and repairs price the power of the bench's workload at the ports.
 POWER_TEST_VCD := $(BUILD)/workload_ports.vcd
@@ -113,7 +114,7 @@ $(BUILD)/1_floorplan.odb: $(BUILD)/synth.v flow/$(SCRIPT_1_floorplan).tcl $(FLOW
 
 # From the clock tree on, stages time the fast corner beside the slow one, and
 # after it the port delays count from the tree's mean arrival.
-LATE_STAGES := 9_clock_tree 10_global_route 11_recover 12_detail_route 13_antenna 14_fill
+LATE_STAGES := 9_clock_tree 10_global_route 11_recover 12_detail_route 13_antenna 14_fill 15_eco
 $(foreach stage,$(LATE_STAGES),$(eval STAGE_ENV_$(stage) := FAST_LIBERTY_FILES="$$(LIBERTY_FAST)"))
 $(foreach stage,$(filter-out 9_clock_tree,$(LATE_STAGES)),$(eval STAGE_ENV_$(stage) += CLOCK_TREE_BUILT=1))
 STAGE_ENV_9_clock_tree += CHAIN_LISTING_IN=$(BUILD)/6_scan_stitch.chain
@@ -122,7 +123,7 @@ define stage_rule
 $(BUILD)/$(2).odb: $(BUILD)/$(1).odb flow/$(SCRIPT_$(2)).tcl $(FLOW_COMMON)
 	$(STAGE_ENV_$(2)) STAGE_IN=$$< STAGE_OUT=$$(basename $$@) $$(call place_route,flow/$(SCRIPT_$(2)).tcl,$$(basename $$@).log)
 endef
-$(foreach i,2 3 4 5 6 7 8 9 10 11 12 13 14,$(eval $(call stage_rule,$(word $(shell expr $(i) - 1),$(STAGES)),$(word $(i),$(STAGES)))))
+$(foreach i,2 3 4 5 6 7 8 9 10 11 12 13 14 15,$(eval $(call stage_rule,$(word $(shell expr $(i) - 1),$(STAGES)),$(word $(i),$(STAGES)))))
 # A level with hardened blocks stitches their chains into its own. Behind the
 # tree each chain is ordered again by clock leaf, and its listing written anew.
 $(BUILD)/6_scan_stitch.odb: $(MACRO_CHAINS)
@@ -132,7 +133,7 @@ CHAIN_LISTING := 9_clock_tree.chain
 floorplan: $(BUILD)/4_scan_swap.odb
 place: $(BUILD)/8_detail_place.odb
 clock-tree: $(BUILD)/9_clock_tree.odb
-route: $(BUILD)/14_fill.odb
+route: $(BUILD)/15_eco.odb
 
 report: $(BUILD)/report.rpt
 $(BUILD)/report.rpt: $(BUILD)/8_detail_place.odb flow/$(SCRIPT_report).tcl flow/report_common.tcl $(FLOW_COMMON)
@@ -154,10 +155,10 @@ doc/images/$(LEVEL)_routed.png: $(BUILD)/final.def flow/image.tcl
 
 # FINAL LAYOUT
 final: $(BUILD)/final.def
-$(BUILD)/final.def: $(BUILD)/14_fill.odb
-	cp $(BUILD)/14_fill.odb $(BUILD)/final.odb
-	cp $(BUILD)/14_fill.v $(BUILD)/final.v
-	cp $(BUILD)/14_fill.def $@
+$(BUILD)/final.def: $(BUILD)/15_eco.odb
+	cp $(BUILD)/15_eco.odb $(BUILD)/final.odb
+	cp $(BUILD)/15_eco.v $(BUILD)/final.v
+	cp $(BUILD)/15_eco.def $@
 
 # The routed DEF and the cells' layouts merge into one GDS, on the platform's
 # layer map, with the cells kept as instances.
@@ -698,12 +699,8 @@ handoff-read: $(foreach corner,$(READ_CORNERS),$(call timer_sequential,$(corner)
 	$(if $(BLACKBOXES),python3 scripts/edge_agreement.py $(READ_DIR) $(EDGE_TOLERANCE) $(HANDOFF_MODES))
 
 # ECO
-# Repair of the routed layout where it misses timing, as a stage of its own. It
-# reads the final layout at the slow and fast corners and writes eco.odb,
-# eco.def and eco.v beside it; where nothing misses it only copies the layout.
+# The last stage repairs the routed layout where it misses setup, or hold by
+# ECO_HOLD_MARGIN, on extracted wires at the slow and fast corners. Where
+# nothing misses it only copies the layout.
 .PHONY: eco
-eco: $(BUILD)/eco.odb
-$(BUILD)/eco.odb: $(BUILD)/final.def flow/eco.tcl $(FLOW_COMMON)
-	FAST_LIBERTY_FILES="$(LIBERTY_FAST)" CLOCK_TREE_BUILT=1 STAGE_IN=$(BUILD)/final.odb STAGE_OUT=$(basename $@) \
-	  $(call place_route,flow/eco.tcl,$(basename $@).log)
-	@grep -h "^ECO\|^SUMMARY" $(basename $@).log
+eco: $(BUILD)/15_eco.odb

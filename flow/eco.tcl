@@ -8,9 +8,11 @@ set setup_before [sta::worst_slack_cmd max]
 set hold_before [sta::worst_slack_cmd min]
 
 # REPAIR
-# Only endpoints that miss are touched. Unchanged cells are locked for the
-# legalization, so that it moves new and resized cells alone.
-if {$setup_before >= 0 && $hold_before >= 0} {
+# Only endpoints that miss setup, or hold by the ECO's margin, are touched.
+# Unchanged cells are locked for the legalization, so that it moves new and
+# resized cells alone.
+set ::env(HOLD_MARGIN) $env(ECO_HOLD_MARGIN)
+if {$setup_before >= 0 && $hold_before >= $env(ECO_HOLD_MARGIN) * 1e-12} {
   puts "ECO nothing to repair: setup [format %.1f [expr {$setup_before * 1e12}]] ps, hold [format %.1f [expr {$hold_before * 1e12}]] ps"
   source flow/save.tcl
   write_verilog $env(STAGE_OUT).v
@@ -22,7 +24,9 @@ if {$setup_before >= 0 && $hold_before >= 0} {
   remove_fillers
   set_routing_layers -signal $env(ROUTE_SIGNAL_LAYERS) -clock $env(ROUTE_CLOCK_LAYERS)
   global_route -start_incremental
-  repair_timing -setup
+  if {$setup_before < 0} {
+    repair_timing -setup
+  }
   repair_hold
   foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -39,6 +39,12 @@ CTS_MAX_SKEW := 20
 HOLD_MARGIN := 5
 REPAIR_FREE_PORTS := scan_en
 
+# ECO
+# The routed layout gets hold repair where the flow's extraction reads less
+# than 3 ps, since the sign-off read release 1.2's hold up to 0.6 ps below the
+# flow's.
+ECO_HOLD_MARGIN := 3
+
 # POWER RECOVERY
 # Setup slack kept at the slow corner when cells on paths with slack are made
 # smaller after the repairs on global routes. The sign-off read the routed tile

@@ -71,6 +71,12 @@ HOLD_MARGIN := 10
 export SETUP_MARGIN := 20
 REPAIR_FREE_PORTS := scan_en
 
+# ECO
+# The routed layout gets hold repair where the flow's extraction reads less
+# than 3 ps, since the sign-off read release 1.2's hold up to 0.6 ps below the
+# flow's.
+ECO_HOLD_MARGIN := 3
+
 # POWER RECOVERY
 # Detailed routing took up to 20 ps of setup from the recovered global routes,
 # where the recovery leaves many paths at its margin, and the sign-off read the
