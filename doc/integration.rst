@@ -141,6 +141,11 @@ Inside the top, the tile's budgets count from the tile's mean arrival: 150 ps in
 the spine's registers, 150 ps for the symbols and 400 ps for the gradients, which pass the first adder
 of the tree before their register.
 
+For hold, the tile's views assume ``-min 0`` at every port against the tile's mean arrival: an input
+may change at that arrival, and an output must hold until it. The tile meets hold with 5 ps of margin
+in its flow against that budget. Inside the top every input comes from a register, so the top's
+paths into the tiles meet hold with more to spare than the budget gives (see the flat read below).
+
 We read the top's folder in a fresh OpenROAD session with only the tile's LEF and Liberty beside it
 (runs ``handoff_read`` and ``handoff_read_tt``). Setup and hold in both modes at SS, TT and FF equal the
 sign-off's figures to within 0.001 ps. OpenSTA passes no clock edge through the kit's clock gates while ``SE`` is held at 1, so in

@@ -835,3 +835,55 @@ flip-flop and clock gate is LVT. The clock trees are built from LVT buffers. SLV
 paths that need it, and is held to at most 28% of the cells of each level. At placement the tile has
 21.5% SLVT cells and the top 19.4% of its own, by the floorplan check of runs ``signoff_tile`` and
 ``signoff_top``.
+
+Margins and power recovery
+--------------------------
+
+Hold
+~~~~
+
+Every port of the tile has a hold budget of ``-min 0``, counted from the tile's mean clock arrival, in
+both directions, as the specification's tile limits require. An input of the tile may therefore change
+at the tile's mean arrival, and an output must hold until then. Inside the top each input comes from a
+register of the spine, whose clock to output alone is about 30 ps at FF, so flat timing reads more hold
+across every tile's edge than the budget gives. Most of the tile's remaining hold cells sit on its
+inputs for that reason.
+
+The flow repairs hold to a margin above the sign-off's 8 ps of uncertainty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Hold margin
+     - Reason
+   * - tile
+     - 5 ps
+     - the flow's and the sign-off's hold agreed within 0.6 ps on release 1.2, global routes and the
+       routed tile within 1.4 ps, and flat timing read the same hold inside the tile as the tile alone
+   * - top
+     - 10 ps
+     - the last repair's estimate came out up to 8 ps above the routed top's hold, on scan inputs into
+       late leaves
+
+The last stage repairs the routed layout at both levels where the flow's extraction reads less than
+3 ps of hold. Hold repair uses the kit's delay cells, and it repairs only ends that miss the margin.
+After the tree, each scan chain is ordered again leaf buffer by leaf buffer, so that a link joins two
+registers of one leaf and needs no delay.
+
+Setup and recovery
+~~~~~~~~~~~~~~~~~~
+
+Once the repairs on global routes meet setup, a recovery stage gives the slack beyond a margin to
+power: each cell takes its LVT twin or a smaller size where every path through it keeps the margin at
+SS. The margin is 10 ps in the tile, where the sign-off read the routed tile of release 1.2 16 ps better
+than the flow's global routes. At the top it is 30 ps: detailed routing took up to 20 ps from recovered
+global routes, and the sign-off read release 1.2's top 9 ps better than the flow. The top's repairs on
+global routes keep 20 ps, since detailed routing took about 14 ps from their estimate.
+
+Power
+~~~~~
+
+Placement and every repair price the power of the bench's workload at the ports, which the flow writes
+from the RTL. The power figure is the sign-off's, at TT on the bench's workload: each tile counts with its
+own run, and the top's own cells with the top's run.
