@@ -484,7 +484,7 @@ POWER_DIR := $(POWER_VIEWS)/power$(if $(POWER_ACTIVITY_FAULT),_fault)
 POWER_ACTIVITY := $(POWER_DIR)/activity$(if $(POWER_ACTIVITY_FAULT),_fault).saif
 POWER_TREE := $(if $(filter $(LATE_STAGES) final,$(POWER_STAGE)),CLOCK_TREE_BUILT=1)
 POWER_BLOCK_VIEWS := $(foreach block,$(BLACKBOXES),build/$(block)/$(block)_TT.lib)
-.PHONY: power power-breakdown
+.PHONY: power power-breakdown clock-power
 power: $(CELL_MODELS)
 	@for view in $(POWER_BLOCK_VIEWS); do test -f $$view || { echo "no typical view $$view"; exit 1; }; done
 	$(MAKE) --no-print-directory check-views LEVEL=$(LEVEL) CHECK_LAYOUTS=$(CHECK_LAYOUTS) CHECK_STAGE=$(POWER_STAGE)
@@ -519,6 +519,16 @@ power-breakdown:
 	  --placed $(CHECK_LAYOUTS)/8_detail_place.def --level $(LEVEL) --clock-ports $(CLOCKS) \
 	  $(if $(CORRELATION_COLUMN),--correlation-column $(CORRELATION_COLUMN)) \
 	  --title "$(LEVEL) at $(POWER_STAGE)" --out $(POWER_DIR)/breakdown.rst
+
+# The power session's clock trees, one row for each clock port and each clock
+# gate, down to the next gates or clock pins, with their wires from the DEF.
+# It reads a routed stage alone, because the parasitics written before routing
+# leave out the clock nets of a session whose clocks are ideal.
+clock-power:
+	python3 scripts/clock_power.py --power $(POWER_DIR)/instances.tsv --netlist $(POWER_VIEWS)/netlist.v \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) --liberty $(LIBERTY_TYPICAL) $(POWER_BLOCK_VIEWS) \
+	  --def $(CHECK_LAYOUTS)/$(POWER_STAGE).def --spef $(POWER_SPEF) --clock-ports $(CLOCKS) \
+	  --title "$(LEVEL) at $(POWER_STAGE)" --out $(POWER_DIR)/clock_power.rst
 
 # PLACED CHECKS
 .PHONY: check-placed equiv-placed early floorplan-check ci

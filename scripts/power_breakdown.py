@@ -53,19 +53,24 @@ def read_lefs(paths):
                     continue
                 if words[0] == "MACRO":
                     macro = words[1]
-                    cells[macro] = {"area": 0.0, "block": False, "outputs": set(), "clocks": set()}
+                    cells[macro] = {"area": 0.0, "size": (0.0, 0.0), "block": False, "outputs": set(), "clocks": set(),
+                                    "pins": {}}
                 elif macro is None:
                     continue
                 elif words[0] == "CLASS" and words[1] == "BLOCK":
                     cells[macro]["block"] = True
                 elif words[0] == "SIZE" and pin is None:
                     cells[macro]["area"] = float(words[1]) * float(words[3])
+                    cells[macro]["size"] = (float(words[1]), float(words[3]))
                 elif words[0] == "PIN":
                     pin = words[1]
                 elif words[0] == "DIRECTION" and pin is not None and words[1] == "OUTPUT":
                     cells[macro]["outputs"].add(pin)
                 elif words[0] == "USE" and pin is not None and words[1] == "CLOCK":
                     cells[macro]["clocks"].add(pin)
+                elif words[0] == "RECT" and pin is not None and pin not in cells[macro]["pins"]:
+                    left, bottom, right, top = (float(word) for word in words[1:5])
+                    cells[macro]["pins"][pin] = ((left + right) / 2, (bottom + top) / 2)
                 elif words[0] == "END" and len(words) > 1:
                     if words[1] == pin:
                         pin = None
