@@ -61,3 +61,4 @@ top_growth_cures_placer,satinwood_mimo,6_scan_stitch,,,,,,,,"crosstalk buffering
 top_growth_cures_setup_first,satinwood_mimo,10_global_route,30.2,0.0,3.0,10,,43303,6588.3,"crosstalk buffering off; placer makes no repair; setup repair before the tree; not adopted"
 top_growth,satinwood_mimo,10_global_route,27.4,0.0,9.4,9,,43441,6569.4,"crosstalk buffering off; placer makes no repair; 43425 placed cells of the top's own; 2001 setup-repair and 3787 hold buffers"
 top_growth,satinwood_mimo,13_fill,36.6,0.0,9.2,9,0,43441,6569.4,"extracted; no router, antenna or fill violations; no sign-off run"
+clock_power,both,final,,,,,,,,"flow's own clock power at TT on the workload: tile 86 tree buffers 0.857 mW and 9 gates 0.122 mW, 0.180 on wires; top 618 buffers 3.591 mW and 56 gates 0.347 mW, 0.857 on wires, 106 one-load buffers in clk's tree draw 0.536 mW; tree stage at a 60 ps skew bound: clock -0.20 mW, 369 fewer hold buffers, hold 7.2 ps; not adopted"
