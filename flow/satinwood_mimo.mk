@@ -73,9 +73,9 @@ REPAIR_FREE_PORTS := scan_en
 
 # ECO
 # The routed layout gets hold repair where the flow's extraction reads less
-# than 3 ps, since the sign-off read release 1.2's hold up to 0.6 ps below the
-# flow's.
-ECO_HOLD_MARGIN := 3
+# than 6 ps. The sign-off read the top's worst hold, a scan input into a late
+# leaf, 3.5 ps below the flow's extraction.
+ECO_HOLD_MARGIN := 6
 
 # POWER RECOVERY
 # Detailed routing took up to 20 ps of setup from the recovered global routes,
