@@ -27,6 +27,12 @@ modes = ["func"]
 input_ns = [0.0, 0.32]
 output_ns = [0.0, 0.36]
 
+# Release 1.3's power target: at least 8% below release 1.2's 175.5 mW on the
+# same workload and settings, all 16 tiles included.
+[[goal]]
+figure = "power_mw"
+max = 161
+
 [[macro]]
 name = "mimo_tile"
 lef = "build/mimo_tile/mimo_tile.lef"
