@@ -547,7 +547,7 @@ gradients, with the scan ports at the two ends.
 .. figure:: images/mimo_tile_routed.png
    :width: 30%
 
-   The routed tile that passed sign-off in run ``signoff_tile``, pins at the bottom.
+   The routed tile of release 1.3, signed off in run ``release_1_3``, pins at the bottom.
 
 Top
 ~~~
@@ -749,7 +749,7 @@ the top still routed with no router violation (run ``top_penalty_final``).
 .. figure:: images/satinwood_mimo_placed.png
    :width: 100%
 
-   The top after detailed placement in run ``top_penalty_final``. The fences hold each column's registers
+   The top after detailed placement in release 1.3 (run ``release_1_3``). The fences hold each column's registers
    in a strip at the column's centre, and the correlation fills column 5 and reaches into its
    neighbours' halves of the spine. The channels and the strips beside the tiles stay empty.
 
@@ -758,9 +758,8 @@ Routed top
 
 The top routes its signals on M2 to M7 with no router violation, and over the tiles only on M7. M1
 holds the cells' pins and rails, because wires there widened the metal over the cells' V0 cuts, which
-the kit's deck forbids. Global routing
-ends with 9 tracks over capacity on 9 gcell edges, at the west edges of the fences of columns 1, 3
-and 4 and in the south of the correlation's, and the detailed router clears them.
+the kit's deck forbids. Global routing ends with a few tracks over the adjusted capacity on as many
+gcell edges, all of them with free tracks, and the detailed router clears them.
 ``clk`` runs from its pin at the north centre down the central channel on M5 to the root buffer at the
 middle of the spine's north edge, and its tree spreads along the spine to the tiles' clock pins and the
 top's registers.
@@ -768,8 +767,8 @@ top's registers.
 .. figure:: images/satinwood_mimo_routed.png
    :width: 100%
 
-   The routed top of run ``top_penalty_final``, signed off in run ``signoff_top``, with the fill cells
-   and supply nets hidden. The tiles' scan
+   The routed top of release 1.3, signed off in run ``release_1_3``, with the fill cells and supply
+   nets hidden. The tiles' scan
    wires cross the north row of tiles on M7, and the ring's wires and the clock trunk come down the
    central channel.
 
