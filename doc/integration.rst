@@ -154,11 +154,14 @@ copy of the kit's sequential library without the ``when`` condition of the gate'
 sign-off does. With the library as shipped, shift hold reads 2 to 14 ps too well.
 
 The same folders were also read flat in OpenSTA, with the tile's hand-off netlist and SPEF in each of
-its 16 places (run ``views_both_modes``). Across every tile's edge, the chain segments through
-``scan_in`` and ``scan_out`` included, the read on the tile's views lies within 4.1 ps of the flat read at
-SS setup, 2.9 ps at TT setup, 2.8 ps at TT hold and 2.0 ps at FF hold, in both modes (runs
-``views_both_modes`` and ``handoff_read_tt``). Out of the tiles the view reads up to 2.0 ps more
-hold slack than flat at FF. Flat, the top gives +20.9 ps of setup at SS and +9.1 ps of hold at FF.
+its 16 places. Across every tile's edge, the chain segments through ``scan_in`` and ``scan_out``
+included, the read on the tile's views lies within 4.7 ps of the flat read at TT setup, 3.4 ps at TT
+hold and 2.3 ps at FF hold, in both modes (run ``release_1_3``). At SS setup it lies within 4.6 ps but
+for the worst path out of the tiles, which reads 35.5 ps on the views and 42.2 ps flat. The tiles'
+outputs drive about 20 fF of the top's wires there, between the view's table points of 5.76 and 46.08
+fF, where the view reads the delay up to 9 ps late. A top that places the tile should keep its output
+loads near the table's points, or time the edges flat. Flat, the top gives +19.0 ps of setup at SS and
++4.5 ps of hold at FF.
 
 Pins
 ----
@@ -237,8 +240,8 @@ i + j is even and VSS where it is odd. Each rail's pads are therefore 50.4 um ap
 as the pieces of the M9 straps beneath it. The M8 and M9 mesh has 1.6 um straps at a pitch of 10.08 um.
 
 The specification's static drop of 3% is shared out as 2.0% for the top, from the bumps down to the
-tiles' M6 pins, and 1.0% for each tile. At 175.5 mW on the workload at TT the top drops 1.38% (run
-``signoff_top``) and a tile 0.44% at its own 9.3 mW (run ``signoff_tile``). Drop in the package and in the chip's grid
+tiles' M6 pins, and 1.0% for each tile. At 162.7 mW on the workload at TT the top drops 1.29% and a
+tile 0.48% at its own 8.8 mW (run ``release_1_3``). Drop in the package and in the chip's grid
 is not counted.
 
 Resets
@@ -276,7 +279,7 @@ specification, section "Configuration ring".
 Limits of this release
 ----------------------
 
-- The size is below the requirements' estimate: 240,498 placed cells in all against about 416,000.
+- The size is below the requirements' estimate: 216,964 placed cells in all against about 416,000.
   The top's own logic is 34,355 cells at synthesis against the 16,000 planned, within the
   specification's limit of 48,000 (1.5 times its 32,000).
 - The hand-off folders were read with OpenROAD's timer on the views and with OpenSTA flat. No other

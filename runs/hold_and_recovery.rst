@@ -90,7 +90,7 @@ The first leaf order followed the stitched chain's order within each leaf and le
 wires from 52,420 to 54,333 um, which cost 0.09 mW in the registers' switching. Taking the nearest
 register within each leaf brought them back to 52,712 um.
 
-The inputs still carry 194 of the tile's 206 hold cells. They follow from the tile's input budget of
+The inputs still carry 191 of the tile's 197 hold cells, and the scan links 4. Those on the inputs follow from the tile's input budget of
 ``-min 0`` at the registers' mean arrival, which the specification's tile limits fix (the ``-min`` at
 most 0). Flat timing at the top reads more hold than that budget across every tile's edge, so a budget
 derived from the top would take these cells out, but the limits do not allow one above 0.
@@ -119,18 +119,19 @@ read -0.6 ps on the routed top. The top keeps 30 ps.
      - Taken back
      - Area
    * - tile
-     - 1,974
-     - 10
-     - 1,601.1 to 1,598.0 um2
+     - 840
+     - 2
+     - 1,600.8 to 1,599.9 um2
    * - top
      - 5,640
      - 71
      - 47,159.3 to 47,140.2 um2
 
-The recovery changes 18% of the tile's cells, most of them from SLVT to LVT (the tile's SLVT share fell
-from 24.4% to 7.3%), but it gains little power: the tile without and with registers in the recovery read
-8.903 and 8.898 mW at sign-off. The repairs before it already size down: the tree's repair resized
-10,021 of the top's cells to smaller ones at release 1.2.
+Before placement priced the workload's power, the recovery changed 1,974 of the tile's cells, most of
+them from SLVT to LVT (the tile's SLVT share fell from 24.4% to 7.3%). It gains little power: the tile
+without and with registers in the recovery read 8.903 and 8.898 mW at sign-off. With the pricing, the
+repairs before it leave less to take, and it changed 840. The repairs already size down: the tree's
+repair resized 10,021 of the top's cells to smaller ones at release 1.2.
 
 Placement and the workload's power
 ----------------------------------

@@ -62,3 +62,7 @@ top_growth_cures_setup_first,satinwood_mimo,10_global_route,30.2,0.0,3.0,10,,433
 top_growth,satinwood_mimo,10_global_route,27.4,0.0,9.4,9,,43441,6569.4,"crosstalk buffering off; placer makes no repair; 43425 placed cells of the top's own; 2001 setup-repair and 3787 hold buffers"
 top_growth,satinwood_mimo,13_fill,36.6,0.0,9.2,9,0,43441,6569.4,"extracted; no router, antenna or fill violations; no sign-off run"
 clock_power,both,final,,,,,,,,"flow's own clock power at TT on the workload: tile 86 tree buffers 0.857 mW and 9 gates 0.122 mW, 0.180 on wires; top 618 buffers 3.591 mW and 56 gates 0.347 mW, 0.857 on wires, 106 one-load buffers in clk's tree draw 0.536 mW; tree stage at a 60 ps skew bound: clock -0.20 mW, 369 fewer hold buffers, hold 7.2 ps; not adopted"
+hold_and_recovery,mimo_tile,final,10.9,0.0,4.1,,0,11049,1599.8,"chains ordered by clock leaf, delay cells for hold, 5 ps margin, no padding: 895 hold cells to 197; recovery at 10 ps; density 0.80; workload power priced; sign-off power 9.334 to 8.794 mW"
+hold_and_recovery,satinwood_mimo,final,15.7,0.0,6.9,7,0,40196,47140.8,"as the tile with 10 ps of hold margin, recovery at 30 ps and an ECO to 6 ps of hold; 3448 hold cells to 1042"
+power_breakdown_1_3,both,final,,,,,,,,"sign-off's power by class: tile 9.334 to 8.794 mW, top's own cells 26.19 to 22.01 mW, 175.5 to 162.7 mW in all against the target of 161"
+release_1_3,both,signoff,19.0,0.0,4.5,,0,216964,,"tile SIGNOFF PASS whole and with --release; top SIGNOFF OPEN on its power goal alone; views within 5 ps of flat across the tiles' edges but SS setup out of the tiles, 6.7 ps"
