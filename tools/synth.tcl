@@ -33,8 +33,17 @@ if {[llength $clock_gates]} {
 
 read_sdc -read_dir /opt/signoff $env(SDC_FILE)
 
+# WORKLOAD
+# The bench's workload at the ports prices each gate's switching, where the
+# level's settings give power a weight against area.
+set power_options {}
+if {[info exists env(SYNTH_POWER_WEIGHT)] && $env(SYNTH_POWER_WEIGHT) ne ""} {
+  read_activity -scope $env(SYNTH_ACTIVITY_SCOPE) $env(SYNTH_ACTIVITY)
+  set power_options [list -power $env(SYNTH_POWER_WEIGHT)]
+}
+
 # SYNTHESIS
-synthesize -stages $out_dir/stages
+synthesize -stages $out_dir/stages {*}$power_options
 write_netlist $out_dir/synth.v
 
 # REPORTS

@@ -8,7 +8,8 @@ PNR_THREADS := 8
 SIM_THREADS := 4
 
 # SYNTHESIS
-# $(call synthesize,FOLDER), with TOP, RTL_FILES, BLACKBOXES, SDC_FILE, LIBERTY_FILES and DONT_USE in the environment.
+# $(call synthesize,FOLDER), with TOP, RTL_FILES, BLACKBOXES, SDC_FILE, LIBERTY_FILES and DONT_USE in the environment,
+# and SYNTH_POWER_WEIGHT with SYNTH_ACTIVITY and SYNTH_ACTIVITY_SCOPE where power has a weight.
 synthesize = OUT_DIR=$(1) SYNTH_THREADS=$(SYNTH_THREADS) TMPDIR=/tmp \
   gatesyn --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1
 
