@@ -1,6 +1,11 @@
 # SYNTHESIS
 CLOCKS := clk
 BLACKBOXES :=
+# Synthesis prices the switching of the bench's workload: 1% of power is worth
+# 5% of area. At global route the tile's power on the workload fell from 8.82 to
+# 7.83 mW, for 11% more cells; weights of 1 and 20 gave 7.98 and 7.92 mW (run
+# synthesis_power).
+SYNTH_POWER_WEIGHT := 5
 
 # FLOORPLAN
 # The outline holds the netlist at 62% of the core at the start, with every

@@ -2,6 +2,10 @@
 CLOCKS := clk ring_clk
 # The tiles are hardened once and placed as macros.
 BLACKBOXES := mimo_tile
+# No power weight in synthesis: the tile's weight gave the top's own cells
+# 21.99 mW at global route against 21.53 mW without, since wires and the clock
+# tree draw most of the top's power (run synthesis_power).
+SYNTH_POWER_WEIGHT :=
 
 # HARDENED TILE
 # The tile's slow-corner timing view is read once it has been written. Until
