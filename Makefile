@@ -335,7 +335,7 @@ CELL_MODELS := build/checks/cells.v
 CLOCK_GATE_MODELS := tests/cells/clock_gates.v
 CHECK_THREADS := 4
 
-.PHONY: check-views tile-views scan-shift scan-shift-run xcheck gating-routed flat-timing clock-report
+.PHONY: check-views tile-views scan-shift scan-shift-run xcheck gating-routed flat-timing clock-report edge-budgets
 
 $(CELL_MODELS): $(LIBERTY_LVT) $(LIBERTY_SLVT)
 	mkdir -p $(dir $@)
@@ -459,6 +459,27 @@ flat-timing: check-views tile-views
 	$(foreach view,flat abstract,$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(call flat_session,flat_timing,$(view),$(corner),$(mode),$(FLAT_DIR)))))
 	python3 scripts/flat_timing.py $(FLAT_DIR) $(FLAT_CORNERS) -- $(FLAT_MODES)
 flat-timing: PNR_THREADS := $(CHECK_THREADS)
+
+# EDGE BUDGETS
+# The tile's -min port budgets against what the routed top gives every tile:
+# flat timing at the fast corner in both modes reads, at each tile pin, the
+# earliest input arrival and the -min output delay that the flat hold slack
+# through the pin stands for, both from the mean early clock arrival at that
+# tile's registers. The check fails where a pin reads less than the budget of
+# its group in the tile's constraints. EDGE_FAULT names a sed script of
+# tests/cases/edge_faults for a copy of those constraints.
+EDGE_FAULT ?=
+EDGE_DIR := $(CHECK_DIR)/edge$(if $(EDGE_FAULT),_fault)
+EDGE_SDC = $(if $(EDGE_FAULT),$(EDGE_DIR)/mimo_tile.$(1).sdc,constraints/mimo_tile.$(1).sdc)
+edge-budgets: check-views tile-views
+	@test -n "$(TILE_VIEWS)" || { echo "edge budgets need a level with tiles"; exit 1; }
+	rm -rf $(EDGE_DIR) && mkdir -p $(EDGE_DIR)
+	$(if $(EDGE_FAULT),$(foreach mode,$(FLAT_MODES),sed -f $(EDGE_FAULT) constraints/mimo_tile.$(mode).sdc > $(call EDGE_SDC,$(mode)) && \
+	  ! cmp -s constraints/mimo_tile.$(mode).sdc $(call EDGE_SDC,$(mode)) &&) true)
+	$(foreach mode,$(FLAT_MODES),$(call flat_session,edge_budgets,flat,FF,$(mode),$(EDGE_DIR)))
+	python3 scripts/edge_budgets.py $(EDGE_DIR) --corner FF $(foreach mode,$(FLAT_MODES),--mode $(mode) $(call EDGE_SDC,$(mode))) \
+	  > $(EDGE_DIR)/edge_budgets.txt; status=$$?; cat $(EDGE_DIR)/edge_budgets.txt; test $$status = 0
+edge-budgets: PNR_THREADS := $(CHECK_THREADS)
 
 # CLOCK REPORT
 # Insertion at the top's registers and at every tile's clock pin, insertion
@@ -638,7 +659,7 @@ signoff-top:
 	$(MAKE) LEVEL=satinwood_mimo final gds views
 	$(MAKE) tile-landings-check
 	signoff run signoff/satinwood_mimo.toml
-	$(MAKE) LEVEL=satinwood_mimo floorplan-check scan-shift gating-check gating-routed flat-timing clock-report
+	$(MAKE) LEVEL=satinwood_mimo floorplan-check scan-shift gating-check gating-routed flat-timing clock-report edge-budgets
 
 # HAND-OFF
 # The views that chip integration takes for a level: GDS, LEF, Liberty at each

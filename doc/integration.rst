@@ -141,10 +141,40 @@ Inside the top, the tile's budgets count from the tile's mean arrival: 150 ps in
 the spine's registers, 150 ps for the symbols and 400 ps for the gradients, which pass the first adder
 of the tree before their register.
 
-For hold, the tile's views assume ``-min 0`` at every port against the tile's mean arrival: an input
-may change at that arrival, and an output must hold until it. The tile meets hold with 5 ps of margin
-in its flow against that budget. Inside the top every input comes from a register, so the top's
-paths into the tiles meet hold with more to spare than the budget gives (see the flat read below).
+For hold, the tile's budgets come from the routed top. ``make edge-budgets`` at the top reads the
+flat top at FF in both modes and gives, at each of the 16 tiles' pins, the earliest input arrival and
+the ``-min`` output delay that the flat hold slack through the pin stands for, both from the mean
+early clock arrival at that tile's registers. The budgets are the earliest such figures in the
+layouts of releases 1.2 and 1.3, less 15 ps, the most that a port group's earliest figure moved
+between the two, rounded down to 5 ps. The tile's constraints give the figures beside them.
+
+.. list-table:: The tile's hold budgets, in ps from its mean clock arrival, both modes
+   :header-rows: 1
+
+   * - Ports
+     - Earliest figure, 1.2 and 1.3
+     - Budget
+   * - inputs but ``scan_en``
+     - 31.1 (``tap_cr``)
+     - ``-min 15``: an input may change 15 ps after the tile's clock
+   * - ``sym_vld``, ``sym``
+     - -34.8
+     - ``-min -50``: the tile holds them 50 ps past its clock
+   * - ``grd_vld``, ``grd_co``, ``grd_cr``
+     - -12.3 (``grd_vld``)
+     - ``-min -30``
+   * - ``scan_out``
+     - -2.5
+     - ``-min -20``
+   * - ``scan_en``
+     - held by case analysis
+     - ``-min 0``
+
+The tile's views assume these budgets at its ports: they time the tile's own paths, and its flow meets
+hold against the budgets with 5 ps of margin. The symbols' budget is negative because the top clocks
+its collection registers later than the tiles' registers. A top that places the tile must give each
+input at least 15 ps after the tile's mean clock arrival and capture the outputs within the budgets;
+``make edge-budgets`` fails where a pin of the routed top reads less than its budget.
 
 We read the top's folder in a fresh OpenROAD session with only the tile's LEF and Liberty beside it
 (runs ``handoff_read`` and ``handoff_read_tt``). Setup and hold in both modes at SS, TT and FF equal the

@@ -841,12 +841,23 @@ Margins and power recovery
 Hold
 ~~~~
 
-Every port of the tile has a hold budget of ``-min 0``, counted from the tile's mean clock arrival, in
-both directions, as the specification's tile limits require. An input of the tile may therefore change
-at the tile's mean arrival, and an output must hold until then. Inside the top each input comes from a
-register of the spine, whose clock to output alone is about 30 ps at FF, so flat timing reads more hold
-across every tile's edge than the budget gives. Most of the tile's remaining hold cells sit on its
-inputs for that reason.
+The tile's hold budgets are the project's, and come from the routed top: at FF in both modes, the
+earliest arrival that flat timing reads at any tile input, and the ``-min`` output delay that the
+flat hold slack through any tile output stands for, each from the tile's mean early clock arrival, in
+the layouts of releases 1.2 and 1.3, less 15 ps (the most that such a figure moved between the two),
+rounded down to 5 ps:
+
+- inputs but ``scan_en``: ``-min 15`` (earliest 31.1 ps);
+- symbols: ``-min -50`` (-34.8 ps), since the top clocks its collection registers after the tiles;
+- gradients: ``-min -30`` (-12.3 ps);
+- ``scan_out``: ``-min -20`` (-2.5 ps);
+- ``scan_en``, held by case analysis in both modes: ``-min 0``.
+
+The tile's constraints give the derivation beside the figures, the tile's sign-off holds its SDC to
+them, and ``make edge-budgets`` at the top fails where the routed top gives a pin less. Most of the
+tile's hold cells still sit on its inputs: an input's register takes its clock up to 13 ps after the
+mean, and with the 8 ps of uncertainty, the register's hold time and the 5 ps margin, a path from a
+port straight to a register needs some 10 ps more than the budget and the port buffer give.
 
 The flow repairs hold to a margin above the sign-off's 8 ps of uncertainty:
 

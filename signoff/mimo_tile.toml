@@ -26,10 +26,12 @@ reason = "the flow swaps every flip-flop for SDFH and stitches the tile's chain 
 # Windows, taps, configuration and reset leave spine registers a few um from the
 # tile pins: clock to output of about 50 ps at the slow corner, a short wire, a
 # buffer for the two tiles of a column, and up to 30 ps of skew against the mean.
+# The earliest change is 15 ps after the tile's mean clock arrival, as the
+# constraints' hold budgets derive it from flat timing of the routed top.
 [[timing.port]]
 name = ["rst", "win_*", "tap_*", "cfg_*", "scan_en", "scan_in"]
 modes = ["func"]
-input_ns = [0.0, 0.15]
+input_ns = [0.015, 0.15]
 
 # The symbol goes straight into a collection register in the spine: a short
 # wire, its setup time and the same skew.
@@ -45,11 +47,11 @@ name = ["grd_*"]
 modes = ["func"]
 output_ns = [0.0, 0.40]
 
-# every port during scan shift
+# every port during scan shift, with the same hold budgets
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.015, 4.0]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
