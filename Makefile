@@ -49,7 +49,7 @@ synth: $(BUILD)/synth.v
 # Where the level's settings give power a weight, synthesis prices each gate's
 # switching on the bench's workload at the ports, written as for the layout.
 SYNTH_ACTIVITY := $(if $(SYNTH_POWER_WEIGHT),$(BUILD)/workload_ports.vcd)
-$(BUILD)/synth.v: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(SYNTH_ACTIVITY)
+$(BUILD)/synth.v: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(LEVEL_SETTINGS) $(SYNTH_ACTIVITY)
 	@test -n "$(RTL_FILES)" || { echo "no RTL files for $(LEVEL)"; exit 1; }
 	mkdir -p $(BUILD)
 	TOP=$(LEVEL) RTL_FILES="$(RTL_FILES)" BLACKBOXES="$(BLACKBOXES)" DONT_USE="$(SYNTH_DONT_USE)" \

@@ -2,10 +2,11 @@
 CLOCKS := clk
 BLACKBOXES :=
 # Synthesis prices the switching of the bench's workload: 1% of power is worth
-# 5% of area. At global route the tile's power on the workload fell from 8.82 to
-# 7.83 mW, for 11% more cells; weights of 1 and 20 gave 7.98 and 7.92 mW (run
-# synthesis_power).
-SYNTH_POWER_WEIGHT := 5
+# 0.1% of area. At global route the tile's power on the workload fell from 8.82
+# to 8.02 mW, for 2.7% more area at synthesis, and the tile starts at 63.0% of
+# its fixed outline. Weights of 0.25 and above start it above 63.5% (5 gave
+# 7.83 mW at 66.3%), outside the requirements' start of 62% (run synthesis_power).
+SYNTH_POWER_WEIGHT := 0.1
 
 # FLOORPLAN
 # The outline holds the netlist at 62% of the core at the start, with every

@@ -66,5 +66,5 @@ hold_and_recovery,mimo_tile,final,10.9,0.0,4.1,,0,11049,1599.8,"chains ordered b
 hold_and_recovery,satinwood_mimo,final,15.7,0.0,6.9,7,0,40196,47140.8,"as the tile with 10 ps of hold margin, recovery at 30 ps and an ECO to 6 ps of hold; 3448 hold cells to 1042"
 power_breakdown_1_3,both,final,,,,,,,,"sign-off's power by class: tile 9.334 to 8.794 mW, top's own cells 26.19 to 22.01 mW, 175.5 to 162.7 mW in all against the target of 161"
 release_1_3,both,signoff,19.0,0.0,4.5,,0,216964,,"tile SIGNOFF PASS whole and with --release; top SIGNOFF OPEN on its power goal alone; views within 5 ps of flat across the tiles' edges but SS setup out of the tiles, 6.7 ps"
-synthesis_power,mimo_tile,10_global_route,15.7,0.0,5.0,,,12269,1704.3,"synthesis weighs the workload's power at 5% of area per 1% of power: flow's own power at TT 8.818 to 7.832 mW (weights 1 and 20: 7.977 and 7.918); filter logic 1.786 to 0.943 mW; 11% more cells; proved equal to the RTL"
+synthesis_power,mimo_tile,10_global_route,16.9,0.0,4.2,,,11243,1622.8,"synthesis weighs the workload's power at 0.1% of area per 1% of power: flow's own power at TT 8.818 to 8.015 mW, start 63.0%; weight 5 gave 7.832 mW but started the tile at 66.3%, outside 62% +-1.5, and failed the floorplan check"
 synthesis_power,satinwood_mimo,10_global_route,36.8,0.0,1.4,,,41769,47241.3,"the same weight at the top: own cells 21.53 to 21.99 mW, combinational logic unchanged; not adopted"

@@ -41,6 +41,20 @@ flow's own at TT on the workload, which lay within 2% of the sign-off's at relea
      - 14.9
      - 4.1
      - 8.818
+   * - 0.1
+     - 10,453
+     - 11,243
+     - 1,622.8
+     - 16.9
+     - 4.2
+     - 8.015
+   * - 0.25
+     - 10,624
+     - 11,357
+     - 1,638.9
+     - 15.1
+     - 5.0
+     - 8.008
    * - 1
      - 10,893
      - 11,847
@@ -100,21 +114,65 @@ against 41,483. The top's own cells drew 21.99 mW at global route against 21.53 
 its combinational logic was unchanged (9.85 against 9.89 mW) and its clock tree came out larger. The
 top's power lies in its wires and its tree, which synthesis does not see.
 
-The tile's weighted netlist was proved equal to the RTL with the project's equivalence run
-(``make equiv``): equivalent, exit 0.
+The tile's netlist at a weight of 5 was proved equal to the RTL with the project's equivalence run
+(``make equiv``): equivalent, exit 0. The sign-off's equivalence checks judge the one at 0.1.
+
+A first choice of 5 failed the floorplan check
+----------------------------------------------
+
+The tile was first rebuilt in full with a weight of 5. Its sign-off passed, but the project's floorplan
+check failed:
+
+::
+
+    starting_utilization 0.6634
+    FAIL utilization: starts at 66.3%, the specification's start is 62%
+
+The requirements start the tiles at 62%, the outline is fixed, and the die-area goal of 2,556 um2
+leaves it no room, so the netlist must stay within the check's 1.5 points of 62%: 1,458 um2 of area at
+synthesis against 1,409 um2 without a weight. Synthesis at lower weights gave:
+
+.. list-table:: Tile at synthesis and its start in the fixed outline
+   :header-rows: 1
+
+   * - Weight
+     - Area at synthesis (um2)
+     - Start
+     - Power at global route (mW)
+   * - none
+     - 1,409.1
+     - 61.5%
+     - 8.818
+   * - 0.1
+     - 1,447.1
+     - 63.0%
+     - 8.015
+   * - 0.25
+     - 1,464.7
+     - 63.8% (by area)
+     - 8.008
+   * - 0.5
+     - 1,468.9
+     - 63.9% (by area)
+     - not run
+   * - 5
+     - 1,527.9
+     - 66.3%
+     - 7.832
 
 Decision
 --------
 
-The tile is synthesized with a weight of 5, the lowest power of the three. A weight of 1 left 0.15 mW,
-and 20 spent more area than it saved. The top stays without a weight. The level settings carry the
-weight (``SYNTH_POWER_WEIGHT``), and synthesis reads the same port dump as placement.
+The tile is synthesized with a weight of 0.1, the largest tried that keeps the start within the check.
+It keeps 9.1% of the 11.2% that a weight of 5 gained. The top stays without a weight. The level
+settings carry the weight (``SYNTH_POWER_WEIGHT``), synthesis reads the same port dump as placement,
+and the netlist is made again when the settings change.
 
-Costs: 11% more cells in the tile and 6.5% more area in the same outline (the routed layouts and their sign-off are in run
-``release_1_3_weighted``).
+Costs: 2.7% more area at synthesis and 1.4% more cells placed in the same outline (the routed layouts
+and their sign-off are in run ``release_1_3_weighted``).
 
 What was not run
 ----------------
 
-- Weights between the three tried, and weights at the top other than 5.
+- Weights between 0.1 and 0.25, and weights at the top other than 5.
 - The synthesis's own clock gating, which the register policy that keeps every register turns off.
