@@ -70,6 +70,10 @@ foreach line [split [string trimright $text] \n] {
     continue
   }
   if {[regexp {^(\s*)set_(input|output)_delay \{\*\}\$(\w+) -(max|min) (\S+) (.*)$} $line -> indent kind variable side budget rest]} {
+    # A budget may name a variable that the constraints set to a number.
+    if {[regexp {^\$(\w+)$} $budget -> name] && [info exists ::$name]} {
+      set budget [set ::$name]
+    }
     if {![dict exists $references $variable] || ![string is double -strict $budget]} {
       error "unresolved port delay: $line"
     }
