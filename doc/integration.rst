@@ -73,7 +73,7 @@ early arrival for a ``-min`` delay, with the 5% derates. An input delay is there
 that arrival, and an output delay the budget less it. Each file names its register and both arrivals
 in a comment. The clocks are propagated, and the exceptions keep their reasons.
 
-.. list-table:: Mean clock arrival at the registers, in ps (run ``handoff_read``)
+.. list-table:: Mean clock arrival at the registers, in ps (run ``release_1_3_weighted``)
    :header-rows: 1
 
    * - Clock
@@ -81,19 +81,19 @@ in a comment. The clocks are propagated, and the exceptions keep their reasons.
      - TT
      - FF
    * - ``clk`` at the top
-     - 367.6
-     - 271.6
-     - 216.9
+     - 380.3
+     - 280.4
+     - 223.1
    * - ``ring_clk`` at the top
-     - 147.9
-     - 108.2
-     - 85.6
+     - 139.8
+     - 102.3
+     - 80.9
    * - ``clk`` in the tile
-     - 137.4
-     - 100.5
-     - 79.6
+     - 136.2
+     - 99.7
+     - 78.9
 
-For example the samples' ``-max`` input delay at SS is 320 + 392.9 = 712.9 ps. The means equal those
+For example the samples' ``-max`` input delay at SS is 320 + 406.2 = 726.2 ps. The means equal those
 that the sign-off measured.
 
 The budgets in ``func`` mode, in ps, counted from the mean arrival of the clock given:
@@ -177,7 +177,7 @@ input at least 15 ps after the tile's mean clock arrival and capture the outputs
 ``make edge-budgets`` fails where a pin of the routed top reads less than its budget.
 
 We read the top's folder in a fresh OpenROAD session with only the tile's LEF and Liberty beside it
-(runs ``handoff_read`` and ``handoff_read_tt``). Setup and hold in both modes at SS, TT and FF equal the
+(runs ``handoff_read``, ``handoff_read_tt`` and ``release_1_3_weighted``). Setup and hold in both modes at SS, TT and FF equal the
 sign-off's figures to within 0.001 ps. OpenSTA passes no clock edge through the kit's clock gates while ``SE`` is held at 1, so in
 ``shift`` mode it leaves the registers behind them unconstrained. The read therefore takes a run-time
 copy of the kit's sequential library without the ``when`` condition of the gate's clock arc, as the
@@ -185,13 +185,18 @@ sign-off does. With the library as shipped, shift hold reads 2 to 14 ps too well
 
 The same folders were also read flat in OpenSTA, with the tile's hand-off netlist and SPEF in each of
 its 16 places. Across every tile's edge, the chain segments through ``scan_in`` and ``scan_out``
-included, the read on the tile's views lies within 4.7 ps of the flat read at TT setup, 3.4 ps at TT
-hold and 2.3 ps at FF hold, in both modes (run ``release_1_3``). At SS setup it lies within 4.6 ps but
-for the worst path out of the tiles, which reads 35.5 ps on the views and 42.2 ps flat. The tiles'
-outputs drive about 20 fF of the top's wires there, between the view's table points of 5.76 and 46.08
-fF, where the view reads the delay up to 9 ps late. A top that places the tile should keep its output
-loads near the table's points, or time the edges flat. Flat, the top gives +19.0 ps of setup at SS and
-+4.5 ps of hold at FF.
+included, the read on the tile's views lies within 4.8 ps of the flat read at TT setup and 3.5 ps at FF
+hold, in both modes (run ``edge_agreement``). It lies further on 36 figures:
+
+- at SS setup, the 16 segments out of the tiles' ``scan_out`` by 5.9 to 7.1 ps and the worst path out
+  of the tiles by 8.8 ps (49.1 ps on the views, 57.9 ps flat), in both modes, the views on the safe side;
+- at TT hold, the worst path out of the tiles by 5.1 ps (64.6 ps on the views, 59.6 ps flat), in both
+  modes, the views on the unsafe side.
+
+The error lies in the views' own tables: they place the tile's clock pin up to 4.3 ps late, and
+interpolate its clock to output between a few slews and loads. A top that places the tile should time
+its edges flat, and leave some 10 ps for the views at SS setup and 6 ps at hold. Flat, this top gives
++19.8 ps of setup at SS and +6.3 ps of hold at FF.
 
 Pins
 ----

@@ -68,3 +68,6 @@ power_breakdown_1_3,both,final,,,,,,,,"sign-off's power by class: tile 9.334 to 
 release_1_3,both,signoff,19.0,0.0,4.5,,0,216964,,"tile SIGNOFF PASS whole and with --release; top SIGNOFF OPEN on its power goal alone; views within 5 ps of flat across the tiles' edges but SS setup out of the tiles, 6.7 ps"
 synthesis_power,mimo_tile,10_global_route,16.9,0.0,4.2,,,11243,1622.8,"synthesis weighs the workload's power at 0.1% of area per 1% of power: flow's own power at TT 8.818 to 8.015 mW, start 63.0%; weight 5 gave 7.832 mW but started the tile at 66.3%, outside 62% +-1.5, and failed the floorplan check"
 synthesis_power,satinwood_mimo,10_global_route,36.8,0.0,1.4,,,41769,47241.3,"the same weight at the top: own cells 21.53 to 21.99 mW, combinational logic unchanged; not adopted"
+tile_hold_budgets,mimo_tile,final,12.8,0.0,4.5,,0,11245,1618.9,"hold budgets from the routed top at FF less 15 ps: inputs 15, symbols -50, gradients -30, scan_out -20 ps; with the weighted netlist 31 added hold cells and 167 port buffers made delay cells, against 197 and 72; make edge-budgets at least 16.9 ps above every budget"
+edge_agreement,satinwood_mimo,signoff,,,,,,,,"views against flat across the tiles' edges: 36 figures over 5 ps (scan_out segments 5.9 to 7.1 ps and worst out of the tiles 8.8 ps at SS setup, 5.1 ps at TT hold); a buffer beside each of 2,321 tile outputs left 36, cost 1.5 mW and 2,937 cells; not adopted"
+release_1_3_weighted,both,signoff,33.8,0.0,7.3,,0,219506,,"tile and top SIGNOFF PASS with --record and --release; power 149.9 mW (tile 8.012, top's own 21.69); flat +19.8 ps setup at SS and +6.3 ps hold at FF"
