@@ -275,8 +275,8 @@ i + j is even and VSS where it is odd. Each rail's pads are therefore 50.4 um ap
 as the pieces of the M9 straps beneath it. The M8 and M9 mesh has 1.6 um straps at a pitch of 10.08 um.
 
 The specification's static drop of 3% is shared out as 2.0% for the top, from the bumps down to the
-tiles' M6 pins, and 1.0% for each tile. At 162.7 mW on the workload at TT the top drops 1.29% and a
-tile 0.48% at its own 8.8 mW (run ``release_1_3``). Drop in the package and in the chip's grid
+tiles' M6 pins, and 1.0% for each tile. At 149.9 mW on the workload at TT the top drops 1.18% and a
+tile 0.44% at its own 8.0 mW (run ``release_1_3_weighted``). Drop in the package and in the chip's grid
 is not counted.
 
 Resets
@@ -314,7 +314,7 @@ specification, section "Configuration ring".
 Limits of this release
 ----------------------
 
-- The size is below the requirements' estimate: 216,964 placed cells in all against about 416,000.
+- The size is below the requirements' estimate: 219,506 placed cells in all against about 416,000.
   The top's own logic is 34,355 cells at synthesis against the 16,000 planned, within the
   specification's limit of 48,000 (1.5 times its 32,000).
 - The hand-off folders were read with OpenROAD's timer on the views and with OpenSTA flat. No other

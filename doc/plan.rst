@@ -512,6 +512,11 @@ two rows of tiles and the spine leave the top about twice as wide as tall within
 is 712 sites by 236 rows (38.448 x 63.720 um), and the cells fill 61.5% of it. A margin of 0.432 um at
 each side and 0.54 um at top and bottom puts the outline on the 0.144 um grid.
 
+The outline was fixed at that synthesis. Since release 1.3 the tile's synthesis weighs the workload's
+power against area and takes 1,447.1 um\ :sup:`2`, so the cells now fill 63.0% of the core at the
+start, within the floorplan check's 1.5 points of 62%; a heavier weight started the tile at 66.3% and
+was not taken (run ``synthesis_power``).
+
 .. list-table::
    :header-rows: 1
 
@@ -525,10 +530,10 @@ each side and 0.54 um at top and bottom puts the outline on the 0.144 um grid.
      - 712 sites by 236 rows
      - an even number of rows, so a tile flipped MX keeps its rails
    * - starting utilization
-     - 61.5%
-     - the specification's 62%, rounded to whole sites and row pairs
+     - 61.5% at the outline's synthesis, 63.0% since release 1.3
+     - the specification's 62%, rounded to whole sites and row pairs; the check holds it to 1.5 points
    * - utilization after routing
-     - 67.5%
+     - 66.8% (run ``release_1_3_weighted``)
      - port buffers, the clock tree and repair
 
 Widths step by 0.432 um and heights by 2.16 um, the least steps that lie on the 0.144 um grid shared by
@@ -832,8 +837,8 @@ Threshold voltages
 LVT is the base. Synthesis reads the LVT libraries first, and only the LVT sequential library, so every
 flip-flop and clock gate is LVT. The clock trees are built from LVT buffers. SLVT serves logic only, on
 paths that need it, and is held to at most 28% of the cells of each level. At placement the tile has
-21.5% SLVT cells and the top 19.4% of its own, by the floorplan check of runs ``signoff_tile`` and
-``signoff_top``.
+9.4% SLVT cells and the top 19.9% of its own, by the floorplan check of run ``release_1_3_weighted``
+(the tile had 21.5% and the top 19.4% in runs ``signoff_tile`` and ``signoff_top``).
 
 Margins and power recovery
 --------------------------
