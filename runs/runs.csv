@@ -71,3 +71,4 @@ synthesis_power,satinwood_mimo,10_global_route,36.8,0.0,1.4,,,41769,47241.3,"the
 tile_hold_budgets,mimo_tile,final,12.8,0.0,4.5,,0,11245,1618.9,"hold budgets from the routed top at FF less 15 ps: inputs 15, symbols -50, gradients -30, scan_out -20 ps; with the weighted netlist 31 added hold cells and 167 port buffers made delay cells, against 197 and 72; make edge-budgets at least 16.9 ps above every budget"
 edge_agreement,satinwood_mimo,signoff,,,,,,,,"views against flat across the tiles' edges: 36 figures over 5 ps (scan_out segments 5.9 to 7.1 ps and worst out of the tiles 8.8 ps at SS setup, 5.1 ps at TT hold); a buffer beside each of 2,321 tile outputs left 36, cost 1.5 mW and 2,937 cells; not adopted"
 release_1_3_weighted,both,signoff,33.8,0.0,7.3,,0,219506,,"tile and top SIGNOFF PASS with --record and --release; power 149.9 mW (tile 8.012, top's own 21.69); flat +19.8 ps setup at SS and +6.3 ps hold at FF"
+make_signoff_1_3_weighted,both,signoff,33.8,0.0,7.3,,0,219506,,"fresh clone of 2d29f8b: make signoff exited 0 in 39 min 48 s, both levels SIGNOFF PASS and every own check, DEFs equal to the working build; .ci/run passed on d5fd068 in 8 min 44 s"
