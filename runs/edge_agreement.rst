@@ -96,5 +96,10 @@ setup and by 5.1 ps on the unsafe side at TT hold, where the flat read of the sa
 What was not tried
 ------------------
 
+- The tile's clock root beside its clock pin. In the routed tile the root buffer
+  (``clkbuf_0_clk``, a ``BUFx12_ASAP7_75t_L``) stands at (16.9, 20.5) um and the ``clk`` pin at
+  (23.4, 0.1) um, so about 27 um of the tile's own clock wire lies between them, which the view can
+  only lump into the pin and its arcs. That is where the 4.3 ps of the clock pin's part would be looked
+  for first. It changes the tile, and was not run in this release.
 - Buffers placed at fixed sites on the rows next to each tile's pins.
 - Views that tabulate at the loads and clock slews that the top gives, from a writer of our own.
