@@ -194,9 +194,17 @@ $(BUILD)/$(LEVEL).lef: $(BUILD)/final.def flow/abstract.tcl $(FLOW_COMMON)
 $(BUILD)/views.sdc: $(SDC_FUNC)
 	grep -v set_driving_cell $< > $@
 
-$(BUILD)/$(LEVEL)_%.lib: $(BUILD)/final.def $(BUILD)/views.sdc flow/views.tcl $(FLOW_COMMON)
+# The views time the block on the parasitics that the sign-off and the
+# hand-off folder take, from OpenROAD's extractor in a session of the timer.
+# The router's own extraction reads 2 to 3% more capacitance on the tile's
+# nets, and views written on it lay up to 8.8 ps from flat timing across the
+# tiles' edges (run edge_agreement).
+$(BUILD)/$(LEVEL).spef: $(BUILD)/final.def flow/handoff_parasitics.tcl
+	DEF_IN=$< SPEF_OUT=$@ $(call timer,flow/handoff_parasitics.tcl,$(BUILD)/handoff_parasitics.log)
+
+$(BUILD)/$(LEVEL)_%.lib: $(BUILD)/final.def $(BUILD)/$(LEVEL).spef $(BUILD)/views.sdc flow/views.tcl $(FLOW_COMMON)
 	LIBERTY_FILES="$(subst _SS_,_$*_,$(LIBERTY_FILES))" MACRO_LIBERTY="$(subst _SS.,_$*.,$(MACRO_LIBERTY))" \
-	  SDC_FILE=$(BUILD)/views.sdc CLOCK_TREE_BUILT=1 \
+	  SDC_FILE=$(BUILD)/views.sdc CLOCK_TREE_BUILT=1 VIEW_SPEF=$(BUILD)/$(LEVEL).spef \
 	  STAGE_IN=$(BUILD)/final.odb VIEW_NAME=$(LEVEL)_$* VIEW_OUT=$@ $(call place_route,flow/views.tcl,$(BUILD)/views_$*.log)
 	python3 scripts/view_arcs.py $@ $(foreach port,$(VIEW_SCAN_PORTS),'$(port)')
 
@@ -697,9 +705,7 @@ endef
 handoff: final gds views $(foreach corner,$(VIEW_CORNERS),$(call timer_sequential,$(corner)))
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	cp $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/$(LEVEL).lef $(HANDOFF_DIR)/
-	cp $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(LEVEL)_$(corner).lib) $(HANDOFF_DIR)/
-	DEF_IN=$(BUILD)/final.def SPEF_OUT=$(HANDOFF_DIR)/$(LEVEL).spef \
-	  $(call timer,flow/handoff_parasitics.tcl,$(BUILD)/handoff_parasitics.log)
+	cp $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(LEVEL)_$(corner).lib) $(BUILD)/$(LEVEL).spef $(HANDOFF_DIR)/
 	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(call handoff_constraints,$(corner),$(mode))))
 	@grep -h "^ARRIVAL" $(foreach corner,$(VIEW_CORNERS),$(BUILD)/handoff_func_$(corner).log)
 	@ls $(HANDOFF_DIR)
