@@ -26,7 +26,7 @@ Views
    * - timing
      - ``<level>_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - one session per corner, from the ``func`` constraints without the port drivers and with
-       ``scan_en`` left free, so that each view serves both modes
+       ``scan_en`` left free, so that each view serves both modes, on the parasitics of the SPEF below
    * - netlist
      - ``final.v``
      - the routed netlist with all instances, fill and tap cells included, and the top's tiles as
@@ -73,7 +73,7 @@ early arrival for a ``-min`` delay, with the 5% derates. An input delay is there
 that arrival, and an output delay the budget less it. Each file names its register and both arrivals
 in a comment. The clocks are propagated, and the exceptions keep their reasons.
 
-.. list-table:: Mean clock arrival at the registers, in ps (run ``release_1_3_weighted``)
+.. list-table:: Mean clock arrival at the registers, in ps (run ``release_1_3_views``)
    :header-rows: 1
 
    * - Clock
@@ -81,19 +81,19 @@ in a comment. The clocks are propagated, and the exceptions keep their reasons.
      - TT
      - FF
    * - ``clk`` at the top
-     - 380.3
-     - 280.4
-     - 223.1
+     - 370.6
+     - 272.6
+     - 216.8
    * - ``ring_clk`` at the top
-     - 139.8
-     - 102.3
-     - 80.9
+     - 148.1
+     - 107.6
+     - 84.6
    * - ``clk`` in the tile
      - 136.2
      - 99.7
      - 78.9
 
-For example the samples' ``-max`` input delay at SS is 320 + 406.2 = 726.2 ps. The means equal those
+For example the samples' ``-max`` input delay at SS is 320 + 396.9 = 716.9 ps. The means equal those
 that the sign-off measured.
 
 The budgets in ``func`` mode, in ps, counted from the mean arrival of the clock given:
@@ -177,7 +177,7 @@ input at least 15 ps after the tile's mean clock arrival and capture the outputs
 ``make edge-budgets`` fails where a pin of the routed top reads less than its budget.
 
 We read the top's folder in a fresh OpenROAD session with only the tile's LEF and Liberty beside it
-(runs ``handoff_read``, ``handoff_read_tt`` and ``release_1_3_weighted``). Setup and hold in both modes at SS, TT and FF equal the
+(runs ``handoff_read``, ``handoff_read_tt`` and ``release_1_3_views``). Setup and hold in both modes at SS, TT and FF equal the
 sign-off's figures to within 0.001 ps. OpenSTA passes no clock edge through the kit's clock gates while ``SE`` is held at 1, so in
 ``shift`` mode it leaves the registers behind them unconstrained. The read therefore takes a run-time
 copy of the kit's sequential library without the ``when`` condition of the gate's clock arc, as the
@@ -185,18 +185,12 @@ sign-off does. With the library as shipped, shift hold reads 2 to 14 ps too well
 
 The same folders were also read flat in OpenSTA, with the tile's hand-off netlist and SPEF in each of
 its 16 places. Across every tile's edge, the chain segments through ``scan_in`` and ``scan_out``
-included, the read on the tile's views lies within 4.8 ps of the flat read at TT setup and 3.5 ps at FF
-hold, in both modes (run ``edge_agreement``). It lies further on 36 figures:
-
-- at SS setup, the 16 segments out of the tiles' ``scan_out`` by 5.9 to 7.1 ps and the worst path out
-  of the tiles by 8.8 ps (49.1 ps on the views, 57.9 ps flat), in both modes, the views on the safe side;
-- at TT hold, the worst path out of the tiles by 5.1 ps (64.6 ps on the views, 59.6 ps flat), in both
-  modes, the views on the unsafe side.
-
-The error lies in the views' own tables: they place the tile's clock pin up to 4.3 ps late, and
-interpolate its clock to output between a few slews and loads. A top that places the tile should time
-its edges flat, and leave some 10 ps for the views at SS setup and 6 ps at hold. Flat, this top gives
-+19.8 ps of setup at SS and +6.3 ps of hold at FF.
+included, the read on the tile's views lies within 1.6 ps of the flat read at SS setup, 1.1 ps at TT
+setup, 0.8 ps at TT hold and 0.6 ps at FF hold, in both modes (run ``release_1_3_views``). The views
+are written on the same SPEF that the folder holds. Written on the router's own extraction, which reads
+2 to 3% more capacitance, they lay up to 8.8 ps from flat timing (run ``edge_agreement``): a flow that
+rewrites the views should keep them on the sign-off's parasitics. Flat, this top gives +19.8 ps of
+setup at SS and +5.2 ps of hold at FF.
 
 Pins
 ----
@@ -239,8 +233,8 @@ Clocks
 
 Both clocks enter at the north centre and have separate trees. The chip's tree balances against the
 insertion to the top's registers. The figures come from the clock report on the final layouts (run
-``signoff_top``), which reads the router's extraction. Its mean at the top's ``clk`` registers lies
-4.4 ps below the one in the constraints.
+``release_1_3_views``), which reads the router's extraction. Its mean at the top's ``clk`` registers
+at SS lies 3.0 ps below the one in the constraints, which the sign-off's extraction gives.
 
 .. list-table:: Clock insertion, in ps, midway between the early and the late edge
    :header-rows: 1
@@ -249,21 +243,21 @@ insertion to the top's registers. The figures come from the clock report on the 
      - SS
      - FF
    * - ``clk``, the top's 7,131 registers
-     - 352 to 387
-     - 204 to 230
+     - 358 to 383
+     - 207 to 224
    * - ``clk``, the 16 tiles' clock pins
-     - 229 to 243
-     - 134 to 147
+     - 237 to 246
+     - 140 to 145
    * - ``clk``, inside the tiles from the pin
-     - 123 to 135
-     - 69 to 79
+     - 122 to 133
+     - 70 to 78
    * - ``ring_clk``, the top's 184 registers
-     - 143 to 151
-     - 83 to 88
+     - 138 to 145
+     - 80 to 83
 
-Between the top's registers and the tile registers that they talk to, the skew is -24.3 to +21.3 ps at
-SS and -19.5 to +15.5 ps at FF. The sign-off gives 35.5 ps of skew over the top's registers (run
-``signoff_top``). TT was not measured by the clock report.
+Between the top's registers and the tile registers that they talk to, the skew is -12.1 to +14.1 ps at
+SS and -9.2 to +13.6 ps at FF. The sign-off gives 23.0 ps of skew over the top's registers and 32.8 ps
+of clock slew at TT (run ``release_1_3_views``). TT was not measured by the clock report.
 
 Power
 -----
@@ -275,8 +269,8 @@ i + j is even and VSS where it is odd. Each rail's pads are therefore 50.4 um ap
 as the pieces of the M9 straps beneath it. The M8 and M9 mesh has 1.6 um straps at a pitch of 10.08 um.
 
 The specification's static drop of 3% is shared out as 2.0% for the top, from the bumps down to the
-tiles' M6 pins, and 1.0% for each tile. At 149.9 mW on the workload at TT the top drops 1.18% and a
-tile 0.44% at its own 8.0 mW (run ``release_1_3_weighted``). Drop in the package and in the chip's grid
+tiles' M6 pins, and 1.0% for each tile. At 150.5 mW on the workload at TT the top drops 1.18% and a
+tile 0.44% at its own 8.0 mW (run ``release_1_3_views``). Drop in the package and in the chip's grid
 is not counted.
 
 Resets
@@ -314,7 +308,7 @@ specification, section "Configuration ring".
 Limits of this release
 ----------------------
 
-- The size is below the requirements' estimate: 219,506 placed cells in all against about 416,000.
+- The size is below the requirements' estimate: 220,723 placed cells in all against about 416,000.
   The top's own logic is 34,355 cells at synthesis against the 16,000 planned, within the
   specification's limit of 48,000 (1.5 times its 32,000).
 - The hand-off folders were read with OpenROAD's timer on the views and with OpenSTA flat. No other

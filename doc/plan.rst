@@ -754,7 +754,7 @@ the top still routed with no router violation (run ``top_penalty_final``).
 .. figure:: images/satinwood_mimo_placed.png
    :width: 100%
 
-   The top after detailed placement in release 1.3 (run ``release_1_3_weighted``). The fences hold each column's registers
+   The top after detailed placement in release 1.3 (run ``release_1_3_views``). The fences hold each column's registers
    in a strip at the column's centre, and the correlation fills column 5 and reaches into its
    neighbours' halves of the spine. The channels and the strips beside the tiles stay empty.
 
@@ -772,7 +772,7 @@ top's registers.
 .. figure:: images/satinwood_mimo_routed.png
    :width: 100%
 
-   The routed top of release 1.3, signed off in run ``release_1_3_weighted``, with the fill cells and supply
+   The routed top of release 1.3, signed off in run ``release_1_3_views``, with the fill cells and supply
    nets hidden. The tiles' scan
    wires cross the north row of tiles on M7, and the ring's wires and the clock trunk come down the
    central channel.

@@ -88,13 +88,16 @@ were not adopted, and the layout without them is the release's.
 Status
 ------
 
-The agreement of the views with flat timing within 5 ps across the tiles' edges stays open, with the
-figures above. Flat timing is the reference for the top's edges: the top's sign-off times the tiles
-flat (run ``release_1_3_weighted``), and the views err by at most 8.8 ps, on the safe side at SS
-setup and by 5.1 ps on the unsafe side at TT hold, where the flat read of the same path holds 59.6 ps.
+Closed in run ``release_1_3_views``. The diagnosis above was wrong about the cause: the views' tables
+were right for the parasitics they were written on, and those came from the router's own extraction,
+which reads 2 to 3% more capacitance than the extractor that the hand-off SPEF, the flat read and the
+sign-off take. The 4.3 ps put on the clock pin above compared the view's pin (262.0 ps) with the
+top's last clock buffer (257.7 ps), not with the tile's first one, which flat timing reaches at
+263.3 ps. Written on the hand-off SPEF, the views lie within 1.6 ps of the flat read on every
+figure across the tiles' edges. The figures above stay as the record of this run.
 
-What was not tried
-------------------
+What was not tried then
+-----------------------
 
 - The tile's clock root beside its clock pin. In the routed tile the root buffer
   (``clkbuf_0_clk``, a ``BUFx12_ASAP7_75t_L``) stands at (16.9, 20.5) um and the ``clk`` pin at

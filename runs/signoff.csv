@@ -14,16 +14,16 @@ mimo_tile,wire_length_um,48215.6
 satinwood_mimo,bench_latency_cycles,8
 satinwood_mimo,bench_loop_cycles,17
 satinwood_mimo,bench_symbols_per_cycle,16
-satinwood_mimo,cell_area_um2,6256.98
+satinwood_mimo,cell_area_um2,6437.76
 satinwood_mimo,core_area_um2,85975.3
 satinwood_mimo,die_area_um2,86607.5
 satinwood_mimo,excepted_endpoints,468
 satinwood_mimo,exceptions,14
-satinwood_mimo,hold_slack_ns,0.007304
+satinwood_mimo,hold_slack_ns,0.005174
 satinwood_mimo,max_delays_ns,10.909
 satinwood_mimo,period_ns,0.909
-satinwood_mimo,power_mw,149.885
-satinwood_mimo,setup_slack_ns,0.033812
+satinwood_mimo,power_mw,150.455
+satinwood_mimo,setup_slack_ns,0.033019
 satinwood_mimo,synth_cells,34355
 satinwood_mimo,timed_endpoints,38028
-satinwood_mimo,wire_length_um,704992
+satinwood_mimo,wire_length_um,719325
