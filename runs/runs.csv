@@ -73,3 +73,4 @@ edge_agreement,satinwood_mimo,signoff,,,,,,,,"views against flat across the tile
 release_1_3_weighted,both,signoff,33.8,0.0,7.3,,0,219506,,"tile and top SIGNOFF PASS with --record and --release; power 149.9 mW (tile 8.012, top's own 21.69); flat +19.8 ps setup at SS and +6.3 ps hold at FF"
 make_signoff_1_3_weighted,both,signoff,33.8,0.0,7.3,,0,219506,,"fresh clone of 2d29f8b: make signoff exited 0 in 39 min 48 s, both levels SIGNOFF PASS and every own check, DEFs equal to the working build; .ci/run passed on d5fd068 in 8 min 44 s"
 release_1_3_views,both,signoff,33.0,0.0,5.2,,0,220723,,"views written on the sign-off's parasitics, not the router's extraction: make handoff-read within 1.6 ps of flat across the tiles' edges (8.8 ps before); top rebuilt on them with 40,803 own cells, power 150.5 mW (top's own 22.26); tile and top SIGNOFF PASS with --record and --release"
+make_signoff_1_3_views,both,signoff,33.0,0.0,5.2,,0,220723,,"fresh clone of 46babcf: make signoff exited 0 in 38 min 32 s, both levels SIGNOFF PASS and every own check, DEFs and tile views equal to the working build; make handoff and make handoff-read in the clone passed, views within 1.6 ps of flat"
