@@ -8,7 +8,9 @@ settled in the specification before the units they concern were built. Entries R
 while the design was built. R24 to R32 come from the review of the changed penalty sections (Numerics,
 from "Cross-correlation penalty" to "Update") against the requirements alone, after R23 was fixed. R33
 comes from a check of case ``average_rounding`` against the penalty's formulas alone, by a calculation
-written from the plan's Numerics section and the interface's formats without the model.
+written from the plan's Numerics section and the interface's formats without the model. R34 to R41 come
+from the review of ECO 1 of release 1.4, the saturation flag, against the requirements, the plan and the
+ECO's specification alone, before the ECO's RTL patch was written.
 
 .. list-table::
    :header-rows: 1
@@ -246,3 +248,62 @@ written from the plan's Numerics section and the interface's formats without the
        ``saturation``, whose taps change when ``p`` is not saturated.
      - Case ``penalty_ties``. The RTL with ``r_d`` or the average's step rounded half down fails it and
        passes every other case.
+   * - R34
+     - A ``TAP_WRITE`` of +32767 applied in core cycle 1000 and a snapshot taken in 1001: the snapshot
+       words hold +32767, but a flag that sets at the end of 1001 is copied and cleared at that same edge,
+       so ``SNAPSHOT_FLAGS`` reads 0 beside the limit.
+     - serious
+     - The snapshot copies the flag together with the hit of its own cycle, then clears it. A core reset
+       comes first. The interface specification states the three rules in that order.
+     - Bench test of a snapshot in each core cycle around a limit.
+   * - R35
+     - The core takes a snapshot and clears the flag, then a ring reset clears ``SNAPSHOT_READY`` before
+       the acknowledge is seen, and no snapshot ever reports the hits of that interval.
+     - serious
+     - None in the design. The core can't tell whether the ring saw its acknowledge, and merging the copy
+       back could report a hit twice. A ring reset returns every ring register to its reset value and
+       starts the software's session again. The specification states the outcome, and every hit still
+       belongs to exactly one snapshot that the core takes.
+     - Bench ring reset in each ring cycle of a snapshot, with the flag checked by the reference.
+   * - R36
+     - With an accumulator held at +32767 and updates that change nothing, "the accumulators changed"
+       gives 0 and "an update or an action" gives 1. A ``TAP_WRITE`` of +32766 beside another
+       accumulator at a limit is said both to set and not to set the flag.
+     - moderate
+     - One rule: every cycle whose values an update or action wrote counts, whether or not a value changed,
+       and the hit looks at all ``2N`` accumulators. The list of written values is worded from that rule.
+     - Bench tests of ``TAP_WRITE`` values with and without another accumulator at a limit.
+   * - R37
+     - A copy gated by the plan's rule would load the cleared flag during a core reset, and the crossing
+       list has no entry for it.
+     - moderate
+     - The copy stands behind the snapshot words' gate, which opens only for an accepted snapshot, and has
+       no reset. The plan's clocking and crossing text and the ECO's sign-off configuration name it.
+     - Crossings check of the ECO's sign-off configuration, and the clock gating check.
+   * - R38
+     - A read in the ring cycles before the ring sees a core reset is answered with the old copy, and an
+       acknowledge seen before the reset completes a snapshot that the text called cancelled.
+     - moderate
+     - The specification ties the read rule to ``STATUS.CORE_RESET`` and states both outcomes.
+     - Bench core reset in each ring cycle of a snapshot.
+   * - R39
+     - The ECO's targets did not hold its new flip-flops to full scan and the chain balance.
+     - moderate
+     - The new registers are scan flip-flops, stitched into a ``clk`` chain next to a register of their own
+       clock leaf, and the balance rule holds after the ECO.
+     - Floorplan and scan checks and the scan shift simulation on the ECO's layout.
+   * - R40
+     - No enable was given for a strobe of the cycles that count, and one behind the accumulators' gate
+       would stay high and set the flag again after a snapshot with no update in between.
+     - minor
+     - None needed. The stage-14 valid is that strobe. It is a register on the free-running clock, cleared
+       by the core reset, and the flag is one register on the same clock.
+     - Bench test of a ``TAP_WRITE`` of +32767 with ``ADAPT`` off, then two snapshots.
+   * - R41
+     - The compare adds up to 480 loads to the accumulators' outputs, which close the update loop and feed
+       the broadcast, with no slack budget for them.
+     - minor
+     - Release 1.3's routed top reads at least +77.5 ps of setup slack through every accumulator output at
+       SS on the sign-off's extraction, so the compare taps the outputs directly. The ECO stage reports
+       the slack on the touched paths before and after.
+     - The ECO stage's record and the sign-off of the ECO's layout.

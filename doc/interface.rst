@@ -204,6 +204,11 @@ index ``t >= N`` is ``h_xy[t - N]``.
      - WO
      - 
      - any write requests a snapshot of all accumulators
+   * - 0x012
+     - ``SNAPSHOT_FLAGS``
+     - RO
+     - 
+     - bit 0 ``SATURATED``, the saturation flag copied by the last snapshot (added by ECO 1, release 1.4)
    * - 0x100 + ``t``
      - ``TAP_WRITE[t]``
      - WO
@@ -292,6 +297,46 @@ The snapshot words have no reset, and their clock opens only for an accepted sna
 therefore leaves them unchanged, but reads are answered not-ready from the core reset until a new
 snapshot has completed.
 
+Saturation flag
+~~~~~~~~~~~~~~~
+
+Added by ECO 1 in release 1.4. Before it, offset 0x012 was unmapped, and a read of it was answered with
+command 2 and data 0.
+
+The core keeps a sticky saturation flag beside the accumulators, so that software can tell whether an
+accumulator ran into its limit between two snapshots. A core cycle counts when the accumulators hold
+values written by an update or an action in the cycle before, whether or not a value changed. A counting
+cycle is a hit when any of the ``2N`` accumulators holds +32767 or -32767 in its I or Q part, whichever
+accumulator the update or action wrote. In each core cycle:
+
+- a core reset clears the flag, ahead of everything below;
+- an accepted snapshot copies the flag, with the hit of its own cycle, into ``SNAPSHOT_FLAGS`` and clears
+  the flag;
+- otherwise a hit sets the flag, which then stays set.
+
+The snapshot in core cycle ``s`` copies the accumulators as they stand in ``s``, so its copy covers the
+updates and actions of the cycles from ``s'`` to ``s - 1``, where ``s'`` is the cycle of the snapshot
+before. An update or action in cycle ``s`` itself counts for the next snapshot, like its values. Every
+hit therefore belongs to the interval of exactly one snapshot that the core takes.
+
+The written value counts, not the update's unlimited sum:
+
+- a ``TAP_WRITE`` of +32767 or -32767 sets the flag;
+- a ``TAP_WRITE`` of +32766, -32766 or -32768 sets it only if another accumulator already holds a limit;
+- an accumulator at -32768 sets the flag once an update takes it to -32767;
+- an accumulator that stays at a limit sets the flag again after every update or action, so it is reported
+  by every snapshot until it leaves the limit;
+- a ``RESTART`` neither sets nor clears the flag, since the reset spike holds no limit.
+
+A read of ``SNAPSHOT_FLAGS`` is answered exactly as a read of ``TAP_READ``: with the copy when
+``SNAPSHOT_READY`` is set and ``STATUS.CORE_RESET`` is clear, otherwise not-ready with data 0. Bits 31:1
+read 0. A write to it is answered with command 2 and has no effect. The copy has no reset and changes only
+with an accepted snapshot, like the snapshot words. A core reset clears the flag and leaves the copy in
+place. The ring sees the core reset up to 3 ring cycles after it takes effect, and until then a read is
+still answered with the last completed copy. From then on reads are answered not-ready until a new
+snapshot completes, and the first snapshot after a core reset covers the updates and actions from the end
+of the reset on.
+
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
@@ -319,6 +364,25 @@ Requests that meet
        values.
    * - Configuration write and action in flight together
      - Their order at the core is free. Each is applied once.
+   * - ``SNAPSHOT`` against an update that reaches a limit (ECO 1)
+     - The snapshot in cycle ``s`` reports a limit reached by the update of cycle ``s - 1`` or earlier. A
+       limit reached by the update of cycle ``s`` is reported by the next snapshot.
+   * - ``SNAPSHOT`` and a ``TAP_WRITE`` of +32767 or -32767 applied in the same core cycle (ECO 1)
+     - The snapshot holds the values before the write, and the next snapshot reports the limit.
+   * - Core reset while a snapshot is in flight (ECO 1)
+     - The reset clears the flag. If the ring sees the acknowledge before it sees the reset, the snapshot
+       completes and its copy is read until ``STATUS.CORE_RESET`` sets. Otherwise the snapshot is
+       cancelled, and a copy that the core took before the reset is never read. The next snapshot covers
+       the updates and actions from the end of the reset on.
+   * - Ring reset while a snapshot is in flight (ECO 1)
+     - The core's flag is not touched by a ring reset. If the core had not yet taken the snapshot, the flag
+       keeps counting and the next snapshot reports the whole interval. If it had, the flag was copied and
+       cleared, ``SNAPSHOT_READY`` stays clear, and the hits of that interval are reported by no snapshot.
+       The core can't tell whether the ring saw its acknowledge, so it never merges a copy back, which
+       could report a hit twice. A ring reset returns every ring register to its reset value, and software
+       starts its session again after it.
+   * - ``SNAPSHOT_FLAGS`` read in the first ring cycle after a ring reset or a core reset ends (ECO 1)
+     - Answered not-ready with data 0, because either reset clears ``SNAPSHOT_READY``.
    * - ``ADAPT`` cleared by a configuration transfer
      - Updates stop in the core cycle in which the core takes the set. Gradients already in flight are
        discarded.
@@ -353,8 +417,9 @@ What a core reset does:
   the taps in use follow them within the minimum length.
 - The core's configuration returns to the reset values of the table. The ring sees the core reset through
   its own synchronizer, sets the pending flag and sends its set again once the reset ends.
-- An outstanding action or snapshot is cancelled. Reads of ``TAP_READ`` are answered not-ready until a new
-  snapshot completes. ``STATUS.CORE_RESET`` reads 1.
+- An outstanding action or snapshot is cancelled. Reads of ``TAP_READ`` and ``SNAPSHOT_FLAGS`` are
+  answered not-ready until a new snapshot completes. ``STATUS.CORE_RESET`` reads 1.
+- The saturation flag clears (ECO 1).
 - The ring's registers keep their values, and the ring keeps passing words.
 
 What a ring reset does:
@@ -363,7 +428,8 @@ What a ring reset does:
 - The ring registers return to their reset values, and the pending flag is set. The core keeps its
   configuration until the ring's first transfer after the reset, which carries the reset values.
 - An outstanding action or snapshot is cancelled, and ``SNAPSHOT_READY`` clears.
-- The datapath keeps running with its taps and its configuration.
+- The datapath keeps running with its taps and its configuration, and the saturation flag keeps counting
+  (ECO 1).
 
 An access in the first cycle after a reset ends is executed normally. A vector presented in the first
 cycle in which the core is out of reset is processed. A ring word in the first ring cycle out of reset is

@@ -444,7 +444,9 @@ have stopped and the pipelines and handshakes have drained, every gate is closed
 Every clock gate takes ``scan_en`` as its test enable, and its enable includes its domain's reset,
 because the flip-flops have only synchronous resets and a closed gate would hold a register through
 reset. Every gate therefore passes the clock in every cycle of its domain's reset. The snapshot words
-are the exception. Their gate opens only for an accepted snapshot, and they have no reset.
+are the exception. Their gate opens only for an accepted snapshot, and they have no reset. ECO 1 of
+release 1.4 puts the copy of the saturation flag behind the same gate, with no reset. Its sticky flag is
+one register on the free-running clock, beside the stage-14 valid that marks the cycles it counts.
 
 Resets
 ------
@@ -484,8 +486,8 @@ Clocks
 
 The uncertainty is 27 ps for setup and 8 ps for hold in every mode. The clocks are asynchronous, and
 every crossing goes through ``sync_2ff`` or is qualified by one. The data that crosses (transfer register,
-action register, snapshot words) is held stable by its four-phase handshake from before the request is
-seen until after the acknowledge is seen.
+action register, snapshot words, and from ECO 1 the copy of the saturation flag) is held stable by its
+four-phase handshake from before the request is seen until after the acknowledge is seen.
 
 Scan
 ----
@@ -498,6 +500,8 @@ registers. The longest chain sets the shift time of every pattern, so no ``clk``
 10% longer than the mean of the ``clk`` chains. The stitcher sizes the segments from the flip-flop counts
 that it finds, so they follow the netlist and the tile. No chain, and no segment ahead of a tile, ends on
 a synchronizer's first stage. In ``shift`` mode both clocks run at 100 MHz and ``scan_en`` is held at 1.
+The registers that ECO 1 adds are scan flip-flops too. The ECO stitches each into a ``clk`` chain next to
+a register of its own clock leaf, and the balance rule above holds for the chains after it.
 
 Floorplan
 ---------
