@@ -12,6 +12,10 @@ SIM_THREADS := 4
 # and SYNTH_POWER_WEIGHT with SYNTH_ACTIVITY and SYNTH_ACTIVITY_SCOPE where power has a weight.
 synthesize = OUT_DIR=$(1) SYNTH_THREADS=$(SYNTH_THREADS) TMPDIR=/tmp \
   gatesyn --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1
+# $(call eco_synthesize,FOLDER), with the same environment and SYNTH_LIKE naming the choices of an earlier
+# run, or empty: release 1.3's script, which also writes FOLDER/choices.txt.
+eco_synthesize = OUT_DIR=$(1) SYNTH_THREADS=$(SYNTH_THREADS) TMPDIR=/tmp \
+  gatesyn --run-record $(1)/run.json tools/eco_synth.tcl > $(1)/synth.log 2>&1
 
 # PLACE AND ROUTE
 # $(call place_route,SCRIPT,LOG)
