@@ -1,5 +1,9 @@
 include tools/tools.mk
 
+# A plain make builds both levels of release 1.3 and the ECO'd top of release
+# 1.4, each to its GDS and views.
+.DEFAULT_GOAL := all
+
 LEVEL ?= mimo_tile
 BUILD := build/$(LEVEL)
 LEVEL_SETTINGS ?= flow/$(LEVEL).mk
@@ -369,7 +373,7 @@ check-views: PNR_THREADS := $(CHECK_THREADS)
 # A top's checks read the tile's final layout too.
 TILE_VIEWS := $(if $(filter mimo_tile,$(LEVEL)),,$(TILE_CHECK_DIR)/netlist.v)
 TILE_CHECK_VIEWS := $(MAKE) --no-print-directory LEVEL=mimo_tile BUILD=build/mimo_tile CHECK_LAYOUTS=build/mimo_tile \
-  CHECK_STAGE=final check-views
+  CHECK_STAGE=final CHECK_DIR=$(TILE_CHECK_DIR) check-views
 tile-views:
 	$(if $(TILE_VIEWS),$(TILE_CHECK_VIEWS))
 
@@ -382,18 +386,19 @@ SCAN_FAULT ?=
 SCAN_LISTING_FAULT ?=
 SCAN_DIR := $(CHECK_DIR)/scan$(if $(SCAN_FAULT)$(SCAN_LISTING_FAULT),_fault)
 SCAN_NETLIST := $(if $(SCAN_FAULT),$(SCAN_DIR)/netlist.v,$(CHECK_DIR)/netlist.v)
-SCAN_LISTING := $(if $(SCAN_LISTING_FAULT),$(SCAN_DIR)/listing.chain,$(CHECK_LAYOUTS)/$(CHAIN_LISTING))
+LAYOUT_LISTING ?= $(CHECK_LAYOUTS)/$(CHAIN_LISTING)
+SCAN_LISTING := $(if $(SCAN_LISTING_FAULT),$(SCAN_DIR)/listing.chain,$(LAYOUT_LISTING))
 SCAN_SEED ?= 1
 SCAN_TB := $(if $(filter mimo_tile,$(LEVEL)),tile_scan_shift_tb,scan_shift_tb)
 scan-shift: check-views tile-views $(CELL_MODELS)
 	mkdir -p $(SCAN_DIR)
 	$(if $(SCAN_FAULT),sed -f $(SCAN_FAULT) $(CHECK_DIR)/netlist.v > $(SCAN_NETLIST) && ! cmp -s $(CHECK_DIR)/netlist.v $(SCAN_NETLIST))
-	$(if $(SCAN_LISTING_FAULT),sed -f $(SCAN_LISTING_FAULT) $(CHECK_LAYOUTS)/$(CHAIN_LISTING) > $(SCAN_LISTING) \
-	  && ! cmp -s $(CHECK_LAYOUTS)/$(CHAIN_LISTING) $(SCAN_LISTING))
+	$(if $(SCAN_LISTING_FAULT),sed -f $(SCAN_LISTING_FAULT) $(LAYOUT_LISTING) > $(SCAN_LISTING) \
+	  && ! cmp -s $(LAYOUT_LISTING) $(SCAN_LISTING))
 	python3 scripts/scan_shift.py --level $(LEVEL) --netlist $(SCAN_NETLIST) --listing $(SCAN_LISTING) \
 	  $(if $(TILE_VIEWS),--tile-netlist $(TILE_CHECK_DIR)/netlist.v --tile-listing build/mimo_tile/$(CHAIN_LISTING)) \
 	  --out $(SCAN_DIR) --run "$(MAKE) --no-print-directory scan-shift-run LEVEL=$(LEVEL) CHECK_STAGE=$(CHECK_STAGE) \
-	  CHECK_LAYOUTS=$(CHECK_LAYOUTS) \
+	  CHECK_LAYOUTS=$(CHECK_LAYOUTS) CHECK_DIR=$(CHECK_DIR) LAYOUT_LISTING=$(LAYOUT_LISTING) \
 	  SCAN_FAULT=$(SCAN_FAULT) SCAN_LISTING_FAULT=$(SCAN_LISTING_FAULT) SCAN_SEED=$(SCAN_SEED)"
 
 scan-shift-run:
@@ -627,6 +632,9 @@ ci:
 	$(MAKE) LEVEL=mimo_tile check-placed equiv-placed floorplan-check early
 	$(MAKE) LEVEL=satinwood_mimo synth
 	$(MAKE) LEVEL=satinwood_mimo early EARLY_INPUT=build/satinwood_mimo/synth.v
+	$(MAKE) eco1-src
+	python3 $(ECO_SRC)/tests/test_model.py
+	signoff run signoff/satinwood_mimo_eco1.toml --only lock,design,bench --out build/signoff/ci_eco1_bench -j 6
 BUILD_TILE := build/mimo_tile
 
 # TILE SUPPLY LANDINGS
@@ -648,12 +656,21 @@ tile-landings-check:
 	@diff -u $(LANDINGS) build/checks/tile_landings.toml || { echo "tile landings: FAIL, $(LANDINGS) is stale"; exit 1; }
 	@echo "tile landings: PASS"
 
+# FUNCTIONAL ECO
+include flow/eco1.mk
+
+.PHONY: all
+all:
+	$(MAKE) LEVEL=mimo_tile final gds views
+	$(MAKE) LEVEL=satinwood_mimo final gds views
+	$(MAKE) LEVEL=satinwood_mimo eco1-src eco1-final
+
 # SIGN-OFF
 # Every level from its sources to GDS and views, the sign-off of each, and the
 # project's own checks. The tile comes first, since the top reads its views and
-# its sign-off report.
-.PHONY: signoff signoff-tile signoff-top
-signoff: signoff-tile signoff-top
+# its sign-off report, and release 1.3's top comes before the ECO that patches it.
+.PHONY: signoff signoff-tile signoff-top signoff-eco1
+signoff: signoff-tile signoff-top signoff-eco1
 	$(MAKE) xcheck proof-valid-reset proof-valid-reset-controls
 
 signoff-tile:
@@ -669,12 +686,25 @@ signoff-top:
 	signoff run signoff/satinwood_mimo.toml
 	$(MAKE) LEVEL=satinwood_mimo floorplan-check scan-shift gating-check gating-routed flat-timing clock-report edge-budgets
 
+# The ECO'd top's checks read its layout, its chain listing and the patched RTL.
+ECO_CHECKS := LEVEL=satinwood_mimo CHECK_LAYOUTS=$(ECO_DIR) CHECK_DIR=build/checks/eco1 LAYOUT_LISTING=$(ECO_DIR)/final.chain
+signoff-eco1:
+	$(MAKE) LEVEL=satinwood_mimo eco1-src eco1-final
+	signoff run signoff/satinwood_mimo_eco1.toml
+	python3 scripts/check_floorplan.py satinwood_mimo $(ECO_DIR)/final.def --floorplan-def build/satinwood_mimo/4_scan_swap.def \
+	  --listing $(ECO_DIR)/final.chain
+	$(MAKE) $(ECO_CHECKS) scan-shift gating-routed flat-timing clock-report edge-budgets
+	$(MAKE) $(ECO_CHECKS) gating-check RTL_FILES="$(ECO_RTL)" GATING_NETLIST=build/signoff/satinwood_mimo_eco1/mutants
+	$(MAKE) xcheck XCHECK_RTL_DIR=$(ECO_SRC)/rtl XCHECK_DIR=build/checks/xcheck_eco1
+
 # HAND-OFF
 # The views that chip integration takes for a level: GDS, LEF, Liberty at each
 # corner, the routed netlist, the parasitics and the constraints of each mode
 # at each corner. Each corner's constraints give every port delay as a number,
 # so they need no helper. The timer sessions run OpenROAD, as the sign-off does.
 HANDOFF_DIR := build/handoff/$(LEVEL)
+# The top's hand-off is the ECO'd layout of release 1.4.
+HANDOFF_SOURCE := $(if $(filter satinwood_mimo,$(LEVEL)),$(ECO_DIR),$(BUILD))
 HANDOFF_MODES := func shift
 HANDOFF_THREADS := 4
 timer = openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit $(1) > $(2) 2>&1 || { tail -3 $(2); exit 1; }
@@ -695,17 +725,19 @@ $(TIMER_LIBERTY_DIR)/%.lib: $(LIB_DIR)/%.lib
 
 define handoff_constraints
 	LIBERTY_FILES="$(call timer_liberty,$(1))" MACRO_LIBERTY="$(subst _SS.,_$(1).,$(MACRO_LIBERTY))" \
-	  DEF_IN=$(BUILD)/final.def SPEF_IN=$(HANDOFF_DIR)/$(LEVEL).spef SDC_FILE=constraints/$(LEVEL).$(2).sdc \
+	  DEF_IN=$(HANDOFF_SOURCE)/final.def SPEF_IN=$(HANDOFF_DIR)/$(LEVEL).spef SDC_FILE=constraints/$(LEVEL).$(2).sdc \
 	  HANDOFF_CORNER=$(1) SDC_OUT=$(HANDOFF_DIR)/$(LEVEL).$(2).$(1).sdc \
 	  $(call timer,flow/handoff_constraints.tcl,$(BUILD)/handoff_$(2)_$(1).log)
 
 endef
 
 .PHONY: handoff handoff-read
-handoff: final gds views $(foreach corner,$(VIEW_CORNERS),$(call timer_sequential,$(corner)))
+HANDOFF_VIEWS := $(HANDOFF_SOURCE)/final.gds $(HANDOFF_SOURCE)/$(LEVEL).lef \
+  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_SOURCE)/$(LEVEL)_$(corner).lib)
+handoff: $(HANDOFF_VIEWS) $(foreach corner,$(VIEW_CORNERS),$(call timer_sequential,$(corner)))
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	cp $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/$(LEVEL).lef $(HANDOFF_DIR)/
-	cp $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(LEVEL)_$(corner).lib) $(BUILD)/$(LEVEL).spef $(HANDOFF_DIR)/
+	cp $(HANDOFF_SOURCE)/final.gds $(HANDOFF_SOURCE)/final.v $(HANDOFF_SOURCE)/$(LEVEL).lef $(HANDOFF_DIR)/
+	cp $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_SOURCE)/$(LEVEL)_$(corner).lib) $(HANDOFF_SOURCE)/$(LEVEL).spef $(HANDOFF_DIR)/
 	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(call handoff_constraints,$(corner),$(mode))))
 	@grep -h "^ARRIVAL" $(foreach corner,$(VIEW_CORNERS),$(BUILD)/handoff_func_$(corner).log)
 	@ls $(HANDOFF_DIR)
