@@ -255,7 +255,8 @@ ECO's specification alone, before the ECO's RTL patch was written.
      - serious
      - The snapshot copies the flag together with the hit of its own cycle, then clears it. A core reset
        comes first. The interface specification states the three rules in that order.
-     - Bench test of a snapshot in each core cycle around a limit.
+     - Bench run ``datapath_flags``: a snapshot in each of 17 core cycles around a limit that an update
+       reaches. A copy without its own cycle's hit fails it.
    * - R35
      - The core takes a snapshot and clears the flag, then a ring reset clears ``SNAPSHOT_READY`` before
        the acknowledge is seen, and no snapshot ever reports the hits of that interval.
@@ -264,7 +265,9 @@ ECO's specification alone, before the ECO's RTL patch was written.
        back could report a hit twice. A ring reset returns every ring register to its reset value and
        starts the software's session again. The specification states the outcome, and every hit still
        belongs to exactly one snapshot that the core takes.
-     - Bench ring reset in each ring cycle of a snapshot, with the flag checked by the reference.
+     - Partly: bench runs ``sweep_snapshot`` and ``ring_reset_flags`` reset the ring in each ring cycle of
+       a snapshot, and the reference accepts either outcome that the specification allows. No directed
+       test checks the lost report.
    * - R36
      - With an accumulator held at +32767 and updates that change nothing, "the accumulators changed"
        gives 0 and "an update or an action" gives 1. A ``TAP_WRITE`` of +32766 beside another
@@ -272,33 +275,37 @@ ECO's specification alone, before the ECO's RTL patch was written.
      - moderate
      - One rule: every cycle whose values an update or action wrote counts, whether or not a value changed,
        and the hit looks at all ``2N`` accumulators. The list of written values is worded from that rule.
-     - Bench tests of ``TAP_WRITE`` values with and without another accumulator at a limit.
+     - Bench run ``ring_actions_flags``: ``TAP_WRITE`` of each value at every tap, with and without another
+       accumulator at a limit.
    * - R37
      - A copy gated by the plan's rule would load the cleared flag during a core reset, and the crossing
        list has no entry for it.
      - moderate
      - The copy stands behind the snapshot words' gate, which opens only for an accepted snapshot, and has
        no reset. The plan's clocking and crossing text and the ECO's sign-off configuration name it.
-     - Crossings check of the ECO's sign-off configuration, and the clock gating check.
+     - The sign-off's crossings check of the ECO's configuration, and ``make gating-routed`` on the ECO'd
+       layout (run ``release_1_4``).
    * - R38
      - A read in the ring cycles before the ring sees a core reset is answered with the old copy, and an
        acknowledge seen before the reset completes a snapshot that the text called cancelled.
      - moderate
      - The specification ties the read rule to ``STATUS.CORE_RESET`` and states both outcomes.
-     - Bench core reset in each ring cycle of a snapshot.
+     - Partly: bench runs ``core_reset_flags`` (accesses of 0x012 in every ring cycle across a core reset)
+       and ``sweep_snapshot``, whose reference accepts a read answered up to 4 ring cycles into the reset.
    * - R39
      - The ECO's targets did not hold its new flip-flops to full scan and the chain balance.
      - moderate
      - The new registers are scan flip-flops, stitched into a ``clk`` chain next to a register of their own
        clock leaf, and the balance rule holds after the ECO.
-     - Floorplan and scan checks and the scan shift simulation on the ECO's layout.
+     - The floorplan check and the scan shift simulation on the ECO'd layout (run ``release_1_4``).
    * - R40
      - No enable was given for a strobe of the cycles that count, and one behind the accumulators' gate
        would stay high and set the flag again after a snapshot with no update in between.
      - minor
      - None needed. The stage-14 valid is that strobe. It is a register on the free-running clock, cleared
        by the core reset, and the flag is one register on the same clock.
-     - Bench test of a ``TAP_WRITE`` of +32767 with ``ADAPT`` off, then two snapshots.
+     - Bench run ``ring_actions_flags``: with ``ADAPT`` off, a ``TAP_WRITE`` of -32767 and a ``RESTART``,
+       then two snapshots, the second of which reads 0.
    * - R41
      - The compare adds up to 480 loads to the accumulators' outputs, which close the update loop and feed
        the broadcast, with no slack budget for them.
@@ -306,4 +313,4 @@ ECO's specification alone, before the ECO's RTL patch was written.
      - Release 1.3's routed top reads at least +77.5 ps of setup slack through every accumulator output at
        SS on the sign-off's extraction, so the compare taps the outputs directly. The ECO stage reports
        the slack on the touched paths before and after.
-     - The ECO stage's record and the sign-off of the ECO's layout.
+     - Run ``eco1_stage``, and the sign-off of the ECO'd layout (run ``release_1_4``).

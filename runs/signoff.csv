@@ -27,3 +27,19 @@ satinwood_mimo,setup_slack_ns,0.033019
 satinwood_mimo,synth_cells,34355
 satinwood_mimo,timed_endpoints,38028
 satinwood_mimo,wire_length_um,719325
+satinwood_mimo_eco1,bench_latency_cycles,8
+satinwood_mimo_eco1,bench_loop_cycles,17
+satinwood_mimo_eco1,bench_symbols_per_cycle,16
+satinwood_mimo_eco1,cell_area_um2,6459.81
+satinwood_mimo_eco1,core_area_um2,85975.3
+satinwood_mimo_eco1,die_area_um2,86607.5
+satinwood_mimo_eco1,excepted_endpoints,468
+satinwood_mimo_eco1,exceptions,14
+satinwood_mimo_eco1,hold_slack_ns,0.005583
+satinwood_mimo_eco1,max_delays_ns,10.909
+satinwood_mimo_eco1,period_ns,0.909
+satinwood_mimo_eco1,power_mw,150.469
+satinwood_mimo_eco1,setup_slack_ns,0.032678
+satinwood_mimo_eco1,synth_cells,34571
+satinwood_mimo_eco1,timed_endpoints,38036
+satinwood_mimo_eco1,wire_length_um,722275
