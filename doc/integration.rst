@@ -4,8 +4,24 @@ Satinwood-MIMO integration notes
 The block is handed over as a hard macro, ``satinwood_mimo``, which holds 16 copies of the hardened
 tile ``mimo_tile``. The chip places the top only, and the tile's views come along for flows that open
 the top's layout. ``make handoff LEVEL=mimo_tile`` and then ``make handoff LEVEL=satinwood_mimo`` write
-each level's views to ``build/handoff/<level>``. The files and the figures below belong to the layouts
-of runs ``signoff_tile`` and ``signoff_top``, and each figure names the run that gave it.
+each level's views to ``build/handoff/<level>``. The top's folder holds the ECO'd layout of release 1.4,
+the tile's the layout of release 1.3. Each figure below names the run that gave it.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with ECO 1, which adds the read-only register ``SNAPSHOT_FLAGS`` at offset
+0x012 (interface specification, section "Saturation flag"). The ECO patched release 1.3's routed top
+and left the tile as it was. For the integrator:
+
+- The ports, pin shapes, pin order, outline and power layers (M8 and M9) of the top are those of
+  release 1.3, and so are the place of every one of its cells and its clock tree. The sign-off compares
+  them with release 1.3's routed top (run ``release_1_4``). The top's LEF is unchanged, byte for byte.
+- The top's hand-off folder holds the ECO'd layout, and every view in it was written again from that
+  layout: GDS, netlist, SPEF, Liberty and constraints. The figures below are those of the ECO'd top.
+- The tile's hand-off folder is release 1.3's.
+- A read of 0x012, which returned 0 as an unmapped address, now follows the rule of ``TAP_READ``:
+  software that polls the ring must expect the answer not-ready there before the first snapshot.
 
 Views
 -----
@@ -73,7 +89,7 @@ early arrival for a ``-min`` delay, with the 5% derates. An input delay is there
 that arrival, and an output delay the budget less it. Each file names its register and both arrivals
 in a comment. The clocks are propagated, and the exceptions keep their reasons.
 
-.. list-table:: Mean clock arrival at the registers, in ps (run ``release_1_3_views``)
+.. list-table:: Mean clock arrival at the registers, in ps (run ``release_1_4``)
    :header-rows: 1
 
    * - Clock
@@ -81,20 +97,21 @@ in a comment. The clocks are propagated, and the exceptions keep their reasons.
      - TT
      - FF
    * - ``clk`` at the top
-     - 370.6
-     - 272.6
-     - 216.8
+     - 373.2
+     - 275.0
+     - 219.1
    * - ``ring_clk`` at the top
-     - 148.1
-     - 107.6
-     - 84.6
+     - 149.2
+     - 108.4
+     - 85.2
    * - ``clk`` in the tile
      - 136.2
      - 99.7
      - 78.9
 
-For example the samples' ``-max`` input delay at SS is 320 + 396.9 = 716.9 ps. The means equal those
-that the sign-off measured.
+For example the samples' ``-max`` input delay at SS is 320 + 397.9 = 717.9 ps. The means equal those
+that the sign-off measured. The ECO moved them by up to 2.5 ps from release 1.3's (370.6, 272.6 and
+216.8 ps for ``clk``), since the router rerouted six leaf nets of the ``clk`` tree around its cells.
 
 The budgets in ``func`` mode, in ps, counted from the mean arrival of the clock given:
 
@@ -177,7 +194,7 @@ input at least 15 ps after the tile's mean clock arrival and capture the outputs
 ``make edge-budgets`` fails where a pin of the routed top reads less than its budget.
 
 We read the top's folder in a fresh OpenROAD session with only the tile's LEF and Liberty beside it
-(runs ``handoff_read``, ``handoff_read_tt`` and ``release_1_3_views``). Setup and hold in both modes at SS, TT and FF equal the
+(runs ``handoff_read``, ``handoff_read_tt``, ``release_1_3_views`` and ``release_1_4``). Setup and hold in both modes at SS, TT and FF equal the
 sign-off's figures to within 0.001 ps. OpenSTA passes no clock edge through the kit's clock gates while ``SE`` is held at 1, so in
 ``shift`` mode it leaves the registers behind them unconstrained. The read therefore takes a run-time
 copy of the kit's sequential library without the ``when`` condition of the gate's clock arc, as the
@@ -186,11 +203,11 @@ sign-off does. With the library as shipped, shift hold reads 2 to 14 ps too well
 The same folders were also read flat in OpenSTA, with the tile's hand-off netlist and SPEF in each of
 its 16 places. Across every tile's edge, the chain segments through ``scan_in`` and ``scan_out``
 included, the read on the tile's views lies within 1.6 ps of the flat read at SS setup, 1.1 ps at TT
-setup, 0.8 ps at TT hold and 0.6 ps at FF hold, in both modes (run ``release_1_3_views``). The views
+setup, 0.8 ps at TT hold and 0.6 ps at FF hold, in both modes (runs ``release_1_3_views`` and, on the ECO'd top, ``release_1_4``). The views
 are written on the same SPEF that the folder holds. Written on the router's own extraction, which reads
 2 to 3% more capacitance, they lay up to 8.8 ps from flat timing (run ``edge_agreement``): a flow that
-rewrites the views should keep them on the sign-off's parasitics. Flat, this top gives +19.8 ps of
-setup at SS and +5.2 ps of hold at FF.
+rewrites the views should keep them on the sign-off's parasitics. Flat, the ECO'd top gives +19.8 ps of
+setup at SS and +5.6 ps of hold at FF (release 1.3: +19.8 and +5.2 ps).
 
 Pins
 ----
@@ -233,8 +250,8 @@ Clocks
 
 Both clocks enter at the north centre and have separate trees. The chip's tree balances against the
 insertion to the top's registers. The figures come from the clock report on the final layouts (run
-``release_1_3_views``), which reads the router's extraction. Its mean at the top's ``clk`` registers
-at SS lies 3.0 ps below the one in the constraints, which the sign-off's extraction gives.
+``release_1_4``), which reads the router's extraction. Its mean at the top's ``clk`` registers
+at SS lies 3.5 ps below the one in the constraints, which the sign-off's extraction gives.
 
 .. list-table:: Clock insertion, in ps, midway between the early and the late edge
    :header-rows: 1
@@ -242,22 +259,22 @@ at SS lies 3.0 ps below the one in the constraints, which the sign-off's extract
    * - Sinks
      - SS
      - FF
-   * - ``clk``, the top's 7,131 registers
-     - 358 to 383
-     - 207 to 224
+   * - ``clk``, the top's 7,133 registers
+     - 361 to 385
+     - 208 to 225
    * - ``clk``, the 16 tiles' clock pins
-     - 237 to 246
-     - 140 to 145
+     - 239 to 248
+     - 141 to 147
    * - ``clk``, inside the tiles from the pin
      - 122 to 133
      - 70 to 78
    * - ``ring_clk``, the top's 184 registers
-     - 138 to 145
-     - 80 to 83
+     - 139 to 146
+     - 81 to 83
 
-Between the top's registers and the tile registers that they talk to, the skew is -12.1 to +14.1 ps at
+Between the top's registers and the tile registers that they talk to, the skew is -12.1 to +14.0 ps at
 SS and -9.2 to +13.6 ps at FF. The sign-off gives 23.0 ps of skew over the top's registers and 32.8 ps
-of clock slew at TT (run ``release_1_3_views``). TT was not measured by the clock report.
+of clock slew at TT (run ``release_1_4``). TT was not measured by the clock report.
 
 Power
 -----
@@ -270,7 +287,7 @@ as the pieces of the M9 straps beneath it. The M8 and M9 mesh has 1.6 um straps 
 
 The specification's static drop of 3% is shared out as 2.0% for the top, from the bumps down to the
 tiles' M6 pins, and 1.0% for each tile. At 150.5 mW on the workload at TT the top drops 1.18% and a
-tile 0.44% at its own 8.0 mW (run ``release_1_3_views``). Drop in the package and in the chip's grid
+tile 0.44% at its own 8.0 mW (run ``release_1_4``). Drop in the package and in the chip's grid
 is not counted.
 
 Resets

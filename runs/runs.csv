@@ -74,3 +74,8 @@ release_1_3_weighted,both,signoff,33.8,0.0,7.3,,0,219506,,"tile and top SIGNOFF 
 make_signoff_1_3_weighted,both,signoff,33.8,0.0,7.3,,0,219506,,"fresh clone of 2d29f8b: make signoff exited 0 in 39 min 48 s, both levels SIGNOFF PASS and every own check, DEFs equal to the working build; .ci/run passed on d5fd068 in 8 min 44 s"
 release_1_3_views,both,signoff,33.0,0.0,5.2,,0,220723,,"views written on the sign-off's parasitics, not the router's extraction: make handoff-read within 1.6 ps of flat across the tiles' edges (8.8 ps before); top rebuilt on them with 40,803 own cells, power 150.5 mW (top's own 22.26); tile and top SIGNOFF PASS with --record and --release"
 make_signoff_1_3_views,both,signoff,33.0,0.0,5.2,,0,220723,,"fresh clone of 46babcf: make signoff exited 0 in 38 min 32 s, both levels SIGNOFF PASS and every own check, DEFs and tile views equal to the working build; make handoff and make handoff-read in the clone passed, views within 1.6 ps of flat"
+eco1_stage,satinwood_mimo,start,33.0,0.0,6.4,,0,40803,,"release 1.3's routed top read by the ECO's report on the sign-off's extraction (router's: 28.1, 6.3); registers that feed the patch +77.5 ps setup"
+eco1_stage,satinwood_mimo,eco1_1_patch,32.7,0.0,5.0,,0,41019,,"224 cells of ECO 1 placed with every frozen cell locked, 8 removed, 600 nets routed again with no violation; sign-off extraction (router's: 27.5, 6.1); registers that feed the patch +60.0 ps"
+eco1_stage,satinwood_mimo,eco1_2_repair,32.7,0.0,6.3,,0,41020,,"one hold buffer on a touched clock leaf at 5.0 ps against a 5 ps margin; sign-off extraction (router's: 27.5, 6.2)"
+release_1_4,satinwood_mimo_eco1,signoff,32.7,0.0,5.6,,0,220940,,"ECO 1 on release 1.3's top: SIGNOFF PASS with --record; 225 cells added, 8 removed, 0 moved, 675 nets rerouted; power 150.47 mW; IR 1.18%; mutants 28/30 and 17/20; every own check passes on the ECO'd top"
+make_signoff_1_4,both,signoff,32.7,0.0,5.6,,0,220940,,"fresh clone of 24fcd59: make signoff exited 0 in 69 min 39 s; tile, release 1.3's top and the ECO'd top SIGNOFF PASS and every own check; release 1.3's DEFs byte for byte, the ECO'd DEF and views equal to the working build"
