@@ -1,7 +1,6 @@
 include tools/tools.mk
 
-# A plain make builds both levels of release 1.3 and the ECO'd top of release
-# 1.4, each to its GDS and views.
+# A plain make builds both levels, each to its GDS and views.
 .DEFAULT_GOAL := all
 
 LEVEL ?= mimo_tile
@@ -632,9 +631,6 @@ ci:
 	$(MAKE) LEVEL=mimo_tile check-placed equiv-placed floorplan-check early
 	$(MAKE) LEVEL=satinwood_mimo synth
 	$(MAKE) LEVEL=satinwood_mimo early EARLY_INPUT=build/satinwood_mimo/synth.v
-	$(MAKE) eco1-src
-	python3 $(ECO_SRC)/tests/test_model.py
-	signoff run signoff/satinwood_mimo_eco1.toml --only lock,design,bench --out build/signoff/ci_eco1_bench -j 6
 BUILD_TILE := build/mimo_tile
 
 # TILE SUPPLY LANDINGS
@@ -657,20 +653,19 @@ tile-landings-check:
 	@echo "tile landings: PASS"
 
 # FUNCTIONAL ECO
-include flow/eco1.mk
+include flow/functional_eco.mk
 
 .PHONY: all
 all:
 	$(MAKE) LEVEL=mimo_tile final gds views
 	$(MAKE) LEVEL=satinwood_mimo final gds views
-	$(MAKE) LEVEL=satinwood_mimo eco1-src eco1-final
 
 # SIGN-OFF
 # Every level from its sources to GDS and views, the sign-off of each, and the
 # project's own checks. The tile comes first, since the top reads its views and
-# its sign-off report, and release 1.3's top comes before the ECO that patches it.
-.PHONY: signoff signoff-tile signoff-top signoff-eco1
-signoff: signoff-tile signoff-top signoff-eco1
+# its sign-off report.
+.PHONY: signoff signoff-tile signoff-top
+signoff: signoff-tile signoff-top
 	$(MAKE) xcheck proof-valid-reset proof-valid-reset-controls
 
 signoff-tile:
@@ -686,25 +681,13 @@ signoff-top:
 	signoff run signoff/satinwood_mimo.toml
 	$(MAKE) LEVEL=satinwood_mimo floorplan-check scan-shift gating-check gating-routed flat-timing clock-report edge-budgets
 
-# The ECO'd top's checks read its layout, its chain listing and the patched RTL.
-ECO_CHECKS := LEVEL=satinwood_mimo CHECK_LAYOUTS=$(ECO_DIR) CHECK_DIR=build/checks/eco1 LAYOUT_LISTING=$(ECO_DIR)/final.chain
-signoff-eco1:
-	$(MAKE) LEVEL=satinwood_mimo eco1-src eco1-final
-	signoff run signoff/satinwood_mimo_eco1.toml
-	python3 scripts/check_floorplan.py satinwood_mimo $(ECO_DIR)/final.def --floorplan-def build/satinwood_mimo/4_scan_swap.def \
-	  --listing $(ECO_DIR)/final.chain
-	$(MAKE) $(ECO_CHECKS) scan-shift gating-routed flat-timing clock-report edge-budgets
-	$(MAKE) $(ECO_CHECKS) gating-check RTL_FILES="$(ECO_RTL)" GATING_NETLIST=build/signoff/satinwood_mimo_eco1/mutants
-	$(MAKE) xcheck XCHECK_RTL_DIR=$(ECO_SRC)/rtl XCHECK_DIR=build/checks/xcheck_eco1
-
 # HAND-OFF
 # The views that chip integration takes for a level: GDS, LEF, Liberty at each
 # corner, the routed netlist, the parasitics and the constraints of each mode
 # at each corner. Each corner's constraints give every port delay as a number,
 # so they need no helper. The timer sessions run OpenROAD, as the sign-off does.
 HANDOFF_DIR := build/handoff/$(LEVEL)
-# The top's hand-off is the ECO'd layout of release 1.4.
-HANDOFF_SOURCE := $(if $(filter satinwood_mimo,$(LEVEL)),$(ECO_DIR),$(BUILD))
+HANDOFF_SOURCE ?= $(BUILD)
 HANDOFF_MODES := func shift
 HANDOFF_THREADS := 4
 timer = openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit $(1) > $(2) 2>&1 || { tail -3 $(2); exit 1; }

@@ -64,11 +64,11 @@
     "plusargs": [
       "+test=workload",
       "+test=cases",
-      "+test=datapath",
-      "+test=ring_regs",
-      "+test=ring_actions",
-      "+test=core_reset",
-      "+test=ring_reset",
+      "+test=datapath_flags",
+      "+test=ring_regs_flags",
+      "+test=ring_actions_flags",
+      "+test=core_reset_flags",
+      "+test=ring_reset_flags",
       "+test=reset_min",
       "+test=sweep_config",
       "+test=sweep_action",

@@ -58,7 +58,7 @@ proc report_eco {extraction} {
   }
   puts "ECO TIMING $env(ECO_MODE) on $extraction: [dict size $sources] frozen registers that feed the patch,\
     worst setup through their outputs [worst $outputs slack_max] ps, hold [worst $outputs slack_min] ps"
-  set added [get_cells -quiet eco1_*]
+  set added [get_cells -quiet $env(ECO_PREFIX)_*]
   if {[llength $added]} {
     report_checks -path_delay max -through [get_pins -of_objects $added] -digits 1 -format end
     report_checks -path_delay min -through [get_pins -of_objects $added] -digits 1 -format end

@@ -80,10 +80,16 @@ ERROR_SHIFT = 0x002
 STEP = 0x003
 RESTART = 0x010
 SNAPSHOT = 0x011
+SNAPSHOT_FLAGS = 0x012
 TAP_WRITE = 0x100
 TAP_READ = 0x200
 
 RESET_REGISTERS = {CTRL: 0x0, MODULUS: 0x0200, ERROR_SHIFT: 6, STEP: 0x4866}
+
+WRITE = 0
+READ = 1
+ANSWERED = 2
+NOT_READY = 3
 
 
 def store_register(registers, offset, data):
@@ -130,6 +136,13 @@ def spike(n_taps):
         accumulators[n_taps // 2 - 1] = (0x4000, 0)
         accumulators[n_taps // 2] = (0x4000, 0)
     return accumulators
+
+
+ACCUMULATOR_LIMIT = 32767
+
+
+def holds_limit(accumulators):
+    return any(abs(part) == ACCUMULATOR_LIMIT for value in accumulators for part in value)
 
 
 def tap_in_use(accumulator):
@@ -183,6 +196,17 @@ def penalty_step(penalty_sum, shift):
     return csat(crnd((8 * penalty_sum[0], 8 * penalty_sum[1]), shift), 16)
 
 
+# SATURATION FLAG READ
+
+def snapshot_flags_answer(command, data, copy, snapshot_ready, core_reset):
+    """Command and data with which a request to SNAPSHOT_FLAGS leaves the block."""
+    if command == WRITE:
+        return ANSWERED, data
+    if snapshot_ready and not core_reset:
+        return ANSWERED, copy & 1
+    return NOT_READY, 0
+
+
 # CORE
 
 class Core:
@@ -195,6 +219,9 @@ class Core:
     The tiles register their configuration inputs, so their fields are looked up one cycle after the
     cycle of the stage that uses them. MU, BETA and PENALTY, and ERROR_SHIFT for the penalty's shift, are
     looked up two cycles before the update. The CMA error takes ERROR_SHIFT at its own stage.
+
+    A snapshot of cycle s copies the accumulators of cycle s and the saturation flag with the hit of cycle s.
+    Cycles in core reset process nothing and leave the core in its reset state.
     """
 
     def __init__(self, n_taps, config, accumulators=None):
@@ -210,6 +237,15 @@ class Core:
         self.pending = {}
         self.outputs = []
         self.trace = []
+
+        # Saturation flag
+        self.saturated = 0
+        self.written = False                    # accumulators written at the end of the cycle before
+        self.snapshot_cycles = set()
+        self.reset_cycles = set()
+        self.snapshot_words = None
+        self.snapshot_flags = None
+        self.snapshots = []
 
     # Configuration and actions
 
@@ -228,6 +264,14 @@ class Core:
     def schedule_action(self, cycle, action):
         """The accumulators show the action from core cycle `cycle` on."""
         self.actions[cycle] = action
+
+    def schedule_snapshot(self, cycle):
+        """The core takes a snapshot in core cycle `cycle`."""
+        self.snapshot_cycles.add(cycle)
+
+    def schedule_core_reset(self, first, last):
+        """The core is in reset from core cycle `first` to `last`."""
+        self.reset_cycles.update(range(first, last + 1))
 
     def apply_action(self, action):
         kind, tap, value = action
@@ -324,12 +368,15 @@ class Core:
     def update_accumulators(self):
         c = self.cycle
         pending = self.pending.pop(c, None)
+        self.written = False
         if c + 1 in self.actions:
             self.apply_action(self.actions.pop(c + 1))
+            self.written = True
             return
         config = self.config_at(c)
         if pending is None or not pending[0] or not config.adapt:
             return
+        self.written = True
         _, totals, tap, penalty = pending
         mu_config = self.config_at(c - 2)
         for index in range(2 * self.n_taps):
@@ -339,15 +386,46 @@ class Core:
                 step = csub(step, penalty)
             self.accumulators[index] = csat(cadd(self.accumulators[index], step), 16)
 
+    # Saturation flag and reset
+
+    def count_saturation(self):
+        hit = self.written and holds_limit(self.accumulators)
+        if self.cycle in self.snapshot_cycles:
+            self.snapshot_words = list(self.accumulators)
+            self.snapshot_flags = self.saturated | hit
+            self.snapshots.append((self.cycle, self.snapshot_words, self.snapshot_flags))
+            self.saturated = 0
+        elif hit:
+            self.saturated = 1
+
+    def hold_reset(self):
+        c = self.cycle
+        if c - 1 not in self.reset_cycles:
+            self.change_config(c, CoreConfig())
+        self.saturated = 0
+        self.written = False
+        self.accumulators = spike(self.n_taps)
+        self.history_x = [(0, 0)] * len(self.history_x)
+        self.history_y = [(0, 0)] * len(self.history_y)
+        self.rho = [(0, 0)] * 3
+        self.penalty_tap = 0
+        self.pending.clear()
+        self.actions.pop(c + 1, None)
+
     def step(self, valid, samples_x=None, samples_y=None):
-        if valid:
-            self.process_vector(samples_x, samples_y)
-        self.update_accumulators()
+        if self.cycle in self.reset_cycles:
+            self.hold_reset()
+        else:
+            self.count_saturation()
+            if valid:
+                self.process_vector(samples_x, samples_y)
+            self.update_accumulators()
         self.cycle += 1
 
     def run(self, stimulus):
         for valid, samples_x, samples_y in stimulus:
             self.step(valid, samples_x, samples_y)
-        while self.pending or any(cycle > self.cycle for cycle in self.actions):
+        while (self.pending or any(cycle > self.cycle for cycle in self.actions)
+               or any(cycle >= self.cycle for cycle in self.snapshot_cycles | self.reset_cycles)):
             self.step(0)
         return self

@@ -26,6 +26,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True, help="synthesized netlist of the frozen RTL")
     parser.add_argument("--patch", required=True, help="the patch that scripts/eco_patch.py wrote, as JSON")
+    parser.add_argument("--prefix", default="eco", help="the name prefix of the patch's cells and nets")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -64,7 +65,7 @@ def main():
         new_wires.add(f"{name}_qn")
     for name, master, connections in patch["cells"]:
         pins = {pin: net_of(key) for pin, key in connections}
-        new_wires.update(net for pin, net in pins.items() if net.startswith("eco1_net_"))
+        new_wires.update(net for pin, net in pins.items() if net.startswith(f"{args.prefix}_net_"))
         instances.append((master, name, pins))
     for name, master, data, siblings in patch["registers"]:
         clock = netlist.cells[siblings[0]][1]["CLK"]

@@ -104,7 +104,7 @@ def main():
     parser.add_argument("--new", required=True, help="synthesized netlist of the patched RTL")
     parser.add_argument("--routed", required=True, help="netlist of the frozen routed layout")
     parser.add_argument("--changed", nargs="*", default=[], help="registers whose next state the patch changes")
-    parser.add_argument("--prefix", default="eco1")
+    parser.add_argument("--prefix", default="eco")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 

@@ -79,3 +79,11 @@ scheme = "qualified"
 from = ["u_tap_accumulators.snapshot_words"]
 to = ["u_ring_node.ring_o_data"]
 reason = "the snapshot words, read only while SNAPSHOT_READY follows the synchronized acknowledge"
+
+# The copy of the saturation flag is a core register read in the ring domain
+# under the snapshot words' scheme.
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap_accumulators.snapshot_saturated"]
+to = ["u_ring_node.ring_o_data"]
+reason = "the saturation flag's copy, written with the snapshot words and read only while SNAPSHOT_READY follows the synchronized acknowledge"

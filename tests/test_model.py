@@ -7,8 +7,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
 import gen_cases
 import satinwood_model
 from satinwood_model import (Core, CoreConfig, CTRL, MODULUS, ERROR_SHIFT, STEP, RESTART, TAP_WRITE,
-                             average_step, cadd, cmul, cma_error, conj, cneg, crnd, csat, csub, fir,
-                             partial_gradients, penalty_step, rnd, row_taps, sat, spike, tap_in_use)
+                             ANSWERED, NOT_READY, READ, WRITE, average_step, cadd, cmul, cma_error, conj, cneg,
+                             crnd, csat, csub, fir, holds_limit, partial_gradients, penalty_step, rnd, row_taps,
+                             sat, snapshot_flags_answer, spike, tap_in_use)
 
 ADAPT = gen_cases.ADAPT
 PENALTY = gen_cases.PENALTY
@@ -434,6 +435,157 @@ def test_adapt_off_stops_updates():
     accumulators = [t["accumulators"] for t in core.trace]
     assert accumulators[29] != accumulators[30] != spike(3)
     assert all(value == accumulators[30] for value in accumulators[30:])
+
+
+# SATURATION FLAG
+
+IDLE = (0, None, None)
+
+
+def part_value(part, value, other=0):
+    return (value, other) if part == 0 else (other, value)
+
+
+def snapshot_flags(core):
+    return [flags for _, _, flags in core.snapshots]
+
+
+def idle_core(actions, snapshots, accumulators=None, cycles=60):
+    core = Core(4, CoreConfig(), accumulators)
+    for cycle, action in actions:
+        core.schedule_action(cycle, action)
+    for cycle in snapshots:
+        core.schedule_snapshot(cycle)
+    return core.run([IDLE] * cycles)
+
+
+def saturating_core(part, snapshots, valid_cycles, cycles=60, value=-32768):
+    # X is 16 + j16 in every sample and Y is 0, so under the spike and h_xy[0] = -127 or -j127 every symbol has
+    # modulus 512 and the gradient is 0. The one vector with ADAPT clear fills the window history.
+    accumulators = spike(4)
+    accumulators[4] = part_value(part, value)
+    core = Core(4, CoreConfig(), accumulators)
+    core.change_config(20, CoreConfig({CTRL: 1}))
+    for cycle in snapshots:
+        core.schedule_snapshot(cycle)
+    vector = (1, [(16, 16)] * 16, [(0, 0)] * 16)
+    return core.run([vector if c == 0 or c in valid_cycles else IDLE for c in range(cycles)])
+
+
+def test_tap_write_of_a_limit_sets_the_flag():
+    for tap in range(8):
+        for part in (0, 1):
+            for limit in (32767, -32767):
+                core = idle_core([(10, (TAP_WRITE, tap, part_value(part, limit, 1234)))], [20, 30])
+                assert snapshot_flags(core) == [1, 0], (tap, part, limit)
+
+
+def test_tap_write_next_to_a_limit_sets_the_flag_only_beside_another_limit():
+    for tap in range(1, 8):
+        for part in (0, 1):
+            for value in (32766, -32766, -32768):
+                write = (TAP_WRITE, tap, part_value(part, value))
+                assert snapshot_flags(idle_core([(10, write)], [20])) == [0], (tap, part, value)
+                limit = (TAP_WRITE, 0, (0, -32767))
+                core = idle_core([(5, limit), (15, write), (25, (TAP_WRITE, 0, (0, 0))), (35, write)], [10, 20, 30, 40])
+                assert snapshot_flags(core) == [1, 1, 0, 0], (tap, part, value)
+
+
+def test_limit_written_in_the_snapshot_cycle_counts_for_the_next_snapshot():
+    # The action seen from cycle 20 is applied in cycle 19, beside a snapshot of cycle 19
+    write = (TAP_WRITE, 5, (0, 32767))
+    for snapshot in range(16, 24):
+        core = idle_core([(20, write)], [snapshot, 40])
+        assert snapshot_flags(core) == ([0, 1] if snapshot < 20 else [1, 0]), snapshot
+        assert holds_limit(core.snapshots[0][1]) == (snapshot >= 20)
+
+
+def test_update_to_minus_32767_counts_once_around_a_snapshot():
+    # The update of the vector of cycle 30 is written at the end of cycle 43 and seen from cycle 44
+    for part in (0, 1):
+        for snapshot in range(40, 48):
+            core = saturating_core(part, [snapshot, 55], {30})
+            expected = [1, 0] if snapshot >= 44 else [0, 1]
+            assert snapshot_flags(core) == expected, (part, snapshot)
+            assert core.snapshots[0][1][4] == part_value(part, -32767 if snapshot >= 44 else -32768)
+            assert core.snapshots[1][1][4] == part_value(part, -32767)
+
+
+def test_limit_held_is_reported_after_every_update_only():
+    # An accumulator that starts at -32767 is no hit until an update writes it
+    for part in (0, 1):
+        core = saturating_core(part, [25, 50, 60, 90, 100], {30, 65}, cycles=110, value=-32767)
+        assert snapshot_flags(core) == [0, 1, 0, 1, 0], part
+
+
+def test_restart_neither_sets_nor_clears_the_flag():
+    limit = (TAP_WRITE, 3, (-32767, 0))
+    core = idle_core([(10, limit), (15, (RESTART, None, None)), (30, (RESTART, None, None))], [20, 40])
+    assert snapshot_flags(core) == [1, 0]
+    assert core.snapshots[0][1] == spike(4)
+
+
+def test_core_reset_clears_the_flag_and_keeps_the_copy():
+    limit = (TAP_WRITE, 2, (32767, 0))
+    core = Core(4, CoreConfig())
+    core.schedule_action(5, limit)
+    core.schedule_snapshot(8)
+    core.schedule_action(12, limit)
+    core.schedule_core_reset(15, 25)
+    core.schedule_snapshot(20)
+    core.run([IDLE] * 30)
+    assert snapshot_flags(core) == [1]
+    assert core.snapshot_flags == 1 and core.accumulators == spike(4)
+
+    # The first snapshot after the reset covers the cycles from its end on
+    core.schedule_snapshot(32)
+    core.schedule_action(36, limit)
+    core.schedule_snapshot(40)
+    core.run([IDLE] * 15)
+    assert snapshot_flags(core) == [1, 0, 1]
+
+
+def test_every_hit_belongs_to_one_snapshot():
+    rng = gen_cases.random.Random(17)
+    values = [32767, -32767, 32766, -32766, -32768, 0, 1000]
+    for trial in range(40):
+        actions = {}
+        for cycle in rng.sample(range(2, 200), 30):
+            if rng.random() < 0.1:
+                actions[cycle] = (RESTART, None, None)
+            else:
+                actions[cycle] = (TAP_WRITE, rng.randrange(8), (rng.choice(values), rng.choice(values)))
+        snapshots = sorted(rng.sample(range(1, 210), 12))
+        core = idle_core(sorted(actions.items()), snapshots, cycles=220)
+
+        # Replayed alone, the actions give the cycles of the hits. Snapshot s reports those after the snapshot
+        # before it, up to s itself.
+        accumulators = spike(4)
+        hits = set()
+        for cycle in sorted(actions):
+            kind, tap, value = actions[cycle]
+            if kind == RESTART:
+                accumulators = spike(4)
+            else:
+                accumulators[tap] = value
+            if holds_limit(accumulators):
+                hits.add(cycle)
+        expected = []
+        before = -1
+        for snapshot in snapshots:
+            expected.append(int(any(before < cycle <= snapshot for cycle in hits)))
+            before = snapshot
+        assert snapshot_flags(core) == expected, trial
+
+
+def test_snapshot_flags_answer():
+    assert snapshot_flags_answer(READ, 0xFFFFFFFF, None, False, False) == (NOT_READY, 0)
+    assert snapshot_flags_answer(READ, 0, 1, True, False) == (ANSWERED, 1)
+    assert snapshot_flags_answer(READ, 0, 0, True, False) == (ANSWERED, 0)
+    assert snapshot_flags_answer(READ, 0, 1, True, True) == (NOT_READY, 0)
+    assert snapshot_flags_answer(READ, 0, 1, False, False) == (NOT_READY, 0)
+    assert snapshot_flags_answer(WRITE, 0xFFFFFFFF, 1, True, False) == (ANSWERED, 0xFFFFFFFF)
+    assert snapshot_flags_answer(WRITE, 0x5A, None, False, True) == (ANSWERED, 0x5A)
 
 
 # CASE CHECKS

@@ -1,40 +1,26 @@
-# ECO 1: THE SATURATION FLAG
-# Release 1.3's RTL, bench and model stay as they are. The ECO's patches apply
-# to a copy of them in the build folder, and its stage patches release 1.3's
-# routed top with the logic by which the synthesized patched RTL differs.
-ECO_DIR := build/eco1
-ECO_SRC := $(ECO_DIR)/src
-ECO_JSON := designs/satinwood_mimo_eco1.json
-ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(shell python3 scripts/design_json.py designs/satinwood_mimo.json files))
-ECO_START := build/satinwood_mimo
+# FUNCTIONAL ECO ON A ROUTED TOP
+# The stage patches a routed top with the logic by which the synthesized
+# changed RTL differs from the synthesized RTL of that layout. ECO names the
+# change, ECO_START the folder of the routed top, ECO_RTL_DIR a copy of rtl/
+# with the change, and ECO_CHANGED the frozen registers whose next state the
+# change alters. Every target runs with LEVEL=satinwood_mimo.
+ECO ?= eco
+ECO_DIR := build/$(ECO)
+ECO_PREFIX ?= $(subst -,_,$(ECO))
+ECO_START ?= build/satinwood_mimo
+ECO_RTL_DIR ?= $(ECO_DIR)/rtl
+ECO_RTL := $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(shell python3 scripts/design_json.py designs/satinwood_mimo.json files))
 ECO_SYNTH := $(ECO_DIR)/synth/synth.v
+ECO_CHANGED ?=
+ECO_REGISTERS ?=
 
-# The read decode of the new register changes the next state of two frozen
-# registers: the not-ready bit of the ring command and bit 0 of the ring data.
-# The patch adds every other register that it needs.
-ECO_CHANGED := 'u_ring_node.ring_o_cmd[0]$$_DFF_P_' 'u_ring_node.ring_o_data[0]$$_DFF_P_'
+.PHONY: eco-synth eco-stage eco-final eco-equiv eco-pictures
+eco-guard = @test "$(LEVEL)" = satinwood_mimo -a -n "$(ECO_CHANGED)" || \
+  { echo "the ECO's targets run with LEVEL=satinwood_mimo and ECO_CHANGED set"; exit 1; }
 
-.PHONY: eco1 eco1-src eco1-synth eco1-final
-# The RTL's copy alone feeds synthesis, so a change of the bench leaves the
-# layout as it is.
-eco1-src: $(ECO_SRC)/rtl/applied $(ECO_SRC)/tb/applied
-$(ECO_SRC)/rtl/applied: eco/eco1_rtl.patch $(wildcard rtl/*.sv)
-	rm -rf $(ECO_SRC)/rtl && mkdir -p $(ECO_SRC)
-	cp -r rtl $(ECO_SRC)/
-	patch -s -p1 -d $(ECO_SRC) < eco/eco1_rtl.patch
-	touch $@
-
-$(ECO_SRC)/tb/applied: eco/eco1_model.patch eco/eco1_bench.patch $(wildcard tb/*.sv tb/*.svh) model/satinwood_model.py \
-  tests/test_model.py
-	rm -rf $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests && mkdir -p $(ECO_SRC)/tests
-	cp -r tb model $(ECO_SRC)/
-	cp tests/test_model.py $(ECO_SRC)/tests/
-	for patch in eco/eco1_model.patch eco/eco1_bench.patch; do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
-	touch $@
-
-# The patched top is synthesized as the flow synthesizes release 1.3's, with
-# its operators built as in release 1.3's synthesis, whose choices a second
-# run of the frozen RTL writes. That run must give release 1.3's netlist.
+# The changed top is synthesized as the flow synthesizes the start's, with its
+# operators built as in the start's synthesis, whose choices a second run of
+# the start's RTL writes. That run must give the start's netlist.
 ECO_START_SYNTH := $(ECO_DIR)/start_synth/synth.v
 ECO_SYNTH_ENV = TOP=satinwood_mimo BLACKBOXES=mimo_tile DONT_USE="$(SYNTH_DONT_USE)" \
   SDC_FILE=constraints/satinwood_mimo.func.sdc SYNTH_POWER_WEIGHT=
@@ -42,55 +28,62 @@ $(ECO_START_SYNTH): $(ECO_START)/synth.v tools/eco_synth.tcl tools/synth.tcl
 	mkdir -p $(dir $@)
 	$(ECO_SYNTH_ENV) RTL_FILES="$(shell python3 scripts/design_json.py designs/satinwood_mimo.json files)" SYNTH_LIKE= \
 	  $(call eco_synthesize,$(dir $@))
-	cmp $@ $(ECO_START)/synth.v || { echo "the frozen RTL no longer synthesizes to release 1.3's netlist"; exit 1; }
+	cmp $@ $(ECO_START)/synth.v || { echo "the start's RTL no longer synthesizes to the start's netlist"; exit 1; }
 
-eco1-synth: $(ECO_SYNTH)
-$(ECO_SYNTH): $(ECO_SRC)/rtl/applied $(ECO_START_SYNTH)
+eco-synth: $(ECO_SYNTH)
+$(ECO_SYNTH): $(ECO_RTL) $(ECO_START_SYNTH)
+	$(eco-guard)
 	mkdir -p $(dir $@)
 	$(ECO_SYNTH_ENV) RTL_FILES="$(ECO_RTL)" SYNTH_LIKE=$(ECO_DIR)/start_synth/choices.txt $(call eco_synthesize,$(dir $@))
 	@grep -E "FLOW-040|FLOW-063" $(dir $@)synth.log
 
-# The added logic: registers that the patched netlist adds, and the fan-in
+# The added logic: registers that the changed netlist adds, and the fan-in
 # cones of added and changed registers down to registers, ports and the nets
 # of the frozen layout that compute the same function.
 $(ECO_DIR)/patch.tcl: $(ECO_SYNTH) $(ECO_START)/final.def scripts/eco_patch.py
 	python3 scripts/eco_patch.py --old $(ECO_START)/synth.v --new $(ECO_SYNTH) --routed $(ECO_START)/final.v \
-	  --changed $(ECO_CHANGED) --out $@ > $(ECO_DIR)/patch.log || { cat $(ECO_DIR)/patch.log; exit 1; }
+	  --changed $(ECO_CHANGED) --prefix $(ECO_PREFIX) --out $@ > $(ECO_DIR)/patch.log || { cat $(ECO_DIR)/patch.log; exit 1; }
 	@cat $(ECO_DIR)/patch.log
 
-# The sign-off proves the ECO's layout against the patched RTL synthesized
-# incrementally: release 1.3's synthesized netlist with the same patch. The
-# full synthesis of the patched RTL builds the correlation's six multipliers
-# anew, because its two added registers move the clock tree's estimate, and
-# no proof decided those against release 1.3's (run eco1_equivalence).
+# The start's synthesized netlist with the same patch, for a proof that keeps
+# the start's structure outside the patch.
 $(ECO_DIR)/patched_synth.v: $(ECO_DIR)/patch.tcl scripts/eco_netlist.py
-	python3 scripts/eco_netlist.py --netlist $(ECO_START)/synth.v --patch $(ECO_DIR)/patch.json --out $@
+	python3 scripts/eco_netlist.py --netlist $(ECO_START)/synth.v --patch $(ECO_DIR)/patch.json --prefix $(ECO_PREFIX) --out $@
 
-# The stage reads the routed top of release 1.3 and the level's settings.
-eco1:
+eco-stage:
 	$(MAKE) LEVEL=satinwood_mimo $(ECO_DIR)/final.gds
 
 $(ECO_DIR)/1_patch.odb: $(ECO_DIR)/patch.tcl $(ECO_START)/final.def flow/functional_eco.tcl $(FLOW_COMMON)
-	@test "$(LEVEL)" = satinwood_mimo || { echo "the ECO stage runs with LEVEL=satinwood_mimo"; exit 1; }
+	$(eco-guard)
 	$(STAGE_ENV_15_eco) STAGE_IN=$(ECO_START)/final.odb ECO_PATCH=$(ECO_DIR)/patch.tcl \
-	  CHAIN_LISTING_IN=$(ECO_START)/9_clock_tree.chain STAGE_OUT=$(basename $@) \
+	  CHAIN_LISTING_IN=$(ECO_START)/$(CHAIN_LISTING) STAGE_OUT=$(basename $@) \
 	  $(call place_route,flow/functional_eco.tcl,$(basename $@).log)
 
 # TIMING OF THE ECO
-.SECONDARY: $(ECO_DIR)/1_patch.spef $(ECO_DIR)/2_repair.spef
 # The patched layout is extracted as the sign-off extracts it, and its paths
 # through the added logic are read in each mode at the slow and fast corners,
 # on that extraction and on the router's own.
+.SECONDARY: $(ECO_DIR)/1_patch.spef $(ECO_DIR)/2_repair.spef
 $(ECO_DIR)/%.spef: $(ECO_DIR)/%.odb flow/handoff_parasitics.tcl
 	DEF_IN=$(ECO_DIR)/$*.def SPEF_OUT=$@ $(call timer,flow/handoff_parasitics.tcl,$(ECO_DIR)/$*.spef.log)
 
 $(ECO_DIR)/%.func.timing $(ECO_DIR)/%.shift.timing: $(ECO_DIR)/%.spef flow/functional_eco_report.tcl
 	for mode in func shift; do \
 	  $(STAGE_ENV_15_eco) STAGE_IN=$(ECO_DIR)/$*.odb ECO_SPEF=$< ECO_PATCH=$(ECO_DIR)/patch.tcl ECO_MODE=$$mode \
-	    SDC_FILE=constraints/satinwood_mimo.$$mode.sdc \
+	    ECO_PREFIX=$(ECO_PREFIX) SDC_FILE=constraints/satinwood_mimo.$$mode.sdc \
 	    $(call place_route,flow/functional_eco_report.tcl,$(ECO_DIR)/$*.$$mode.timing) || exit 1; \
 	done
 	@grep -h "^ECO TIMING" $(ECO_DIR)/$*.func.timing $(ECO_DIR)/$*.shift.timing
+
+# The same report on the start layout, with its hand-off parasitics, gives the
+# slack of the registers that feed the patch before it.
+$(ECO_DIR)/start.func.timing $(ECO_DIR)/start.shift.timing: $(ECO_DIR)/patch.tcl flow/functional_eco_report.tcl
+	for mode in func shift; do \
+	  $(STAGE_ENV_15_eco) STAGE_IN=$(ECO_START)/final.odb ECO_SPEF=$(ECO_START)/satinwood_mimo.spef ECO_PATCH=$(ECO_DIR)/patch.tcl \
+	    ECO_MODE=$$mode ECO_PREFIX=$(ECO_PREFIX) SDC_FILE=constraints/satinwood_mimo.$$mode.sdc \
+	    $(call place_route,flow/functional_eco_report.tcl,$(ECO_DIR)/start.$$mode.timing) || exit 1; \
+	done
+	@grep -h "^ECO TIMING" $(ECO_DIR)/start.func.timing $(ECO_DIR)/start.shift.timing
 
 # REPAIR
 # Paths through the touched nets are repaired where they read less than these
@@ -99,14 +92,12 @@ $(ECO_DIR)/%.func.timing $(ECO_DIR)/%.shift.timing: $(ECO_DIR)/%.spef flow/funct
 ECO_SETUP_MARGIN := 10
 ECO_HOLD_MARGIN_SIGNOFF := 5
 $(ECO_DIR)/2_repair.odb: $(ECO_DIR)/1_patch.odb $(ECO_DIR)/1_patch.spef flow/functional_eco_repair.tcl $(FLOW_COMMON)
-	@test "$(LEVEL)" = satinwood_mimo || { echo "the ECO stage runs with LEVEL=satinwood_mimo"; exit 1; }
+	$(eco-guard)
 	$(STAGE_ENV_15_eco) STAGE_IN=$< ECO_SPEF=$(ECO_DIR)/1_patch.spef ECO_TOUCHED=$(ECO_DIR)/1_patch.touched \
 	  ECO_FROZEN=$(ECO_DIR)/1_patch.frozen ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_SIGNOFF) \
 	  STAGE_OUT=$(basename $@) $(call place_route,flow/functional_eco_repair.tcl,$(basename $@).log)
 
 # FINAL LAYOUT
-# The ECO's layout, netlist and scan listing, and its GDS merged as the flow
-# merges release 1.3's.
 $(ECO_DIR)/final.def: $(ECO_DIR)/2_repair.odb
 	cp $(ECO_DIR)/2_repair.odb $(ECO_DIR)/final.odb
 	cp $(ECO_DIR)/2_repair.v $(ECO_DIR)/final.v
@@ -119,21 +110,10 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def scripts/gds_merge.py $(MACRO_GDS)
 	  > $(ECO_DIR)/gds.log 2>&1 || { tail -5 $(ECO_DIR)/gds.log; exit 1; }
 	@tail -1 $(ECO_DIR)/gds.log
 
-# The same report on the start layout, with its hand-off parasitics, gives
-# the slack of the registers that feed the patch before it.
-$(ECO_DIR)/start.func.timing $(ECO_DIR)/start.shift.timing: $(ECO_DIR)/patch.tcl flow/functional_eco_report.tcl
-	for mode in func shift; do \
-	  $(STAGE_ENV_15_eco) STAGE_IN=$(ECO_START)/final.odb ECO_SPEF=$(ECO_START)/satinwood_mimo.spef ECO_PATCH=$(ECO_DIR)/patch.tcl \
-	    ECO_MODE=$$mode SDC_FILE=constraints/satinwood_mimo.$$mode.sdc \
-	    $(call place_route,flow/functional_eco_report.tcl,$(ECO_DIR)/start.$$mode.timing) || exit 1; \
-	done
-	@grep -h "^ECO TIMING" $(ECO_DIR)/start.func.timing $(ECO_DIR)/start.shift.timing
-
 # VIEWS
-# The ECO'd top's LEF and Liberty, written as the flow writes release 1.3's.
 ECO_VIEWS := $(ECO_DIR)/satinwood_mimo.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_DIR)/satinwood_mimo_$(corner).lib)
-eco1-final:
-	@test "$(LEVEL)" = satinwood_mimo || { echo "the ECO's targets run with LEVEL=satinwood_mimo"; exit 1; }
+eco-final:
+	$(eco-guard)
 	$(MAKE) LEVEL=satinwood_mimo $(ECO_DIR)/final.gds $(ECO_VIEWS) $(ECO_DIR)/patched_synth.v
 
 $(ECO_DIR)/satinwood_mimo.lef: $(ECO_DIR)/final.def flow/abstract.tcl $(FLOW_COMMON)
@@ -148,13 +128,12 @@ $(ECO_DIR)/satinwood_mimo_%.lib: $(ECO_DIR)/final.def $(ECO_DIR)/satinwood_mimo.
 	  STAGE_IN=$(ECO_DIR)/final.odb VIEW_NAME=satinwood_mimo_$* VIEW_OUT=$@ $(call place_route,flow/views.tcl,$(ECO_DIR)/views_$*.log)
 	python3 scripts/view_arcs.py $@ $(foreach port,$(VIEW_SCAN_PORTS),'$(port)')
 
-# EQUIVALENCE WITH THE PATCHED RTL
-# The ECO's layout keeps release 1.3's synthesized structure outside the
-# patch, so release 1.3's synthesis stages guide the proof of its netlist
-# against the patched RTL, with scan_en at 0 and the scan outputs left out.
+# EQUIVALENCE WITH THE CHANGED RTL
+# The ECO's layout keeps the start's synthesized structure outside the patch,
+# so the start's synthesis stages guide the proof of its netlist against the
+# changed RTL, with scan_en at 0 and the scan outputs left out.
 ECO_EQUIV := $(ECO_DIR)/equiv
-.PHONY: eco1-equiv
-eco1-equiv: $(ECO_DIR)/final.def $(ECO_SRC)/rtl/applied
+eco-equiv: $(ECO_DIR)/final.def
 	rm -rf $(ECO_EQUIV) && mkdir -p $(ECO_EQUIV)/in
 	STAGE_IN=$(ECO_DIR)/final.odb STAGE_OUT=$(ECO_EQUIV)/final $(call place_route,flow/write_netlist.tcl,$(ECO_EQUIV)/write.log)
 	python3 scripts/drop_ports.py $(ECO_EQUIV)/final.v $(ECO_EQUIV)/in/net.v scan_out --open mimo_tile.scan_in
@@ -166,14 +145,15 @@ eco1-equiv: $(ECO_DIR)/final.def $(ECO_SRC)/rtl/applied
 	@tail -1 $(ECO_EQUIV)/equiv.log
 
 # PICTURES
-# The ECO'd top as routed, and the ECO's cells among the frozen ones.
-ECO_REGISTERS := u_tap_accumulators.saturated$$_DFFE_PP_ u_tap_accumulators.snapshot_saturated$$_DFF_P_
-doc/images/satinwood_mimo_eco1_routed.png: $(ECO_DIR)/final.def flow/image.tcl
+# The ECO'd top as routed, and the ECO's cells among the frozen ones, with
+# the registers of ECO_REGISTERS marked.
+eco-pictures: doc/images/satinwood_mimo_$(ECO_PREFIX)_routed.png doc/images/satinwood_mimo_$(ECO_PREFIX)_cells.png
+doc/images/satinwood_mimo_$(ECO_PREFIX)_routed.png: $(ECO_DIR)/final.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF_IN=$< IMAGE_OUT=$(ECO_DIR)/routed.png IMAGE_ROUTED=1 openroad -no_init -exit flow/image.tcl \
 	  > $(ECO_DIR)/image_routed.log 2>&1
 	magick $(ECO_DIR)/routed.png -resize "1000x1000>" -colors 16 -strip PNG8:$@
 
-doc/images/satinwood_mimo_eco1_cells.png: $(ECO_DIR)/final.def scripts/eco_picture.py
-	python3 scripts/eco_picture.py $< --lef $(CELL_LEFS) $(MACRO_LEFS) --added 'eco1_*' \
-	  --registers $(foreach register,$(ECO_REGISTERS),'$(register)') --out $(ECO_DIR)/cells.ppm
+doc/images/satinwood_mimo_$(ECO_PREFIX)_cells.png: $(ECO_DIR)/final.def scripts/eco_picture.py
+	python3 scripts/eco_picture.py $< --lef $(CELL_LEFS) $(MACRO_LEFS) --added '$(ECO_PREFIX)_*' \
+	  $(if $(ECO_REGISTERS),--registers $(foreach register,$(ECO_REGISTERS),'$(register)')) --out $(ECO_DIR)/cells.ppm
 	magick $(ECO_DIR)/cells.ppm -resize "800x800>" -colors 16 -strip PNG8:$@
