@@ -29,6 +29,15 @@ SYNTH_DONT_USE := $(DONT_USE) SDFH*_ASAP7_75t_*
 # Hold repair alone takes the kit's delay cells.
 HOLD_CELLS := HB*xp67_ASAP7_75t_L
 
+# SPARE CELLS
+# Every spare group holds the cells that the plan's section on spare cells
+# derives, each in low Vt, and one tie cell for all their inputs.
+SPARE_MIX := SDFHx1_ASAP7_75t_L:2 ICGx1_ASAP7_75t_L:1 NAND2x1_ASAP7_75t_L:2 NOR2x1_ASAP7_75t_L:2 \
+  AOI22x1_ASAP7_75t_L:1 OAI22x1_ASAP7_75t_L:1 XOR2x2_ASAP7_75t_L:1 AO22x1_ASAP7_75t_L:1 \
+  AND4x1_ASAP7_75t_L:2 OR4x1_ASAP7_75t_L:2 INVx2_ASAP7_75t_L:2 BUFx2_ASAP7_75t_L:2
+SPARE_TIE := TIELOx1_ASAP7_75t_L
+SPARE_VT := L
+
 # DESIGN
 DESIGN_JSON ?= designs/$(LEVEL).json
 RTL_FILES ?= $(shell python3 scripts/design_json.py $(DESIGN_JSON) files)
@@ -36,7 +45,8 @@ SDC_FUNC ?= constraints/$(LEVEL).func.sdc
 
 export LEVEL PLATFORM_DIR DONT_USE UTILIZATION ASPECT OUTLINE PIN_ORDER PLACE_DENSITY
 export CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW HOLD_MARGIN HOLD_CELLS ECO_HOLD_MARGIN RECOVERY_MARGIN REPAIR_FREE_PORTS \
-  ROUTE_SIGNAL_LAYERS ROUTE_CLOCK_LAYERS ROUTE_ADJUSTMENT FILL_CELLS
+  ROUTE_SIGNAL_LAYERS ROUTE_CLOCK_LAYERS ROUTE_ADJUSTMENT FILL_CELLS \
+  SPARE_MIX SPARE_TIE SPARE_TARGET SPARE_SPREAD SPARE_CONTROL SPARE_CONTROL_MIN SPARE_AREA
 export LIBERTY_FILES := $(LIBERTY_LVT) $(LIBERTY_SLVT)
 export SDC_FILE := $(SDC_FUNC)
 
@@ -92,7 +102,8 @@ SCRIPT_12_detail_route ?= detail_route
 SCRIPT_13_antenna ?= antenna
 SCRIPT_14_fill ?= fill
 SCRIPT_15_eco ?= eco
-FLOW_COMMON := flow/open.tcl flow/save.tcl $(TOOL_HOOKS) flow/summary.tcl flow/free_ports.tcl flow/scan_nets.tcl $(SDC_FUNC) $(LEVEL_SETTINGS)
+FLOW_COMMON := flow/open.tcl flow/save.tcl $(TOOL_HOOKS) flow/summary.tcl flow/free_ports.tcl flow/scan_nets.tcl $(SDC_FUNC) $(LEVEL_SETTINGS) \
+  flow/spare_pitch.tcl flow/spare_cells.tcl
 # Placement and repairs price the power of the bench's workload at the ports.
 POWER_TEST_VCD := $(BUILD)/workload_ports.vcd
 POWER_TEST_SCOPE := $(shell python3 scripts/design_json.py $(DESIGN_JSON) bench-top)/dut
@@ -126,6 +137,7 @@ LATE_STAGES := 9_clock_tree 10_global_route 11_recover 12_detail_route 13_antenn
 $(foreach stage,$(LATE_STAGES),$(eval STAGE_ENV_$(stage) := FAST_LIBERTY_FILES="$$(LIBERTY_FAST)"))
 $(foreach stage,$(filter-out 9_clock_tree,$(LATE_STAGES)),$(eval STAGE_ENV_$(stage) += CLOCK_TREE_BUILT=1))
 STAGE_ENV_9_clock_tree += CHAIN_LISTING_IN=$(BUILD)/6_scan_stitch.chain
+STAGE_ENV_7_repair_design := SPARE_LISTING=$(BUILD)/spares.txt
 
 define stage_rule
 $(BUILD)/$(2).odb: $(BUILD)/$(1).odb flow/$(SCRIPT_$(2)).tcl $(FLOW_COMMON)
@@ -619,6 +631,36 @@ floorplan-check: $(PLACED).def
 	  && ! cmp -s $(PLACED).chain $(FLOORPLAN_LISTING))
 	python3 scripts/check_floorplan.py $(LEVEL) $(PLACED).def --floorplan-def $(BUILD)/4_scan_swap.def \
 	  --listing $(FLOORPLAN_LISTING)
+
+# SPARE CELLS
+# The routed layout against the spares' listing and the plan's targets.
+# SPARE_FAULT names a sed script of tests/cases/spare_faults that spoils a
+# copy of the layout, and check-spares-faults runs each one, which must fail
+# for its own reason.
+SPARE_FAULT ?=
+SPARE_AREA_RANGE := 1 2
+SPARE_DIR := $(CHECK_DIR)/spares$(if $(SPARE_FAULT),_fault)
+SPARE_DEF := $(if $(SPARE_FAULT),$(SPARE_DIR)/final.def,$(CHECK_LAYOUTS)/final.def)
+.PHONY: check-spares check-spares-faults
+check-spares:
+	@test -f $(CHECK_LAYOUTS)/final.def -a -f $(CHECK_LAYOUTS)/spares.txt || { echo "no routed layout with spares in $(CHECK_LAYOUTS)"; exit 1; }
+	mkdir -p $(SPARE_DIR)
+	$(if $(SPARE_FAULT),sed -f $(SPARE_FAULT) $(CHECK_LAYOUTS)/final.def > $(SPARE_DEF) \
+	  && ! cmp -s $(CHECK_LAYOUTS)/final.def $(SPARE_DEF))
+	python3 scripts/check_spares.py --level $(LEVEL) --def $(SPARE_DEF) --listing $(CHECK_LAYOUTS)/spares.txt \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) --mix '$(SPARE_MIX)' --target-um $(SPARE_TARGET) \
+	  --area-min-pct $(word 1,$(SPARE_AREA_RANGE)) --area-max-pct $(word 2,$(SPARE_AREA_RANGE)) --vt $(SPARE_VT) \
+	  --out $(SPARE_DIR)/report.txt
+
+SPARE_FAULT_REASONS := moved_spare:moved removed_spare:missing output_on_logic:output input_off_tie:input far_cell:distance
+check-spares-faults:
+	@for pair in $(SPARE_FAULT_REASONS); do fault=$${pair%%:*}; reason=$${pair#*:}; \
+	  rm -f $(CHECK_DIR)/spares_fault/report.txt; \
+	  if $(MAKE) --no-print-directory check-spares SPARE_FAULT=tests/cases/spare_faults/$$fault.sed > /dev/null 2>&1; \
+	  then echo "$$fault: the check passed"; exit 1; fi; \
+	  grep -q "^SPARES FAIL $$reason" $(CHECK_DIR)/spares_fault/report.txt \
+	    || { echo "$$fault: no '$$reason' failure"; exit 1; }; \
+	  echo "$$fault: fails on $$reason"; done
 
 # LANDING CHECKS
 # The sign-off's source, bench, coverage and mutant checks; the tile through

@@ -89,4 +89,6 @@ foreach port $ordered {
 }
 puts "PINS [llength $ordered] on the south edge at a step of $step um"
 
+source flow/spare_pitch.tcl
+
 source flow/save.tcl

@@ -25,6 +25,17 @@ PIN_ORDER := rst cfg_adapt cfg_modulus* cfg_error_shift* scan_en scan_in \
   clk \
   sym_vld sym* grd_vld grd_co* grd_cr* scan_out
 
+# SPARE CELLS
+# From every own cell the nearest whole group lies within 30 um. The grid
+# keeps 25 um of that, and a group's spread and its snapping to free rows take
+# the rest. The configuration registers and the control take further groups,
+# up to 1.5% of the cell area.
+SPARE_TARGET := 30
+SPARE_SPREAD := 5
+SPARE_CONTROL := u_control.* modulus* error_shift* adapt*
+SPARE_CONTROL_MIN := 4
+SPARE_AREA := 1.5
+
 # PLACEMENT
 # Cells pack closer than the outline's 62% so that wires stay short: at 0.80
 # the routed wires were 5% shorter than at 0.70 and the workload's power 1.3%

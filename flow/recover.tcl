@@ -12,8 +12,8 @@ source flow/summary.tcl
 # CANDIDATES
 # Each cell of the data paths may take a smaller or slower twin of the same
 # function: the low-Vt cell of the same size first, then smaller sizes of that
-# threshold. Clock gates, clock buffers, hold cells, port buffers and ties
-# stay as they are.
+# threshold. Clock gates, clock buffers, hold cells, port buffers, ties and
+# spares stay as they are.
 proc cell_family {name} {
   if {[regexp {^(.*?)x[0-9p]+[a-z]*_ASAP7_75t_(L|SL)$} $name -> family threshold]} {
     return [list $family $threshold]
@@ -121,7 +121,7 @@ if {$setup_before < 0} {
     foreach inst [get_cells *] {
       set name [get_name $inst]
       set master_name [get_property $inst ref_name]
-      if {[regexp {^(hold|clkbuf|clkload|input|output)} $name] || [regexp {^(ICG|TIE|TAPCELL|FILLER|DECAP)} $master_name]
+      if {[regexp {^(hold|clkbuf|clkload|input|output|spare_)} $name] || [regexp {^(ICG|TIE|TAPCELL|FILLER|DECAP)} $master_name]
           || ![llength [cell_family $master_name]]} {
         continue
       }

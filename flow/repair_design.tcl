@@ -15,4 +15,6 @@ repair_design -case_ports
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
 
+source flow/spare_cells.tcl
+
 source flow/save.tcl

@@ -55,6 +55,16 @@ export CORRELATION_COLUMN := 5
 export CORRELATION_FILL := 0.65
 export CORRELATION_CLEARANCE := 2.16
 
+# SPARE CELLS
+# From every own cell the nearest whole group lies within 50 um. The ring
+# node, the configuration, the accumulators and the reset control take further
+# groups, up to 1.5% of the cell area.
+SPARE_TARGET := 50
+SPARE_SPREAD := 6
+SPARE_CONTROL := u_ring_node.* u_core_config.* u_tap_accumulators.* u_reset_ctrl.*
+SPARE_CONTROL_MIN := 4
+SPARE_AREA := 1.5
+
 # CLOCK TREE
 # The tree balances the top's registers against the tiles' own insertion
 # delay, which their timing views give.

@@ -207,4 +207,6 @@ if {$placed != $ports} {
 }
 puts "PINS $placed placed"
 
+source flow/spare_pitch.tcl
+
 source flow/save.tcl
