@@ -138,6 +138,8 @@ $(foreach stage,$(LATE_STAGES),$(eval STAGE_ENV_$(stage) := FAST_LIBERTY_FILES="
 $(foreach stage,$(filter-out 9_clock_tree,$(LATE_STAGES)),$(eval STAGE_ENV_$(stage) += CLOCK_TREE_BUILT=1))
 STAGE_ENV_9_clock_tree += CHAIN_LISTING_IN=$(BUILD)/6_scan_stitch.chain
 STAGE_ENV_7_repair_design := SPARE_LISTING=$(BUILD)/spares.txt
+# The repair of the routed layout reads the sign-off's extraction of it.
+STAGE_ENV_15_eco += ECO_SPEF=$(BUILD)/14_fill.spef
 
 define stage_rule
 $(BUILD)/$(2).odb: $(BUILD)/$(1).odb flow/$(SCRIPT_$(2)).tcl $(FLOW_COMMON)
@@ -173,8 +175,25 @@ doc/images/$(LEVEL)_routed.png: $(BUILD)/final.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF_IN=$< IMAGE_OUT=$(BUILD)/routed.png IMAGE_ROUTED=1 openroad -no_init -exit flow/image.tcl > $(BUILD)/image_routed.log 2>&1
 	magick $(BUILD)/routed.png -resize "1000x1000>" -colors 16 -strip PNG8:$@
 
+# PARASITICS OF THE ROUTED LAYOUT
+# The sign-off's extraction, OpenROAD's extractor on the stage's DEF, feeds
+# the repair of the routed layout and the report of its timing.
+$(BUILD)/%.spef: $(BUILD)/%.odb flow/handoff_parasitics.tcl
+	DEF_IN=$(BUILD)/$*.def SPEF_OUT=$@ $(call timer,flow/handoff_parasitics.tcl,$(BUILD)/$*.spef.log)
+
+$(BUILD)/15_eco.odb: $(BUILD)/14_fill.spef
+
+# The final layout's worst slacks at both corners in each mode, on the
+# router's extraction and on the sign-off's.
+$(BUILD)/final.timing: $(BUILD)/final.def $(BUILD)/15_eco.spef flow/routed_timing.tcl
+	for mode in func shift; do \
+	  $(STAGE_ENV_15_eco) STAGE_IN=$(BUILD)/final.odb ROUTED_MODE=$$mode ROUTED_SPEF=$(BUILD)/15_eco.spef SDC_FILE=constraints/$(LEVEL).$$mode.sdc \
+	    $(call place_route,flow/routed_timing.tcl,$(BUILD)/final.$$mode.timing) || exit 1; \
+	done
+	grep -h "^ROUTED" $(BUILD)/final.func.timing $(BUILD)/final.shift.timing | tee $@
+
 # FINAL LAYOUT
-final: $(BUILD)/final.def
+final: $(BUILD)/final.def $(BUILD)/final.timing
 $(BUILD)/final.def: $(BUILD)/15_eco.odb
 	cp $(BUILD)/15_eco.odb $(BUILD)/final.odb
 	cp $(BUILD)/15_eco.v $(BUILD)/final.v
@@ -373,10 +392,13 @@ check-views:
 	mkdir -p $(CHECK_DIR)
 	source="$$(realpath $(CHECK_LAYOUT)) $$(stat -c %s-%Y $(CHECK_LAYOUT))"; \
 	if test ! -f $(CHECK_DIR)/netlist.v -o "$$source" != "$$(cat $(CHECK_DIR)/source.txt 2>/dev/null)" \
-	  -o flow/check_views.tcl -nt $(CHECK_DIR)/netlist.v; then \
-	  rm -f $(CHECK_DIR)/netlist.v $(CHECK_DIR)/source.txt && \
+	  -o flow/check_views.tcl -nt $(CHECK_DIR)/netlist.v -o flow/handoff_parasitics.tcl -nt $(CHECK_DIR)/netlist.v; then \
+	  rm -f $(CHECK_DIR)/netlist.v $(CHECK_DIR)/source.txt $(CHECK_DIR)/parasitics.spef && \
 	  CHECK_OUT=$(CHECK_DIR) STAGE_IN=$(CHECK_LAYOUT) $(call place_route,flow/check_views.tcl,$(CHECK_DIR)/views.log) && \
-	  echo "$$source" > $(CHECK_DIR)/source.txt; \
+	  if grep -q "^extracted" $(CHECK_DIR)/parasitics.txt; then \
+	    DEF_IN=$(CHECK_LAYOUTS)/$(CHECK_STAGE).def SPEF_OUT=$(CHECK_DIR)/parasitics.spef \
+	      $(call timer,flow/handoff_parasitics.tcl,$(CHECK_DIR)/parasitics.log); fi && \
+	  test -s $(CHECK_DIR)/parasitics.spef && echo "$$source" > $(CHECK_DIR)/source.txt; \
 	fi
 	@test -f $(CHECK_DIR)/netlist.v && cat $(CHECK_DIR)/parasitics.txt
 check-views: PNR_THREADS := $(CHECK_THREADS)

@@ -5,10 +5,11 @@ source flow/open.tcl
 write_verilog -remove_cells {FILLER* TAPCELL* DECAP*} $env(CHECK_OUT)/netlist.v
 
 # PARASITICS
-# A routed layout is extracted with the flow's rules. A layout with global
-# routes but no signal wires has its parasitics estimated from the routes, as
-# the global route stage does, and one with neither from the placement. The
-# note says which.
+# A routed layout is extracted as the sign-off extracts it, by a session of
+# OpenROAD that make runs after this one. A layout with global routes but no
+# signal wires has its parasitics estimated from the routes, as the global
+# route stage does, and one with neither from the placement. The note says
+# which.
 set routed 0
 set guided 0
 foreach net [$block getNets] {
@@ -25,9 +26,7 @@ foreach net [$block getNets] {
 }
 set note [open $env(CHECK_OUT)/parasitics.txt w]
 if {$routed} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $env(CHECK_OUT)/parasitics.spef
-  puts $note "extracted from the routed layout [file tail $env(STAGE_IN)]"
+  puts $note "extracted from the routed layout [file tail $env(STAGE_IN)] by the sign-off's extractor"
 } elseif {$guided} {
   estimate_parasitics -global_routing -spef_file $env(CHECK_OUT)/parasitics.spef
   puts $note "estimated from the global routes of [file tail $env(STAGE_IN)], no signal wires"

@@ -1,8 +1,12 @@
 source flow/open.tcl
 source $env(TOOL_HOOKS)
 
-# TIMING ON THE ROUTED WIRES
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+# TIMING ON THE SIGN-OFF'S EXTRACTION
+# The router's own extraction reads more capacitance than the sign-off's, so
+# the repair works on the parasitics that the sign-off reads, one corner each.
+foreach corner {slow fast} {
+  read_spef -corner $corner $env(ECO_SPEF)
+}
 source flow/summary.tcl
 set setup_before [sta::worst_slack_cmd max]
 set hold_before [sta::worst_slack_cmd min]
@@ -18,8 +22,10 @@ if {$setup_before >= 0 && $hold_before >= $env(ECO_HOLD_MARGIN) * 1e-12} {
   write_verilog $env(STAGE_OUT).v
 } else {
   set before [dict create]
+  set status [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
+    dict set status [$inst getName] [$inst getPlacementStatus]
   }
   remove_fillers
   set_routing_layers -signal $env(ROUTE_SIGNAL_LAYERS) -clock $env(ROUTE_CLOCK_LAYERS)
@@ -36,7 +42,9 @@ if {$setup_before >= 0 && $hold_before >= $env(ECO_HOLD_MARGIN) * 1e-12} {
   }
   detailed_placement
   foreach inst [$block getInsts] {
-    $inst setPlacementStatus PLACED
+    if {[dict exists $status [$inst getName]]} {
+      $inst setPlacementStatus [dict get $status [$inst getName]]
+    }
   }
 
   # REROUTE
@@ -65,6 +73,4 @@ if {$setup_before >= 0 && $hold_before >= $env(ECO_HOLD_MARGIN) * 1e-12} {
 
   source flow/save.tcl
   write_verilog $env(STAGE_OUT).v
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-  source flow/summary.tcl
 }
