@@ -192,6 +192,15 @@ $(BUILD)/final.timing: $(BUILD)/final.def $(BUILD)/15_eco.spef flow/routed_timin
 	done
 	grep -h "^ROUTED" $(BUILD)/final.func.timing $(BUILD)/final.shift.timing | tee $@
 
+# The update loop at SS on the sign-off's extraction: the worst setup through
+# the accumulators' outputs and into their inputs, and into the saturation
+# flag, whose compare loads those outputs.
+.PHONY: update-loop
+update-loop: $(BUILD)/final.def $(BUILD)/15_eco.spef flow/update_loop.tcl
+	$(STAGE_ENV_15_eco) STAGE_IN=$(BUILD)/final.odb ROUTED_SPEF=$(BUILD)/15_eco.spef \
+	  $(call place_route,flow/update_loop.tcl,$(BUILD)/update_loop.log)
+	@grep -h "^UPDATE LOOP" $(BUILD)/update_loop.log
+
 # FINAL LAYOUT
 final: $(BUILD)/final.def $(BUILD)/final.timing
 $(BUILD)/final.def: $(BUILD)/15_eco.odb
@@ -686,13 +695,16 @@ check-spares-faults:
 
 # LANDING CHECKS
 # The sign-off's source, bench, coverage and mutant checks; the tile through
-# global placement and its chain, with the placed checks and equivalence; the
-# early checks of both levels. The model's own unit tests come first.
+# global placement and its chain, with the placed checks and equivalence, and
+# through routing with the spare check and its spoiled layouts; the early
+# checks of both levels. The model's own unit tests come first.
 ci:
 	python3 tests/test_model.py
 	signoff run signoff/satinwood_mimo.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench -j 6
 	$(MAKE) LEVEL=mimo_tile $(BUILD_TILE)/6_scan_stitch.odb
 	$(MAKE) LEVEL=mimo_tile check-placed equiv-placed floorplan-check early
+	$(MAKE) LEVEL=mimo_tile final
+	$(MAKE) LEVEL=mimo_tile check-spares check-spares-faults
 	$(MAKE) LEVEL=satinwood_mimo synth
 	$(MAKE) LEVEL=satinwood_mimo early EARLY_INPUT=build/satinwood_mimo/synth.v
 BUILD_TILE := build/mimo_tile
@@ -735,7 +747,7 @@ signoff: signoff-tile signoff-top
 signoff-tile:
 	$(MAKE) LEVEL=mimo_tile final gds views
 	signoff run signoff/mimo_tile.toml
-	$(MAKE) LEVEL=mimo_tile floorplan-check scan-shift gating-check gating-routed
+	$(MAKE) LEVEL=mimo_tile floorplan-check scan-shift gating-check gating-routed check-spares check-spares-faults
 
 # The top's grid stands only once its layout is built. A stale landing file
 # means the tile's IR run above was fed at the wrong points.
@@ -743,7 +755,8 @@ signoff-top:
 	$(MAKE) LEVEL=satinwood_mimo final gds views
 	$(MAKE) tile-landings-check
 	signoff run signoff/satinwood_mimo.toml
-	$(MAKE) LEVEL=satinwood_mimo floorplan-check scan-shift gating-check gating-routed flat-timing clock-report edge-budgets
+	$(MAKE) LEVEL=satinwood_mimo floorplan-check scan-shift gating-check gating-routed flat-timing clock-report edge-budgets \
+	  check-spares check-spares-faults update-loop
 
 # HAND-OFF
 # The views that chip integration takes for a level: GDS, LEF, Liberty at each

@@ -835,6 +835,127 @@ column. The tile's IR run is fed at those of the tile with the fewest landings o
 equals the one that leaves the longest stretch of strap beyond its nearest landing. A script writes them
 from the top's grid and the tile's abstract.
 
+Spare cells
+-----------
+
+Both levels carry groups of unused cells, so that a fault found on silicon can be mended by a new set
+of metal masks alone. A fix then reconnects spares with new wires and vias and leaves every cell of the
+layout in its place.
+
+Group contents
+~~~~~~~~~~~~~~
+
+Every group holds the same 19 cells, 2.64 um\ :sup:`2` in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Reason
+   * - ``SDFHx1``
+     - 2
+     - the flow's scan flip-flop, for a state bit or a sticky flag such as ECO 1's two registers
+   * - ``ICGx1``
+     - 1
+     - a clock gate for such a register, as the ring node and the accumulators gate theirs
+   * - ``AND4x1``, ``OR4x1``
+     - 2 each
+     - wide decodes and compares: 97 of ECO 1's 225 cells were four-input ANDs and ORs, and 50 more
+       five-input ones, which two of these build
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - general logic, and enables of a register
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - and-or logic, such as the read multiplexer of a ring register
+   * - ``AO22x1``
+     - 1
+     - a two-input multiplexer, which the kit's library lacks, for a register's load or a read select
+   * - ``XOR2x2``
+     - 1
+     - compares, parity and counters
+   * - ``INVx2``, ``BUFx2``
+     - 2 each
+     - polarity, and a buffer for drive or hold
+   * - ``TIELOx1``
+     - 1
+     - ties every input of the group low
+
+A change to the ring decodes an address (four-input gates) and sets or reads a register (a flip-flop
+behind a multiplexer). A change to the configuration adds a register bit or a select. A change to the
+accumulators or the update compares their words (XOR, AND4 and OR4) and holds a flag in a gated
+register. The group covers one such change, and larger ones draw on neighbouring groups.
+
+Every spare is LVT. An LVT cell leaks about a tenth of its SLVT twin at TT (the kit's NAND2x1), and
+the SLVT share of each level stays where the logic puts it. A metal-only fix cannot choose a cell's
+threshold, and LVT is the speed of most of the logic around a spare.
+
+Placement
+~~~~~~~~~
+
+Each floorplan derives a grid from its core and rows: pitches of whole sites and whole row pairs, the
+coarsest grid that keeps every point within the level's reach of a grid point, the squarest among
+equals. The reach is the level's distance target less an allowance for the cells that the tree and
+the repairs add or move after the spares are placed: 5 um in the tile and 10 um at the top, where the
+repairs after the tree moved port buffers in the north strip by up to 22 um and an allowance of 6 um
+left one 50.4 um from its group. The spares are inserted at the end
+of the electrical repair, once global placement has placed the logic:
+
+1. Each grid point serves the cells nearest to it and moves into their bounding box, so that a point
+   over a tile lands at the edge of the logic beside it.
+2. A point is dropped where every cell that it serves lies within reach of another, the least served
+   first.
+3. A group goes to the free room nearest to each point, in three runs of about equal width in three
+   rows.
+4. Where a cell still lies beyond reach of every placed group, a group goes next to the farthest one.
+   The distance to a placed group is that to its farthest spare, as the check below measures it.
+5. The control registers (the ring node, the configuration, the accumulators and the reset control at
+   the top; the control and the configuration registers in the tile) take further groups on a grid of
+   half the pitch, where they are most numerous, until the spares reach 1.5% of the cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Target
+     - Grid
+     - Groups
+     - Spare area
+   * - tile
+     - 30 um
+     - 2 x 3 points, 19.224 x 21.600 um
+     - 8: 6 on the grid, 2 by the control
+     - 21.1 um\ :sup:`2`, 1.31% of the cell area
+   * - top
+     - 50 um
+     - 11 x 5 points, 38.340 x 41.040 um
+     - 33: 29 on the grid, 4 by the control
+     - 87.1 um\ :sup:`2`, 1.36% of the cell area
+
+The grid's pitches and the groups' places follow the outline, the rows and the netlist, and no
+coordinate is written in the settings.
+
+Protection
+~~~~~~~~~~
+
+Spares are placed FIRM, so no later legalization moves them, and all but the flip-flops are
+``dont_touch``, as is each tie net, so no repair sizes or removes them. A ``dont_touch`` flip-flop stops
+the tree builder, so the flip-flops are protected by their tied inputs instead: with no timing path
+through them, no repair reaches them, and the recovery stage passes over every ``spare_`` cell by name.
+The spares are inserted after the scan chains are stitched, with ``SI``, ``SE`` and ``CLK`` tied low,
+so they join no chain and no clock tree. The last stage of the flow and the functional ECO stage give
+every cell back its placement status after they legalize.
+
+``make check-spares`` reads a level's routed DEF against the listing that the insertion writes
+(``build/<level>/spares.txt``) and fails where a spare is missing, moved or of another cell, where an
+input is not on its group's tie or an output is connected, where a group is incomplete or of another
+threshold, where a cell of the level's own logic lies farther from the nearest complete group than the
+target, or where the spares' share of the cell area lies outside 1% to 2%. The distance to a group is
+that to its farthest spare. ``make check-spares-faults`` runs it on five spoiled copies of the layout
+(a moved spare, a removed one, an output on a logic net, an input off its tie, a cell placed far away),
+each of which must fail for its own reason.
+
 Threshold voltages
 ------------------
 

@@ -26,9 +26,9 @@ PIN_ORDER := rst cfg_adapt cfg_modulus* cfg_error_shift* scan_en scan_in \
   sym_vld sym* grd_vld grd_co* grd_cr* scan_out
 
 # SPARE CELLS
-# From every own cell the nearest whole group lies within 30 um. The grid
-# keeps 25 um of that, and a group's spread and its snapping to free rows take
-# the rest. The configuration registers and the control take further groups,
+# From every own cell the nearest whole group lies within 30 um. The grid and
+# the groups keep 25 um of that, and the rest is left for cells that the tree
+# and the repairs add or move. The configuration registers and the control take further groups,
 # up to 1.5% of the cell area.
 SPARE_TARGET := 30
 SPARE_SPREAD := 5

@@ -56,11 +56,13 @@ export CORRELATION_FILL := 0.65
 export CORRELATION_CLEARANCE := 2.16
 
 # SPARE CELLS
-# From every own cell the nearest whole group lies within 50 um. The ring
-# node, the configuration, the accumulators and the reset control take further
-# groups, up to 1.5% of the cell area.
+# From every own cell the nearest whole group lies within 50 um. The grid and
+# the groups keep 40 um of that: the tree and the repairs after it moved port
+# buffers in the north strip by up to 22 um, and with 44 um one ended 50.4 um
+# from its group. The ring node, the configuration, the accumulators and the
+# reset control take further groups, up to 1.5% of the cell area.
 SPARE_TARGET := 50
-SPARE_SPREAD := 6
+SPARE_SPREAD := 10
 SPARE_CONTROL := u_ring_node.* u_core_config.* u_tap_accumulators.* u_reset_ctrl.*
 SPARE_CONTROL_MIN := 4
 SPARE_AREA := 1.5

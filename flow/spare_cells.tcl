@@ -149,41 +149,6 @@ foreach id [dict keys $points] {
     incr pruned
   }
 }
-set anchors [lmap point [dict values $points] {list {*}$point grid}]
-
-# COVERAGE GROUPS
-# Where a cell still lies beyond the reach, a group goes to the farthest one.
-while 1 {
-  set worst 0
-  set worst_cell {}
-  foreach cell $own {
-    set distance [lindex [nearest $anchors {*}$cell] 1]
-    if {$distance > $worst} {
-      set worst $distance
-      set worst_cell $cell
-    }
-  }
-  if {$worst <= $reach} {
-    break
-  }
-  lappend anchors [list {*}$worst_cell coverage]
-}
-
-# CONTROL GROUPS
-# The ring node, the configuration, the accumulators and the update take
-# further groups on a grid of half the pitch, where their registers are most
-# numerous, until the spares reach SPARE_AREA percent of the own cell area.
-set spacing [expr {($pitch_x + $pitch_y) / 4}]
-foreach anchor [grid_anchors $control [expr {$pitch_x / 2}] [expr {$pitch_y / 2}]] {
-  if {[llength $anchors] >= $budget || [lindex $anchor 2] < $env(SPARE_CONTROL_MIN)} {
-    break
-  }
-  lassign $anchor x y
-  if {[lindex [nearest $anchors $x $y] 1] >= $spacing} {
-    lappend anchors [list $x $y control]
-  }
-}
-
 # FREE ROOM
 # Each row keeps the spans taken by fixed cells, blocks and blockages.
 set rows {}
@@ -243,62 +208,68 @@ proc free_start {entry x width} {
 }
 
 # GROUPS
-# A group fills three runs of about equal width in the three rows nearest to
-# its anchor that have room, its tie cell first.
+# A group fills three runs of about equal width, its tie cell first, each in
+# another row, where the free room lies nearest to the anchor. The listing
+# gives the group at the mean of its spares' centres.
 set listing [open $env(SPARE_LISTING) w]
 puts $listing "# spare groups of $env(LEVEL), written after global placement"
-set index 0
+set members [concat [list $tie_master] $group_masters]
+set total 0
+foreach master $members {
+  incr total [$master getWidth]
+}
+set runs {}
+set run {}
+set run_width 0
+foreach master $members {
+  lappend run $master
+  incr run_width [$master getWidth]
+  if {$run_width >= $total / 3.0 && [llength $runs] < 2} {
+    lappend runs [list $run_width $run]
+    set run {}
+    set run_width 0
+  }
+}
+if {[llength $run]} {
+  lappend runs [list $run_width $run]
+}
+set centres {}
 set counts [dict create grid 0 coverage 0 control 0]
 set spare_area 0.0
-foreach anchor $anchors {
-  lassign $anchor x y kind
-  set group g$index
-  dict incr counts $kind
-  puts $listing [format "group %s %s %.3f %.3f" $group $kind [expr {$x / double($units)}] [expr {$y / double($units)}]]
-  set members [concat [list $tie_master] $group_masters]
-  set total 0
-  foreach master $members {
-    incr total [$master getWidth]
-  }
-  set runs {}
-  set run {}
-  set run_width 0
-  foreach master $members {
-    lappend run $master
-    incr run_width [$master getWidth]
-    if {$run_width >= $total / 3.0 && [llength $runs] < 2} {
-      lappend runs [list $run_width $run]
-      set run {}
-      set run_width 0
-    }
-  }
-  if {[llength $run]} {
-    lappend runs [list $run_width $run]
-  }
-  set by_distance [lsort -integer -index 1 [lmap entry $rows {
-    list $entry [expr {abs(([lindex $entry 0] + [lindex $entry 1]) / 2 - $y)}]
-  }]]
 
+proc place_group {x y kind} {
+  global block units rows taken listing runs tie_master centres counts spare_area
+  set group g[llength $centres]
+  dict incr counts $kind
   set tie_net [odb::dbNet_create $block spare_${group}_tie_lo]
   set member 0
   set used {}
+  set sum_x 0.0
+  set sum_y 0.0
+  set placed_cells 0
+  set lines {}
   foreach run $runs {
     lassign $run run_width masters
-    set placed 0
-    foreach candidate $by_distance {
-      set entry [lindex $candidate 0]
-      if {[lindex $entry 0] in $used} {
+    set best {}
+    foreach entry $rows {
+      lassign $entry row_y0 row_y1
+      set row_distance [expr {abs(($row_y0 + $row_y1) / 2 - $y)}]
+      if {$row_y0 in $used || ([llength $best] && $row_distance >= [lindex $best 0])} {
         continue
       }
       set start [free_start $entry $x $run_width]
-      if {$start >= 0} {
-        set placed 1
-        break
+      if {$start < 0} {
+        continue
+      }
+      set distance [expr {$row_distance + abs($start + $run_width / 2 - $x)}]
+      if {![llength $best] || $distance < [lindex $best 0]} {
+        set best [list $distance $start $entry]
       }
     }
-    if {!$placed} {
+    if {![llength $best]} {
       error "no room for spare group $group near ([expr {$x / double($units)}], [expr {$y / double($units)}])"
     }
+    lassign $best distance start entry
     lassign $entry row_y0 row_y1 row_x0 row_x1 row
     lappend used $row_y0
     foreach master $masters {
@@ -318,14 +289,25 @@ foreach anchor $anchors {
             $iterm connect $tie_net
           }
         }
-        puts $listing "tie $group $name [$master getName] $start $row_y0 [$inst getOrient] [$tie_net getName]"
+        lappend lines "tie $group $name [$master getName] $start $row_y0 [$inst getOrient] [$tie_net getName]"
       } else {
         foreach iterm [$inst getITerms] {
           if {[$iterm getSigType] in {SIGNAL CLOCK} && [$iterm getIoType] eq "INPUT"} {
             $iterm connect $tie_net
           }
         }
-        puts $listing "cell $group $name [$master getName] $start $row_y0 [$inst getOrient]"
+        lappend lines "cell $group $name [$master getName] $start $row_y0 [$inst getOrient]"
+        set centre_x [expr {$start + [$master getWidth] / 2}]
+        set centre_y [expr {($row_y0 + $row_y1) / 2}]
+        set sum_x [expr {$sum_x + $centre_x}]
+        set sum_y [expr {$sum_y + $centre_y}]
+        if {!$placed_cells} {
+          set box [list $centre_x $centre_y $centre_x $centre_y]
+        }
+        lassign $box box_x0 box_y0 box_x1 box_y1
+        set box [list [expr {min($box_x0, $centre_x)}] [expr {min($box_y0, $centre_y)}] \
+          [expr {max($box_x1, $centre_x)}] [expr {max($box_y1, $centre_y)}]]
+        incr placed_cells
       }
       if {![string match SDF* [$master getName]]} {
         $inst setDoNotTouch 1
@@ -335,8 +317,73 @@ foreach anchor $anchors {
     }
   }
   $tie_net setDoNotTouch 1
-  incr index
+  lappend centres $box
+  puts $listing [format "group %s %s %.3f %.3f" $group $kind [expr {$sum_x / $placed_cells / $units}] \
+    [expr {$sum_y / $placed_cells / $units}]]
+  puts $listing [join $lines "\n"]
+  return $box
 }
+
+# The distance from a point to a placed group is that to its farthest spare,
+# bounded by the box of their centres.
+proc farthest {boxes x y} {
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set distance [expr {max(abs($x - $x0), abs($x - $x1)) + max(abs($y - $y0), abs($y - $y1))}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return [list $best $best_distance]
+}
+
+foreach point [dict values $points] {
+  place_group {*}$point grid
+}
+
+# COVERAGE GROUPS
+# Where a cell still lies beyond the reach of every placed group, a group goes
+# to the farthest such cell.
+while 1 {
+  set worst 0
+  set worst_cell {}
+  foreach cell $own {
+    set distance [lindex [farthest $centres {*}$cell] 1]
+    if {$distance > $worst} {
+      set worst $distance
+      set worst_cell $cell
+    }
+  }
+  if {$worst <= $reach} {
+    break
+  }
+  set before [lindex [farthest $centres {*}$worst_cell] 1]
+  set box [place_group {*}$worst_cell coverage]
+  if {[lindex [farthest [list $box] {*}$worst_cell] 1] >= $before} {
+    error "no spare group lands nearer than [expr {$before / double($units)}] um to ([join $worst_cell ", "])"
+  }
+}
+
+# CONTROL GROUPS
+# The ring node, the configuration, the accumulators and the update take
+# further groups on a grid of half the pitch, where their registers are most
+# numerous, until the spares reach SPARE_AREA percent of the own cell area.
+set spacing [expr {($pitch_x + $pitch_y) / 4}]
+foreach anchor [grid_anchors $control [expr {$pitch_x / 2}] [expr {$pitch_y / 2}]] {
+  if {[llength $centres] >= $budget || [lindex $anchor 2] < $env(SPARE_CONTROL_MIN)} {
+    break
+  }
+  lassign $anchor x y
+  if {[lindex [farthest $centres $x $y] 1] >= $spacing} {
+    place_group $x $y control
+  }
+}
+set index [llength $centres]
 close $listing
 global_connect
 

@@ -691,43 +691,6 @@ def areas(members, layout, macros):
     return spare_area, tie_area, own_area
 
 
-def core_box(layout, sites):
-    units = layout["units"]
-    boxes = []
-    for name, site, x, y, orient, count_x, count_y, step_x, step_y in layout["rows"]:
-        if site not in sites:
-            raise CheckError(f"row {name} uses site {site}, which no LEF describes")
-        width, height = sites[site]
-        if orient in ROTATED:
-            width, height = height, width
-        step_x = step_x or round(width * units)
-        step_y = step_y or round(height * units)
-        x0 = x / units
-        y0 = y / units
-        boxes.append((x0, y0, x0 + (count_x - 1) * step_x / units + width,
-                      y0 + (count_y - 1) * step_y / units + height))
-    return (min(box[0] for box in boxes), min(box[1] for box in boxes),
-            max(box[2] for box in boxes), max(box[3] for box in boxes))
-
-
-def macro_area_inside(layout, macros, box):
-    units = layout["units"]
-    area = 0.0
-    for name, master, location, orient in layout["blocks"]:
-        if location is None:
-            raise CheckError(f"macro {name} is not placed")
-        width, height = cell_size(macros[master])
-        if orient in ROTATED:
-            width, height = height, width
-        x0 = location[0] / units
-        y0 = location[1] / units
-        overlap_x = min(box[2], x0 + width) - max(box[0], x0)
-        overlap_y = min(box[3], y0 + height) - max(box[1], y0)
-        if overlap_x > 0 and overlap_y > 0:
-            area += overlap_x * overlap_y
-    return area
-
-
 # REPORT
 
 def run(arguments):
@@ -760,8 +723,12 @@ def run(arguments):
     elif not layout["unknown_masters"]:
         problems.add("area", "the layout holds no own cell area")
 
-    box = core_box(layout, sites)
-    free = (box[2] - box[0]) * (box[3] - box[1]) - macro_area_inside(layout, macros, box)
+    free = 0.0
+    for row in layout["rows"]:
+        if row[1] not in sites:
+            raise CheckError(f"row {row[0]} has site {row[1]}, which no LEF describes")
+        width, height = sites[row[1]]
+        free += row[5] * row[6] * width * height
 
     kinds = {kind: sum(1 for group in groups.values() if group["kind"] == kind) for kind in KINDS}
     cell_count = sum(len(group["cells"]) for group in groups.values())
@@ -787,7 +754,7 @@ def run(arguments):
         base = own_area + layout["tap_area"]
         table.append(f"{'utilization':<22}{100.0 * base / free:.2f}% without spares, "
                      f"{100.0 * (base + spare_area + tie_area) / free:.2f}% with spares, over {free:.1f} um2")
-        table.append(f"{'':<22}(own cells, spares and tap cells over the core box of the rows less the macros in it)")
+        table.append(f"{'':<22}(own cells, spares and tap cells over the area of the rows)")
     else:
         problems.add("layout", "the rows leave no core area outside the macros")
     table.append(f"{'spare inputs':<22}{totals['inputs_tied']} of {totals['inputs']} tied within their group "
