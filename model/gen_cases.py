@@ -179,11 +179,25 @@ class Case:
         for j, core in enumerate(self.results):
             write_words(folder / f"expect_{j}.hex", [output_word(y_x, y_y) for _, y_x, y_y in core.outputs])
             write_words(folder / f"taps_{j}.hex", [f"{tap_word(a):08x}" for a in core.accumulators])
+            runs = hit_runs(core.hit_cycles)
+            write_words(folder / f"hits_{j}.hex", [f"{len(runs):016x}"] + [f"{first:08x}{last:08x}" for first, last in runs])
         if self.tile_ports:
             write_words(folder / "tile_ports.hex", tile_port_words(self, n_taps))
 
 
 # FILE FORMAT
+# A hit file gives the number of runs of consecutive hit cycles, then the first and last cycle of each run,
+# counted from the case's first line.
+
+def hit_runs(cycles):
+    runs = []
+    for cycle in cycles:
+        if runs and runs[-1][1] == cycle - 1:
+            runs[-1][1] = cycle
+        else:
+            runs.append([cycle, cycle])
+    return runs
+
 
 def write_words(path, words):
     path.write_text(HEADER + "".join(word + "\n" for word in words))

@@ -246,6 +246,7 @@ class Core:
         self.snapshot_words = None
         self.snapshot_flags = None
         self.snapshots = []
+        self.hit_cycles = []
 
     # Configuration and actions
 
@@ -390,6 +391,8 @@ class Core:
 
     def count_saturation(self):
         hit = self.written and holds_limit(self.accumulators)
+        if hit:
+            self.hit_cycles.append(self.cycle)
         if self.cycle in self.snapshot_cycles:
             self.snapshot_words = list(self.accumulators)
             self.snapshot_flags = self.saturated | hit

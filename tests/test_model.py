@@ -578,6 +578,27 @@ def test_every_hit_belongs_to_one_snapshot():
         assert snapshot_flags(core) == expected, trial
 
 
+def test_hit_runs_give_every_snapshots_flag():
+    # The bench judges the snapshots that it takes during a case by the runs of hit cycles in its files.
+    case = gen_cases.saturation(4)
+    registers, accumulators = case.initial_state(4)
+    core = Core(4, CoreConfig(registers), accumulators)
+    snapshots = list(range(5, len(case.stimulus) + 20, 13))
+    for cycle in snapshots:
+        core.schedule_snapshot(cycle)
+    core.run(case.stimulus)
+    runs = gen_cases.hit_runs(core.hit_cycles)
+    assert sum(last - first + 1 for first, last in runs) == len(core.hit_cycles)
+    assert all(earlier[1] + 1 < later[0] for earlier, later in zip(runs, runs[1:]))
+    expected = []
+    before = -1
+    for snapshot in snapshots:
+        expected.append(int(any(first <= snapshot and last > before for first, last in runs)))
+        before = snapshot
+    assert snapshot_flags(core) == expected
+    assert 0 in expected and 1 in expected
+
+
 def test_snapshot_flags_answer():
     assert snapshot_flags_answer(READ, 0xFFFFFFFF, None, False, False) == (NOT_READY, 0)
     assert snapshot_flags_answer(READ, 0, 1, True, False) == (ANSWERED, 1)
