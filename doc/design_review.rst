@@ -265,9 +265,11 @@ ECO's specification alone, before the ECO's RTL patch was written.
        back could report a hit twice. A ring reset returns every ring register to its reset value and
        starts the software's session again. The specification states the outcome, and every hit still
        belongs to exactly one snapshot that the core takes.
-     - Partly: bench runs ``sweep_snapshot`` and ``ring_reset_flags`` reset the ring in each ring cycle of
-       a snapshot, and the reference accepts either outcome that the specification allows. No directed
-       test checks the lost report.
+     - Bench run ``ring_reset_flags``: the ring reset falls from 2 ring cycles before a ``SNAPSHOT`` to 2
+       after it, with one hit in the interval. ``SNAPSHOT_READY``, the next two snapshots and the lost
+       report are checked at the ring in each window. Run ``sweep_snapshot`` resets the ring in each ring
+       cycle of a snapshot that holds a limit and reads ``SNAPSHOT_FLAGS`` after it. The bench's reference
+       accepts both outcomes only where the reset takes effect at the edge that raises the request.
    * - R36
      - With an accumulator held at +32767 and updates that change nothing, "the accumulators changed"
        gives 0 and "an update or an action" gives 1. A ``TAP_WRITE`` of +32766 beside another
