@@ -1,8 +1,8 @@
-# The ECO synthesizes with release 1.3's script unchanged, but for two
-# additions: a run of the frozen RTL writes its operator choices, and a run of
-# the patched RTL builds its operators as those choices say, so that logic
-# which the patch does not touch keeps its structure and the proof of the
-# patched layout stays within reach.
+# An ECO synthesizes with the flow's script unchanged, but for two additions:
+# a run of the start's RTL writes its operator choices, and a run of the
+# changed RTL builds its operators as those choices say, so that logic which
+# the change does not touch keeps its structure and the proof of the patched
+# layout stays within reach.
 set frozen_script [read [open tools/synth.tcl]]
 set call {synthesize -stages $out_dir/stages {*}$power_options}
 if {[string first $call $frozen_script] < 0} {
