@@ -11,7 +11,7 @@ foreach corner {slow fast} {
 
 # TOUCHED PATHS
 # Every pin on a net that the patch added, rewired or loaded. Paths elsewhere
-# are release 1.3's and stay as they are.
+# are the start layout's and stay as they are.
 set touched_file [open $env(ECO_TOUCHED)]
 set touched_names [split [string trim [read $touched_file]] "\n"]
 close $touched_file
