@@ -53,7 +53,7 @@ export SDC_FILE := $(SDC_FUNC)
 .PHONY: equiv synth floorplan abstract place clock-tree route final gds views report image \
   synth-tile floorplan-tile abstract-tile place-tile clock-tree-tile route-tile final-tile gds-tile views-tile report-tile \
   synth-top floorplan-top place-top report-top clock-tree-top route-top final-top gds-top views-top image-top image-routed-top \
-  image-routed bench clean mutant-proofs mutant-lockstep gating-check
+  image-routed image-spares bench clean mutant-proofs mutant-lockstep gating-check
 .DELETE_ON_ERROR:
 
 # SYNTHESIS
@@ -200,6 +200,14 @@ update-loop: $(BUILD)/final.def $(BUILD)/15_eco.spef flow/update_loop.tcl
 	$(STAGE_ENV_15_eco) STAGE_IN=$(BUILD)/final.odb ROUTED_SPEF=$(BUILD)/15_eco.spef \
 	  $(call place_route,flow/update_loop.tcl,$(BUILD)/update_loop.log)
 	@grep -h "^UPDATE LOOP" $(BUILD)/update_loop.log
+
+# The routed layout's spare groups over its cells, each with the diamond of
+# its distance target.
+image-spares: doc/images/$(LEVEL)_spares.png
+doc/images/$(LEVEL)_spares.png: $(BUILD)/final.def scripts/spare_picture.py
+	python3 scripts/spare_picture.py $< --lef $(CELL_LEFS) $(MACRO_LEFS) --target-um $(SPARE_TARGET) \
+	  --scale $(if $(filter mimo_tile,$(LEVEL)),12,2.4) --out $(BUILD)/spares.ppm
+	magick $(BUILD)/spares.ppm -colors 16 -strip PNG8:$@
 
 # FINAL LAYOUT
 final: $(BUILD)/final.def $(BUILD)/final.timing
@@ -477,10 +485,16 @@ xcheck: $(CELL_MODELS)
 # The clock gating check on the final netlist of the level, with the tile's
 # final netlist in the top. The flow resizes the clock gates, so every size of
 # the kit's gate is bound to the check.
-GATING_ROUTED_DIR := $(CHECK_DIR)/gating
+# GATING_FAULT names a sed script of tests/cases/gating_faults that spoils a
+# copy of the level's netlist.
+GATING_FAULT ?=
+GATING_ROUTED_DIR := $(CHECK_DIR)/gating$(if $(GATING_FAULT),_fault)
+GATING_ROUTED_NETLIST := $(if $(GATING_FAULT),$(GATING_ROUTED_DIR)/netlist.v,$(CHECK_DIR)/netlist.v)
 gating-routed: check-views tile-views $(CELL_MODELS)
 	rm -rf $(GATING_ROUTED_DIR) && mkdir -p $(GATING_ROUTED_DIR)
-	$(call verilate_netlist,$(GATING_TB),$(CELL_MODELS) $(CLOCK_GATE_MODELS) rtl/mimo_pkg.sv $(TILE_VIEWS) $(CHECK_DIR)/netlist.v \
+	$(if $(GATING_FAULT),sed -f $(GATING_FAULT) $(CHECK_DIR)/netlist.v > $(GATING_ROUTED_NETLIST) \
+	  && ! cmp -s $(CHECK_DIR)/netlist.v $(GATING_ROUTED_NETLIST))
+	$(call verilate_netlist,$(GATING_TB),$(CELL_MODELS) $(CLOCK_GATE_MODELS) rtl/mimo_pkg.sv $(TILE_VIEWS) $(GATING_ROUTED_NETLIST) \
 	  $(GATING_FILES) tests/gating/gate_check_cells.sv,,$(GATING_ROUTED_DIR)/verilated)
 	$(call run_netlist,$(GATING_ROUTED_DIR)/verilated,,$(GATING_SEED),$(GATING_ROUTED_DIR)/run.log); status=$$?; \
 	grep -h '^GATING' $(GATING_ROUTED_DIR)/run.log | grep -v 'never open with traffic:'; \

@@ -60,11 +60,24 @@ package gating;
     longint quiet_total = 0;
     longint reset_total = 0;
     int never_open = 0;
+    int spares = 0;
 
     foreach (names[id]) begin
       string domain;
       string reasons = "";
       bit is_exempt;
+
+      // A spare clock gate of the layout has its inputs tied and its output
+      // open. It must see no clock edge at all, and it counts apart.
+      if (contains(names[id], ".spare_")) begin
+        spares++;
+        if (clk_edges[id] + ring_edges[id] + other_edges[id] > 0) begin
+          misses++;
+          $display("GATING MISS %s (spare): %0d clk, %0d ring_clk, %0d other edges;", names[id],
+                   clk_edges[id], ring_edges[id], other_edges[id]);
+        end
+        continue;
+      end
 
       // The snapshot words' gate is told apart by its instance name alone, so
       // another gate under that name would escape the reset check. A renamed
@@ -124,17 +137,17 @@ package gating;
       end
     end
 
-    if (names.size() != expected_gates) begin
+    if (names.size() - spares != expected_gates) begin
       misses++;
-      $display("GATING MISS %0d gates found, %0d expected", names.size(), expected_gates);
+      $display("GATING MISS %0d gates found, %0d expected", names.size() - spares, expected_gates);
     end
     if (exempt != expected_exempt) begin
       misses++;
       $display("GATING MISS %0d snapshot gates found, %0d expected", exempt, expected_exempt);
     end
 
-    $display("GATING %0d gates: %0d on clk, %0d on ring_clk, %0d without reset", names.size(),
-             core_gates, ring_gates, exempt);
+    $display("GATING %0d gates: %0d on clk, %0d on ring_clk, %0d without reset; %0d spare gates",
+             names.size() - spares, core_gates, ring_gates, exempt, spares);
     $display("GATING quiet cycles %0d, at least %0d a gate; reset cycles %0d, at least %0d a gate",
              quiet_total, quiet_least, reset_total, reset_least);
     $display("GATING %0d gates never open with traffic", never_open);
