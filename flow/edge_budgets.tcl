@@ -30,14 +30,27 @@ proc ps {value} {
 }
 
 # Early clock arrival at each tile's edge-triggered registers, averaged.
+# The spare flip-flops' clock pins are tied, take no clock and stay out of
+# the tiles' mean arrival.
 set clock_early {}
+set unclocked 0
 foreach pin [all_registers -clock_pins -edge_triggered] {
   set instance [get_full_name [$pin instance]]
   set slash [string first / $instance]
   if {$slash > 0} {
-    dict lappend clock_early [string range $instance 0 $slash-1] [ps [get_property $pin arrival_min_rise]]
+    set arrival [ps [get_property $pin arrival_min_rise]]
+    if {abs($arrival) > 1e6} {
+      if {![string match spare_* [string range $instance $slash+1 end]]} {
+        error "$instance has no clock arrival"
+      }
+      incr unclocked
+      continue
+    }
+    dict lappend clock_early [string range $instance 0 $slash-1] $arrival
   }
 }
+puts "EDGE $unclocked spare flip-flops in the tiles left out of the clock arrival"
+
 
 set out [open $env(FLAT_OUT).txt w]
 puts $out "# corner $env(FLAT_CORNER) mode $env(FLAT_MODE) hold uncertainty $uncertainty"
