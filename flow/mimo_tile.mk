@@ -57,9 +57,9 @@ HOLD_MARGIN := 5
 REPAIR_FREE_PORTS := scan_en
 
 # ECO
-# The routed layout gets hold repair where the flow's extraction reads less
-# than 3 ps, since the sign-off read release 1.2's hold up to 0.6 ps below the
-# flow's.
+# The routed layout gets hold repair where the sign-off's extraction reads less
+# than 3 ps. The sign-off read release 1.2's hold up to 0.6 ps below the flow's,
+# and release 1.5's as the flow reads it on that extraction.
 ECO_HOLD_MARGIN := 3
 
 # POWER RECOVERY

@@ -88,9 +88,9 @@ export SETUP_MARGIN := 20
 REPAIR_FREE_PORTS := scan_en
 
 # ECO
-# The routed layout gets hold repair where the flow's extraction reads less
-# than 6 ps. The sign-off read the top's worst hold, a scan input into a late
-# leaf, 3.5 ps below the flow's extraction.
+# The routed layout gets hold repair where the sign-off's extraction reads
+# less than 6 ps. The sign-off read release 1.2's worst hold, a scan input into
+# a late leaf, 3.5 ps below the router's extraction.
 ECO_HOLD_MARGIN := 6
 
 # POWER RECOVERY
