@@ -4,24 +4,30 @@ Satinwood-MIMO integration notes
 The block is handed over as a hard macro, ``satinwood_mimo``, which holds 16 copies of the hardened
 tile ``mimo_tile``. The chip places the top only, and the tile's views come along for flows that open
 the top's layout. ``make handoff LEVEL=mimo_tile`` and then ``make handoff LEVEL=satinwood_mimo`` write
-each level's views to ``build/handoff/<level>``. The top's folder holds the ECO'd layout of release 1.4,
-the tile's the layout of release 1.3. Each figure below names the run that gave it.
+each level's views to ``build/handoff/<level>``, both from the layouts of release 1.5. Each figure below
+names the run that gave it.
 
-Release 1.4
+Release 1.5
 -----------
 
-Release 1.4 is release 1.3 with ECO 1, which adds the read-only register ``SNAPSHOT_FLAGS`` at offset
-0x012 (interface specification, section "Saturation flag"). The ECO patched release 1.3's routed top
-and left the tile as it was. For the integrator:
+Release 1.5 is a full-layer revision with the function of release 1.4: ECO 1's register
+``SNAPSHOT_FLAGS`` (offset 0x012, interface specification, section "Saturation flag") is now part of
+the sources, and both levels were synthesized and laid out anew from them. For the integrator:
 
-- The ports, pin shapes, pin order, outline and power layers (M8 and M9) of the top are those of
-  release 1.3, and so are the place of every one of its cells and its clock tree. The sign-off compares
-  them with release 1.3's routed top (run ``release_1_4``). The top's LEF is unchanged, byte for byte.
-- The top's hand-off folder holds the ECO'd layout, and every view in it was written again from that
-  layout: GDS, netlist, SPEF, Liberty and constraints. The figures below are those of the ECO'd top.
-- The tile's hand-off folder is release 1.3's.
-- A read of 0x012, which returned 0 as an unmapped address, now follows the rule of ``TAP_READ``:
-  software that polls the ring must expect the answer not-ready there before the first snapshot.
+- The ports, the pin shapes, the pin order, the outlines and the power layers of both levels are those
+  of releases 1.3 and 1.4. The LEF of each level, written again from its new layout, is byte for byte
+  release 1.4's (run ``release_1_5``).
+- Every other view is new: GDS, netlist, SPEF, Liberty and constraints. The figures below are those of
+  release 1.5.
+- Both levels hold spare cells, in groups of 19 cells with one tie cell each (8 groups in the tile, 33
+  at the top; plan, section "Spare cells"). They are the block's own. Their inputs are tied low inside
+  the block and their outputs are open, so a lint of the hand-off netlist lists 627 unloaded outputs at
+  the top and 152 in each tile: these are the spares, named ``spare_g<n>_<k>``, with their ties
+  ``spare_g<n>_tie``. No spare is in a scan chain or on a clock tree. They stay in the layout and in the
+  netlist that LVS compares, and they add 1.3% of cell area in the tile and 1.4% at the top, and a
+  little leakage, which the power figures include.
+- A read of 0x012 follows the rule of ``TAP_READ``: software that polls the ring must expect the answer
+  not-ready there before the first snapshot. Release 1.3 answered it as an unmapped address.
 
 Views
 -----
@@ -89,7 +95,7 @@ early arrival for a ``-min`` delay, with the 5% derates. An input delay is there
 that arrival, and an output delay the budget less it. Each file names its register and both arrivals
 in a comment. The clocks are propagated, and the exceptions keep their reasons.
 
-.. list-table:: Mean clock arrival at the registers, in ps (run ``release_1_4``)
+.. list-table:: Mean clock arrival at the registers, in ps (run ``release_1_5``)
    :header-rows: 1
 
    * - Clock
@@ -97,21 +103,21 @@ in a comment. The clocks are propagated, and the exceptions keep their reasons.
      - TT
      - FF
    * - ``clk`` at the top
-     - 373.2
-     - 275.0
-     - 219.1
+     - 390.1
+     - 287.9
+     - 229.4
    * - ``ring_clk`` at the top
-     - 149.2
-     - 108.4
-     - 85.2
+     - 134.9
+     - 98.2
+     - 77.3
    * - ``clk`` in the tile
-     - 136.2
-     - 99.7
-     - 78.9
+     - 133.9
+     - 98.4
+     - 77.9
 
-For example the samples' ``-max`` input delay at SS is 320 + 397.9 = 717.9 ps. The means equal those
-that the sign-off measured. The ECO moved them by up to 2.5 ps from release 1.3's (370.6, 272.6 and
-216.8 ps for ``clk``), since the router rerouted six leaf nets of the ``clk`` tree around its cells.
+For example the samples' ``-max`` input delay at SS is 320 + 416.2 = 736.2 ps. The means equal those
+that the sign-off measured. Release 1.4's were 373.2, 275.0 and 219.1 ps for ``clk`` at the top, from
+another layout.
 
 The budgets in ``func`` mode, in ps, counted from the mean arrival of the clock given:
 
@@ -194,7 +200,7 @@ input at least 15 ps after the tile's mean clock arrival and capture the outputs
 ``make edge-budgets`` fails where a pin of the routed top reads less than its budget.
 
 We read the top's folder in a fresh OpenROAD session with only the tile's LEF and Liberty beside it
-(runs ``handoff_read``, ``handoff_read_tt``, ``release_1_3_views`` and ``release_1_4``). Setup and hold in both modes at SS, TT and FF equal the
+(runs ``handoff_read``, ``handoff_read_tt``, ``release_1_3_views``, ``release_1_4`` and ``release_1_5``). Setup and hold in both modes at SS, TT and FF equal the
 sign-off's figures to within 0.001 ps. OpenSTA passes no clock edge through the kit's clock gates while ``SE`` is held at 1, so in
 ``shift`` mode it leaves the registers behind them unconstrained. The read therefore takes a run-time
 copy of the kit's sequential library without the ``when`` condition of the gate's clock arc, as the
@@ -202,12 +208,12 @@ sign-off does. With the library as shipped, shift hold reads 2 to 14 ps too well
 
 The same folders were also read flat in OpenSTA, with the tile's hand-off netlist and SPEF in each of
 its 16 places. Across every tile's edge, the chain segments through ``scan_in`` and ``scan_out``
-included, the read on the tile's views lies within 1.6 ps of the flat read at SS setup, 1.1 ps at TT
-setup, 0.8 ps at TT hold and 0.6 ps at FF hold, in both modes (runs ``release_1_3_views`` and, on the ECO'd top, ``release_1_4``). The views
+included, the read on the tile's views lies within 1.6 ps of the flat read at SS setup, 1.2 ps at TT
+setup, 0.7 ps at TT hold and 0.7 ps at FF hold, in both modes (run ``release_1_5``). The views
 are written on the same SPEF that the folder holds. Written on the router's own extraction, which reads
 2 to 3% more capacitance, they lay up to 8.8 ps from flat timing (run ``edge_agreement``): a flow that
-rewrites the views should keep them on the sign-off's parasitics. Flat, the ECO'd top gives +19.8 ps of
-setup at SS and +5.6 ps of hold at FF (release 1.3: +19.8 and +5.2 ps).
+rewrites the views should keep them on the sign-off's parasitics. Flat, the top gives +12.3 ps of setup
+at SS and +4.1 ps of hold at FF, inside a tile (release 1.4: +19.8 and +5.6 ps).
 
 Pins
 ----
@@ -250,8 +256,7 @@ Clocks
 
 Both clocks enter at the north centre and have separate trees. The chip's tree balances against the
 insertion to the top's registers. The figures come from the clock report on the final layouts (run
-``release_1_4``), which reads the router's extraction. Its mean at the top's ``clk`` registers
-at SS lies 3.5 ps below the one in the constraints, which the sign-off's extraction gives.
+``release_1_5``), which reads the sign-off's extraction.
 
 .. list-table:: Clock insertion, in ps, midway between the early and the late edge
    :header-rows: 1
@@ -260,21 +265,22 @@ at SS lies 3.5 ps below the one in the constraints, which the sign-off's extract
      - SS
      - FF
    * - ``clk``, the top's 7,133 registers
-     - 361 to 385
-     - 208 to 225
+     - 381 to 407
+     - 219 to 243
    * - ``clk``, the 16 tiles' clock pins
-     - 239 to 248
-     - 141 to 147
+     - 257 to 272
+     - 153 to 165
    * - ``clk``, inside the tiles from the pin
-     - 122 to 133
+     - 121 to 132
      - 70 to 78
    * - ``ring_clk``, the top's 184 registers
-     - 139 to 146
-     - 81 to 83
+     - 131 to 140
+     - 76 to 79
 
-Between the top's registers and the tile registers that they talk to, the skew is -12.1 to +14.0 ps at
-SS and -9.2 to +13.6 ps at FF. The sign-off gives 23.0 ps of skew over the top's registers and 32.8 ps
-of clock slew at TT (run ``release_1_4``). TT was not measured by the clock report.
+Between the top's registers and the tile registers that they talk to, the skew is -15.2 to +15.7 ps at
+SS and -10.3 to +14.8 ps at FF. The sign-off gives 26.2 ps of skew over the top's registers and 37.1 ps
+of clock slew (run ``release_1_5``). TT was not measured by the clock report. The spare flip-flops and
+clock gates have their clock pins tied low and are on no tree.
 
 Power
 -----
@@ -286,8 +292,8 @@ i + j is even and VSS where it is odd. Each rail's pads are therefore 50.4 um ap
 as the pieces of the M9 straps beneath it. The M8 and M9 mesh has 1.6 um straps at a pitch of 10.08 um.
 
 The specification's static drop of 3% is shared out as 2.0% for the top, from the bumps down to the
-tiles' M6 pins, and 1.0% for each tile. At 150.5 mW on the workload at TT the top drops 1.18% and a
-tile 0.44% at its own 8.0 mW (run ``release_1_4``). Drop in the package and in the chip's grid
+tiles' M6 pins, and 1.0% for each tile. At 148.5 mW on the workload at TT the top drops 1.17% and a
+tile 0.49% at its own 8.0 mW (run ``release_1_5``). Drop in the package and in the chip's grid
 is not counted.
 
 Resets
@@ -325,9 +331,10 @@ specification, section "Configuration ring".
 Limits of this release
 ----------------------
 
-- The size is below the requirements' estimate: 220,723 placed cells in all against about 416,000.
-  The top's own logic is 34,355 cells at synthesis against the 16,000 planned, within the
-  specification's limit of 48,000 (1.5 times its 32,000).
+- The size is below the requirements' estimate: 223,863 placed cells in all against about 416,000,
+  3,220 of them spares (660 at the top and 160 in each tile). The top's own logic is 34,499 cells at
+  synthesis, buffers and ties aside, against the 16,000 planned, within the specification's limit of
+  48,000 (1.5 times its 32,000).
 - The hand-off folders were read with OpenROAD's timer on the views and with OpenSTA flat. No other
   timer has read them.
 
@@ -350,12 +357,13 @@ enable of every clock gate. In shift mode both clocks run at 100 MHz.
      - 1,501 each, 165 of them the top's
    * - 16 to 18
      - the rest of the top's ``clk`` registers, from west to east
-     - 1,497 each
+     - 1,497, 1,498 and 1,498
    * - 19
      - the top's ``ring_clk`` registers
      - 184
 
-The counts are those of the final netlist (run ``signoff_top``) at 1,336 flip-flops a tile. The flow sizes the segments at
+The counts are those of the final netlist (run ``release_1_5``) at 1,336 flip-flops a tile. The spare
+flip-flops are in no chain. The flow sizes the segments at
 every stitch, so that the longest ``clk`` chain stays within 10% of the ``clk`` chains' mean, and the
 counts move with the netlist. The stitcher's listing gives every chain's flip-flops in shift order and
 the polarity that each one holds, the tiles' flip-flops named through their tile instance.

@@ -500,8 +500,8 @@ registers. The longest chain sets the shift time of every pattern, so no ``clk``
 10% longer than the mean of the ``clk`` chains. The stitcher sizes the segments from the flip-flop counts
 that it finds, so they follow the netlist and the tile. No chain, and no segment ahead of a tile, ends on
 a synchronizer's first stage. In ``shift`` mode both clocks run at 100 MHz and ``scan_en`` is held at 1.
-The registers that ECO 1 adds are scan flip-flops too. The ECO stitches each into a ``clk`` chain next to
-a register of its own clock leaf, and the balance rule above holds for the chains after it.
+Since release 1.5 the registers of ECO 1 are part of the RTL and are stitched like every other. The spare
+flip-flops join no chain (section "Spare cells").
 
 Floorplan
 ---------
@@ -537,8 +537,8 @@ was not taken (run ``synthesis_power``).
      - 61.5% at the outline's synthesis, 63.0% since release 1.3
      - the specification's 62%, rounded to whole sites and row pairs; the check holds it to 1.5 points
    * - utilization after routing
-     - 66.8% (run ``release_1_3_weighted``)
-     - port buffers, the clock tree and repair
+     - 67.4% of the rows, 66.5% without the spares (run ``spares_1_5``)
+     - port buffers, the clock tree, repair and 1.3% of spares
 
 Widths step by 0.432 um and heights by 2.16 um, the least steps that lie on the 0.144 um grid shared by
 the top's M3 and M5 tracks, on whole 0.054 um sites and on pairs of 0.27 um rows. Tile origins at the
@@ -556,7 +556,7 @@ gradients, with the scan ports at the two ends.
 .. figure:: images/mimo_tile_routed.png
    :width: 30%
 
-   The routed tile of release 1.3, signed off in run ``release_1_3_weighted``, pins at the bottom.
+   The routed tile of release 1.5, signed off in run ``release_1_5``, pins at the bottom.
 
 Top
 ~~~
@@ -758,7 +758,7 @@ the top still routed with no router violation (run ``top_penalty_final``).
 .. figure:: images/satinwood_mimo_placed.png
    :width: 100%
 
-   The top after detailed placement in release 1.3 (run ``release_1_3_views``). The fences hold each column's registers
+   The top after detailed placement in release 1.5 (run ``release_1_5``). The fences hold each column's registers
    in a strip at the column's centre, and the correlation fills column 5 and reaches into its
    neighbours' halves of the spine. The channels and the strips beside the tiles stay empty.
 
@@ -776,7 +776,7 @@ top's registers.
 .. figure:: images/satinwood_mimo_routed.png
    :width: 100%
 
-   The routed top of release 1.3, signed off in run ``release_1_3_views``, with the fill cells and supply
+   The routed top of release 1.5, signed off in run ``release_1_5``, with the fill cells and supply
    nets hidden. The tiles' scan
    wires cross the north row of tiles on M7, and the ring's wires and the clock trunk come down the
    central channel.
@@ -962,7 +962,7 @@ Threshold voltages
 LVT is the base. Synthesis reads the LVT libraries first, and only the LVT sequential library, so every
 flip-flop and clock gate is LVT. The clock trees are built from LVT buffers. SLVT serves logic only, on
 paths that need it, and is held to at most 28% of the cells of each level. At placement the tile has
-9.4% SLVT cells and the top 19.9% of its own, by the floorplan check of run ``release_1_3_weighted``
+9.4% SLVT cells and the top 20.5% of its own, by the floorplan check of run ``release_1_5``
 (the tile had 21.5% and the top 19.4% in runs ``signoff_tile`` and ``signoff_top``).
 
 Margins and power recovery
@@ -1006,8 +1006,8 @@ The flow repairs hold to a margin above the sign-off's 8 ps of uncertainty:
      - the last repair's estimate came out up to 8 ps above the routed top's hold, on scan inputs into
        late leaves
 
-The last stage repairs the routed layout at both levels where the flow's extraction reads less than
-3 ps of hold. Hold repair uses the kit's delay cells, and it repairs only ends that miss the margin.
+The last stage repairs the routed layout on the sign-off's extraction, where it reads less than 3 ps
+of hold in the tile or 6 ps at the top. Hold repair uses the kit's delay cells, and it repairs only ends that miss the margin.
 After the tree, each scan chain is ordered again leaf buffer by leaf buffer, so that a link joins two
 registers of one leaf and needs no delay.
 

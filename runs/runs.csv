@@ -79,3 +79,11 @@ eco1_stage,satinwood_mimo,eco1_1_patch,32.7,0.0,5.0,,0,41019,,"224 cells of ECO 
 eco1_stage,satinwood_mimo,eco1_2_repair,32.7,0.0,6.3,,0,41020,,"one hold buffer on a touched clock leaf at 5.0 ps against a 5 ps margin; sign-off extraction (router's: 27.5, 6.2)"
 release_1_4,satinwood_mimo_eco1,signoff,32.7,0.0,5.6,,0,220940,,"ECO 1 on release 1.3's top: SIGNOFF PASS with --record; 225 cells added, 8 removed, 0 moved, 675 nets rerouted; power 150.47 mW; IR 1.18%; mutants 28/30 and 17/20; every own check passes on the ECO'd top"
 make_signoff_1_4,both,signoff,32.7,0.0,5.6,,0,220940,,"fresh clone of 24fcd59: make signoff exited 0 in 69 min 39 s; tile, release 1.3's top and the ECO'd top SIGNOFF PASS and every own check; release 1.3's DEFs byte for byte, the ECO'd DEF and views equal to the working build"
+synthesis_1_5,mimo_tile,synth,,,,,,10453,1447.1,"full synthesis of rtl/ with ECO 1: release 1.3's tile netlist byte for byte"
+synthesis_1_5,satinwood_mimo,synth,,,,,,34520,5095.2,"full synthesis of rtl/ with ECO 1; 7317 registers; the correlation's products in another structure than release 1.3's"
+spares_1_5,mimo_tile,final,,,,,0,160,21.11,"8 spare groups (6 grid, 2 control), 1.31% of own cell area, worst own cell 21.9 um from a complete group (target 30); five spoiled layouts each fail"
+spares_1_5,satinwood_mimo,final,,,,,0,660,87.09,"33 spare groups (29 grid, 4 control), 1.38% of own cell area, worst own cell 41.3 um from a complete group (target 50); five spoiled layouts each fail"
+layout_1_5,mimo_tile,15_eco,16.9,0.0,4.1,0,0,11387,1632.9,"sign-off's extraction in the flow (router's: 8.8, 4.3); nothing to repair; 57 hold cells"
+layout_1_5,satinwood_mimo,15_eco,12.3,0.0,6.3,8,0,41687,47166.5,"sign-off's extraction in the flow (router's: 4.2, 7.5); nothing to repair; area with the tiles; update loop +32.0 ps in, +48.5 ps out"
+release_1_5,mimo_tile,signoff,17.6,0.0,4.1,,0,11387,1632.9,"SIGNOFF PASS with --record and --release; power 7.980 mW; IR 0.49%; mutants 29/30 and 11/11"
+release_1_5,satinwood_mimo,signoff,12.7,0.0,6.3,,0,41671,6407.8,"SIGNOFF PASS with --record and --release; power 148.53 mW; IR 1.17%; mutants 28/30 and 17/20; flat +12.3, +4.1; edge budgets at least 13.9 ps above"

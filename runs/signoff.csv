@@ -1,32 +1,32 @@
 name,figure,value
-mimo_tile,cell_area_um2,1618.88
+mimo_tile,cell_area_um2,1632.92
 mimo_tile,core_area_um2,2449.91
 mimo_tile,die_area_um2,2547.42
 mimo_tile,excepted_endpoints,0
 mimo_tile,exceptions,2
-mimo_tile,hold_slack_ns,0.005794
+mimo_tile,hold_slack_ns,0.004114
 mimo_tile,period_ns,0.909
-mimo_tile,power_mw,8.01192
-mimo_tile,setup_slack_ns,0.019788
+mimo_tile,power_mw,7.97989
+mimo_tile,setup_slack_ns,0.017625
 mimo_tile,synth_cells,10453
 mimo_tile,timed_endpoints,5656
-mimo_tile,wire_length_um,48215.6
+mimo_tile,wire_length_um,47440.6
 satinwood_mimo,bench_latency_cycles,8
 satinwood_mimo,bench_loop_cycles,17
 satinwood_mimo,bench_symbols_per_cycle,16
-satinwood_mimo,cell_area_um2,6437.76
+satinwood_mimo,cell_area_um2,6407.79
 satinwood_mimo,core_area_um2,85975.3
 satinwood_mimo,die_area_um2,86607.5
 satinwood_mimo,excepted_endpoints,468
 satinwood_mimo,exceptions,14
-satinwood_mimo,hold_slack_ns,0.005174
+satinwood_mimo,hold_slack_ns,0.006342
 satinwood_mimo,max_delays_ns,10.909
 satinwood_mimo,period_ns,0.909
-satinwood_mimo,power_mw,150.455
-satinwood_mimo,setup_slack_ns,0.033019
-satinwood_mimo,synth_cells,34355
-satinwood_mimo,timed_endpoints,38028
-satinwood_mimo,wire_length_um,719325
+satinwood_mimo,power_mw,148.527
+satinwood_mimo,setup_slack_ns,0.012688
+satinwood_mimo,synth_cells,34504
+satinwood_mimo,timed_endpoints,38036
+satinwood_mimo,wire_length_um,713066
 satinwood_mimo_eco1,bench_latency_cycles,8
 satinwood_mimo_eco1,bench_loop_cycles,17
 satinwood_mimo_eco1,bench_symbols_per_cycle,16
