@@ -2,11 +2,10 @@
 """Draws the cells that an ECO added among the frozen cells of a layout, as a PPM picture."""
 import argparse
 import fnmatch
-import re
 import sys
-from pathlib import Path
 
-COMPONENT = re.compile(r"^\s*- (\S+) (\S+) \+ (?:PLACED|FIXED|FIRM|LOCKED|COVER) \( (-?\d+) (-?\d+) \) (\S+)")
+from layout_text import macro_sizes, placed_components
+
 COLOURS = {
     "added": (214, 39, 40),
     "register": (31, 119, 180),
@@ -14,19 +13,6 @@ COLOURS = {
     "block": (90, 90, 90),
     "empty": (255, 255, 255),
 }
-
-
-def macro_sizes(lef_files):
-    sizes = {}
-    for path in lef_files:
-        name = None
-        for line in Path(path).read_text().splitlines():
-            words = line.split()
-            if len(words) >= 2 and words[0] == "MACRO":
-                name = words[1]
-            elif name and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
-                sizes[name] = (float(words[1]), float(words[3].rstrip(";")))
-    return sizes
 
 
 def main():
@@ -40,23 +26,9 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    sizes = macro_sizes(args.lef)
-    units = None
-    cells = []
-    with open(args.def_file) as text:
-        inside = False
-        for line in text:
-            if line.startswith("UNITS DISTANCE MICRONS"):
-                units = float(line.split()[3])
-            elif line.startswith("COMPONENTS"):
-                inside = True
-            elif line.startswith("END COMPONENTS"):
-                break
-            elif inside:
-                match = COMPONENT.match(line)
-                if match:
-                    name, master, x, y, _ = match.groups()
-                    cells.append((name.replace("\\", ""), master, float(x), float(y)))
+    sizes, _ = macro_sizes(args.lef)
+    units, _, components = placed_components(args.def_file)
+    cells = [(name.replace("\\", ""), master, x, y) for name, master, x, y, _ in components]
     if units is None or not cells:
         sys.exit(f"FAIL {args.def_file}: no units or no placed components")
 

@@ -4,30 +4,14 @@ import argparse
 import re
 import sys
 
-COMPONENT = re.compile(r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)")
+from layout_text import macro_sizes, placed_components
+
 BACKGROUND = (255, 255, 255)
 CELL = (170, 170, 170)
 BLOCK = (225, 225, 225)
 BLOCK_EDGE = (120, 120, 120)
 SPARE = (215, 25, 30)
 REACH = (240, 150, 150)
-
-
-def macro_sizes(paths):
-    sizes = {}
-    classes = {}
-    for path in paths:
-        name = None
-        with open(path) as text:
-            for line in text:
-                words = line.split()
-                if len(words) >= 2 and words[0] == "MACRO":
-                    name = words[1]
-                elif name and len(words) >= 2 and words[0] == "CLASS":
-                    classes[name] = words[1].rstrip(";")
-                elif name and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
-                    sizes[name] = (float(words[1]), float(words[3].rstrip(";")))
-    return sizes, classes
 
 
 def main():
@@ -40,26 +24,7 @@ def main():
     args = parser.parse_args()
 
     sizes, classes = macro_sizes(args.lef)
-    units = None
-    die = None
-    cells = []
-    with open(args.def_file) as text:
-        inside = False
-        for line in text:
-            if line.startswith("UNITS DISTANCE MICRONS"):
-                units = float(line.split()[3])
-            elif line.startswith("DIEAREA"):
-                numbers = [float(word) for word in re.findall(r"-?\d+", line)]
-                die = (numbers[2], numbers[3])
-            elif line.startswith("COMPONENTS"):
-                inside = True
-            elif line.startswith("END COMPONENTS"):
-                break
-            elif inside:
-                match = COMPONENT.match(line)
-                if match:
-                    name, master, x, y, orient = match.groups()
-                    cells.append((name, master, float(x), float(y), orient))
+    units, die, cells = placed_components(args.def_file)
     if units is None or die is None or not cells:
         sys.exit(f"{args.def_file}: no units, die area or placed cells")
 
