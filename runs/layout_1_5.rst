@@ -139,9 +139,9 @@ Update loop
     UPDATE LOOP flag input: setup 341.4 ps at u_tap_accumulators.saturated$_DFFE_PP_/D (1 pins)
 
 The loop keeps +32.0 ps into the accumulators and +48.5 ps through their outputs, against release 1.4's
-+58.9 ps through the outputs. The flag's compare, an AND4 and an OR5 for each accumulator word, sits
-beside the accumulators, and its input keeps +341 ps, so the compare stays where release 1.4 put it,
-on the accumulators' outputs.
++58.9 ps through the outputs. The flag's compare gates sit beside the accumulators that they read
+(an AND4 and an OR5 load the output of ``accumulators[193]``, for one), and the flag's input keeps
++341 ps, so the compare stays where release 1.4 put it, on the accumulators' outputs.
 
 In the first layout of release 1.5 the worst path through the outputs started at
 ``accumulators[193]``, whose output carried 18.3 fF and took 121 ps to switch: besides the update's
