@@ -87,3 +87,4 @@ layout_1_5,mimo_tile,15_eco,16.9,0.0,4.1,0,0,11387,1632.9,"sign-off's extraction
 layout_1_5,satinwood_mimo,15_eco,12.3,0.0,6.3,8,0,41687,47166.5,"sign-off's extraction in the flow (router's: 4.2, 7.5); nothing to repair; area with the tiles; update loop +32.0 ps in, +48.5 ps out"
 release_1_5,mimo_tile,signoff,17.6,0.0,4.1,,0,11387,1632.9,"SIGNOFF PASS with --record and --release; power 7.980 mW; IR 0.49%; mutants 29/30 and 11/11"
 release_1_5,satinwood_mimo,signoff,12.7,0.0,6.3,,0,41671,6407.8,"SIGNOFF PASS with --record and --release; power 148.53 mW; IR 1.17%; mutants 28/30 and 17/20; flat +12.3, +4.1; edge budgets at least 13.9 ps above"
+make_signoff_1_5,both,signoff,12.7,0.0,6.3,,0,223863,,"fresh clone of 60e48ca: make signoff exited 0 in 43 min 56 s; both levels SIGNOFF PASS and every own check; synthesized netlists, DEFs, LEFs and views equal to the working build's byte for byte"
