@@ -167,7 +167,8 @@ index ``t >= N`` is ``h_xy[t - N]``.
      - ``CTRL``
      - RW
      - 0x0
-     - bit 0 ``ADAPT`` (adaptation on), bit 1 ``PENALTY`` (correlation penalty on)
+     - bit 0 ``ADAPT`` (adaptation on), bit 1 ``PENALTY`` (correlation penalty on), bit 2
+       ``HOLD_ON_SATURATION`` (hold the accumulators at the first saturation; added by ECO 2, release 1.6)
    * - 0x001
      - ``MODULUS``
      - RW
@@ -208,7 +209,8 @@ index ``t >= N`` is ``h_xy[t - N]``.
      - ``SNAPSHOT_FLAGS``
      - RO
      - 
-     - bit 0 ``SATURATED``, the saturation flag copied by the last snapshot (added by ECO 1, release 1.4)
+     - bit 0 ``SATURATED``, the saturation flag copied by the last snapshot (added by ECO 1, release 1.4);
+       bit 1 ``HELD``, the hold state copied by the last snapshot (added by ECO 2, release 1.6)
    * - 0x100 + ``t``
      - ``TAP_WRITE[t]``
      - WO
@@ -256,7 +258,11 @@ The transfer register does not change while the request is high, so the core nev
 sets. With no transfer in flight, the core takes a set within 2 ring cycles of the write, and in every
 case within 8. A set that was written before another is never used after it. After either reset ends,
 the ring sends its complete set once, so the core's configuration never depends on how many transfers
-took place before the reset.
+took place before the reset. When the core is out of reset, that transfer starts in the first ring cycle
+after a ring reset ends and carries the reset values, so a write in that cycle goes with the next set.
+
+The core takes a set at one clock edge. The set is in force from the first core cycle after that edge,
+and every rule below that names a set in force means that cycle.
 
 Actions
 ~~~~~~~
@@ -330,12 +336,85 @@ The written value counts, not the update's unlimited sum:
 
 A read of ``SNAPSHOT_FLAGS`` is answered exactly as a read of ``TAP_READ``: with the copy when
 ``SNAPSHOT_READY`` is set and ``STATUS.CORE_RESET`` is clear, otherwise not-ready with data 0. Bits 31:1
-read 0. A write to it is answered with command 2 and has no effect. The copy has no reset and changes only
+read 0 (bits 31:2 from ECO 2 on, which adds bit 1). A write to it is answered with command 2 and has no effect. The copy has no reset and changes only
 with an accepted snapshot, like the snapshot words. A core reset clears the flag and leaves the copy in
 place. The ring sees the core reset up to 3 ring cycles after it takes effect, and until then a read is
 still answered with the last completed copy. From then on reads are answered not-ready until a new
 snapshot completes, and the first snapshot after a core reset covers the updates and actions from the end
 of the reset on.
+
+Hold on saturation
+~~~~~~~~~~~~~~~~~~
+
+Added by ECO 2 in release 1.6. Before it, ``CTRL`` bit 2 read 0 and a write ignored it, and
+``SNAPSHOT_FLAGS`` bit 1 read 0.
+
+Software reads the taps over the ring, far more slowly than the accumulators adapt. An accumulator that
+runs into its limit would ride it until software notices. With ``HOLD_ON_SATURATION`` set, the core holds
+every accumulator at the first saturation instead.
+
+``CTRL`` bit 2 ``HOLD_ON_SATURATION`` is read-write and resets to 0. Like the other configuration
+registers it lives in the ring domain, is read back from the ring register, and reaches the core with the
+rest of the configuration set (section "Configuration registers"). The core acts on its own copy, which a
+core reset returns to 0. Below, "the copy is set in cycle ``c``" means that the set in force in ``c``
+has the bit set. Software that predates ECO 2 must write bit 2 as 0. Software can tell whether a block
+has ECO 2 by writing ``CTRL`` with bit 2 set and reading it back, which also sends the bit to the core.
+
+The core keeps a hold state ``HELD`` beside the saturation flag. A hit is a hit as the section "Saturation
+flag" defines it. ``HELD`` stands in each core cycle as follows:
+
+- ``HELD`` is clear in every cycle in which the copy is clear. A set with the bit clear therefore clears
+  ``HELD`` in the first cycle in which it is in force.
+- With the copy set in both cycles ``c`` and ``c + 1``, ``HELD`` is set in cycle ``c + 1`` when it was
+  set in cycle ``c`` or cycle ``c`` had a hit, unless cycle ``c`` had a core reset or an applied
+  ``RESTART``. Otherwise it is clear.
+- A core reset and an applied ``RESTART`` clear ``HELD`` for the next cycle, ahead of a hit in their
+  own cycle.
+- A ``TAP_WRITE`` does not clear ``HELD``. Its written value counts as ECO 1 counts it, so a
+  ``TAP_WRITE`` of +32767 or -32767 with the copy set is a hit and sets ``HELD``.
+- A snapshot neither sets nor clears ``HELD``.
+
+The hold acts on the update at the accumulators, stage 14. In a cycle in which ``HELD`` is set, the
+update of that cycle is dropped as the accumulators drop it when ``ADAPT`` is clear: no accumulator takes
+its gradient or penalty, the stage-14 valid stays low, and since nothing is written the next cycle does
+not count for the saturation flag. The hold does not touch the core's copy of ``ADAPT`` or the tiles, so
+everything else goes on:
+
+- the tiles keep computing gradients, which the accumulators drop;
+- an action is applied as usual, and counts for the saturation flag;
+- a snapshot is taken as usual;
+- the taps in use follow the accumulators, which stand still, so the filter's outputs keep flowing with
+  the held taps.
+
+The first update after a release is the update of the first cycle in which ``HELD`` is clear.
+
+A hit in cycle ``c`` reports values that the update of cycle ``c - 1`` wrote. With the copy set in
+cycles ``c`` and ``c + 1``, ``HELD`` sets in cycle ``c + 1``, so the update of cycle ``c`` is still
+applied, and at most one update lands after the update that reached the limit. That update may take the
+accumulator off its limit again; the taps are then held where it left them. The update of cycle ``c + 1``
+and every later one is dropped while ``HELD`` stays set. A limit that was reached before the copy was set
+is held from the first hit with the copy set, which ECO 1's rules give after the next update or action.
+``HELD`` acts through a register, so that the update loop's paths carry no more logic than before.
+
+A snapshot in cycle ``s`` copies ``HELD`` as it stands in ``s`` into ``SNAPSHOT_FLAGS`` bit 1, beside
+``SATURATED`` in bit 0, and leaves ``HELD`` as it is. The copy has no reset and changes only with an
+accepted snapshot, as bit 0 does, and a read of ``SNAPSHOT_FLAGS`` is answered as ECO 1 answers it: with
+both copies when ``SNAPSHOT_READY`` is set and ``STATUS.CORE_RESET`` is clear, otherwise not-ready with
+data 0. Since ``SATURATED`` counts the hit of its own cycle and ``HELD`` sets in the cycle after the hit,
+with the hold armed a snapshot in the cycle of the first hit reads ``SATURATED`` 1 with ``HELD`` 0, and
+the next snapshot reads ``HELD`` 1. While ``HELD`` is set, few cycles count for the saturation flag, so
+``SATURATED`` 0 does not mean that no accumulator stands at a limit. Software reads the taps instead.
+
+Software that uses the hold sets ``HOLD_ON_SATURATION``, takes snapshots and reads ``SNAPSHOT_FLAGS``.
+When ``HELD`` reads 1, it reads the held taps and releases the hold in one of two ways:
+
+- ``RESTART`` alone. The accumulators start again from the reset spike.
+- Adaptation from the held values. Software writes every accumulator that stands at a limit with
+  ``TAP_WRITE`` to a value off its limit, writes ``CTRL`` with the bit clear, polls ``STATUS`` until
+  ``CONFIG_PENDING`` reads 0, and writes ``CTRL`` with the bit set again. Without the poll the clear can
+  be lost: if both writes reach the ring while one transfer is in flight, the core takes only the set
+  with the bit set, and ``HELD`` stays set. Re-armed while an accumulator still stands at a limit, the
+  hold sets again after the next update.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -383,8 +462,46 @@ Requests that meet
        starts its session again after it.
    * - ``SNAPSHOT_FLAGS`` read in the first ring cycle after a ring reset or a core reset ends (ECO 1)
      - Answered not-ready with data 0, because either reset clears ``SNAPSHOT_READY``.
+   * - A hit in the last core cycle before a set with ``HOLD_ON_SATURATION`` clear is in force (ECO 2)
+     - The set wins. ``HELD`` is clear from the first cycle in which the set is in force, and no update is
+       dropped for that hit. The hit still sets the saturation flag.
+   * - A hit in the last core cycle before a set with ``HOLD_ON_SATURATION`` set is in force, while the
+       copy was clear (ECO 2)
+     - That hit does not set ``HELD``, since the copy was clear in its cycle. A later hit does, so a limit
+       that stays reached is held after at most two more updates.
+   * - ``CTRL`` written with ``HOLD_ON_SATURATION`` clear and then set before the core takes a set with
+       the bit clear (ECO 2)
+     - The core may never have the bit clear in force, and ``HELD`` stays set. Software polls
+       ``CONFIG_PENDING`` between the two writes.
+   * - ``RESTART`` applied in the core cycle of a hit (ECO 2)
+     - The restart wins: every accumulator takes the reset spike and ``HELD`` is clear in the next cycle.
+       The hit still sets the saturation flag.
+   * - ``TAP_WRITE`` applied in the core cycle of a hit (ECO 2)
+     - The write is applied, and the hit sets ``HELD`` if the copy is set.
+   * - ``TAP_WRITE`` or ``RESTART`` while ``HELD`` is set (ECO 2)
+     - Applied as usual. A ``TAP_WRITE`` leaves ``HELD`` set, a ``RESTART`` clears it for the next cycle.
+   * - ``SNAPSHOT`` in the core cycle of the hit that sets ``HELD`` (ECO 2)
+     - The snapshot copies ``HELD`` clear and ``SATURATED`` set. The next snapshot copies ``HELD`` set.
+   * - ``SNAPSHOT`` in the first core cycle in which ``HELD`` is set (ECO 2)
+     - The snapshot copies ``HELD`` set. Its values include the update of the hit's cycle, if that cycle
+       had one.
+   * - Core reset in mid-traffic (ECO 2)
+     - ``HELD`` and the core's copy of ``HOLD_ON_SATURATION`` clear. The ring keeps ``CTRL`` and sends its
+       set again once the reset ends, so the hold is armed again from the first cycle in which that set
+       is in force. ``SNAPSHOT_FLAGS`` keeps both copies but is read not-ready until a new snapshot
+       completes.
+   * - ``CTRL`` written in the first ring cycle in which ``STATUS.CORE_RESET`` reads 0 (ECO 2)
+     - The ring starts the set that it sends after the reset in that same cycle, from the register before
+       the write, so the written value goes with the next set.
+   * - Ring reset in mid-traffic (ECO 2)
+     - ``CTRL`` returns to 0. The core keeps its copy and ``HELD``, and goes on holding, until the ring's
+       first set after the reset is in force. With the core out of reset, that set carries the reset
+       values, so it clears ``HELD``.
+   * - ``CTRL`` read or written in the first ring cycle after a ring reset ends (ECO 2)
+     - A read returns 0 in bit 2. With the core out of reset, a write goes with the set after the one
+       that carries the reset values.
    * - ``ADAPT`` cleared by a configuration transfer
-     - Updates stop in the core cycle in which the core takes the set. Gradients already in flight are
+     - Updates stop in the first core cycle in which the set is in force. Gradients already in flight are
        discarded.
 
 Resets
@@ -419,7 +536,8 @@ What a core reset does:
   its own synchronizer, sets the pending flag and sends its set again once the reset ends.
 - An outstanding action or snapshot is cancelled. Reads of ``TAP_READ`` and ``SNAPSHOT_FLAGS`` are
   answered not-ready until a new snapshot completes. ``STATUS.CORE_RESET`` reads 1.
-- The saturation flag clears (ECO 1).
+- The saturation flag clears (ECO 1). ``HELD`` clears, and so does the core's copy of
+  ``HOLD_ON_SATURATION`` (ECO 2).
 - The ring's registers keep their values, and the ring keeps passing words.
 
 What a ring reset does:
@@ -429,7 +547,8 @@ What a ring reset does:
   configuration until the ring's first transfer after the reset, which carries the reset values.
 - An outstanding action or snapshot is cancelled, and ``SNAPSHOT_READY`` clears.
 - The datapath keeps running with its taps and its configuration, and the saturation flag keeps counting
-  (ECO 1).
+  (ECO 1). ``HELD`` keeps its state until the ring's first set after the reset is in force, which
+  clears it (ECO 2).
 
 An access in the first cycle after a reset ends is executed normally. A vector presented in the first
 cycle in which the core is out of reset is processed. A ring word in the first ring cycle out of reset is
