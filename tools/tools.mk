@@ -61,8 +61,8 @@ quoted_list = [$(subst $(space),$(comma)$(space),$(foreach word,$(1),'$(word)'))
 reference = gatesyn ref --top $(1) $(addprefix --lib ,$(4)) $(addprefix --blackbox ,$(5)) $(addprefix --remove-port ,$(6)) \
   -o $(3) --findings $(3).findings $(2) > $(3).log 2>&1
 
-# $(call equivalence,FOLDER,TOP,LIBERTY,CLOCKS): proves FOLDER/in/net.v against FOLDER/in/ref.v with
-# scan_en at 0, guided by the stages in FOLDER/in/stages. The checker refuses paths through links and
+# $(call equivalence,FOLDER,TOP,LIBERTY,CLOCKS[,UNGUIDED]): proves FOLDER/in/net.v against FOLDER/in/ref.v
+# with scan_en at 0, guided by the stages in FOLDER/in/stages unless a fifth argument is given. The checker refuses paths through links and
 # inputs beside its job, so it runs in the real folder with its inputs one below. Only exit 0 passes.
 equivalence = (cd $$(realpath $(1)) && { \
   echo "input_paths:"; \
@@ -76,7 +76,7 @@ equivalence = (cd $$(realpath $(1)) && { \
   echo "coarse_cells: true"; \
   echo "clock: $(call quoted_list,$(4))"; \
   $(if $(word 2,$(4)),echo "control_rule: off";) \
-  echo "hints: ['in/stages']"; \
+  $(if $(5),,echo "hints: ['in/stages']";) \
   echo "constants: {scan_en: 0}"; \
   echo "budget_wall_s: 1800"; \
   echo "threads: $(SYNTH_THREADS)"; \
