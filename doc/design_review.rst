@@ -10,7 +10,8 @@ from "Cross-correlation penalty" to "Update") against the requirements alone, af
 comes from a check of case ``average_rounding`` against the penalty's formulas alone, by a calculation
 written from the plan's Numerics section and the interface's formats without the model. R34 to R41 come
 from the review of ECO 1 of release 1.4, the saturation flag, against the requirements, the plan and the
-ECO's specification alone, before the ECO's RTL patch was written.
+ECO's specification alone, before the ECO's RTL patch was written. R42 to R53 come from the same review
+of ECO 2 of release 1.6, the hold on saturation.
 
 .. list-table::
    :header-rows: 1
@@ -316,3 +317,103 @@ ECO's specification alone, before the ECO's RTL patch was written.
        SS on the sign-off's extraction, so the compare taps the outputs directly. The ECO stage reports
        the slack on the touched paths before and after.
      - Run ``eco1_stage``, and the sign-off of the ECO'd layout (run ``release_1_4``).
+   * - R42
+     - ``CTRL`` written with ``HOLD_ON_SATURATION`` clear, then set, while a transfer is in flight: the
+       core takes only the set with the bit set, ``HELD`` never clears, and both writes were answered.
+     - serious
+     - The release by ``CTRL`` polls ``CONFIG_PENDING`` between the two writes. A row of "Requests that
+       meet" states the loss without the poll.
+     - Bench run ``ring_regs_flags``, test ``hold_register``: the two writes within one transfer lose the
+       clear, and with the poll the clear releases. An RTL whose set with the bit clear does not release
+       fails it.
+   * - R43
+     - ``HELD`` set since cycle 100 and a set with the bit clear taken in cycle 200: one reading applies
+       the update of cycle 200, the other drops it, and a snapshot in 200 copies ``HELD`` as 0 or 1.
+     - moderate
+     - One term for every rule: a set is in force from the first core cycle after the edge that takes
+       it. The ``ADAPT`` row and the ECO 2 rules are stated in it.
+     - Bench run ``sweep_config``, test ``hold_sweep``: a set with the bit clear and one with it set, each
+       swept against a hit, with every outcome held to the specification's replay of its cycle, and the
+       alignment with the hit in the last cycle before the set must turn up.
+   * - R44
+     - A ``CTRL`` write in the first ring cycle after a ring reset could go with the first set after the
+       reset, so a hold from before the reset would survive it.
+     - moderate
+     - Stated: with the core out of reset, the first transfer after a ring reset starts in that cycle
+       and carries the reset values, and such a write goes with the next set.
+     - Bench run ``ring_reset_flags``, test ``hold_ring_reset``: a ring reset while held releases the
+       hold with the set of reset values, and a ``CTRL`` write in the first ring cycle out of reset goes
+       with the set after it. An RTL whose ring reset keeps ``CTRL`` bit 2 fails it.
+   * - R45
+     - Gating the core's copy of ``ADAPT`` stops the tiles' gradients, and gating only the accumulators'
+       write lets held cycles still count for ``SATURATED``.
+     - moderate
+     - The hold acts on the stage-14 update alone, before the valid that ECO 1 counts, and leaves the
+       copy of ``ADAPT`` and the tiles as they are. The first update after a release is that of the
+       first cycle with ``HELD`` clear.
+     - Bench runs ``cases`` and ``datapath_flags``, tests ``hold_cases``, ``hold_crossing`` and
+       ``hold_release``: a burst of updates while held reads ``SATURATED`` 0, and after a ``RESTART`` the
+       update of the next cycle is the first to land. An RTL that gates the write but not the valid fails
+       four runs.
+   * - R46
+     - The hit might exist in the frozen top only merged into the flag's next state, and its timing
+       through spares was not given.
+     - moderate
+     - The hit is built from two nets of ECO 1's logic, the stage-14 valid and the complement of "an
+       accumulator stands at a limit". The flag's input had +341.4 ps of setup.
+     - Run ``eco2_stage`` (``HELD``'s input +195.3 ps at SS, the flag's input +330.8 ps) and the
+       sign-off's ``rtl`` and ``equiv`` checks of ECO 2's configuration (run ``release_1_6``).
+   * - R47
+     - No document listed the five new flip-flops with their clocks, clears, chains and crossings, and
+       the plan still said that spare flip-flops join no chain.
+     - moderate
+     - The plan's section "ECO 2 on the spares" lists them, and its clocking, crossing, scan and update
+       text names them.
+     - The sign-off's ``crossings`` and ``frozen`` checks of ECO 2's configuration, and the scan shift
+       and floorplan check on the ECO'd layout (run ``release_1_6``).
+   * - R48
+     - The rows are stated at internal core cycles, reached through handshakes that cross clock
+       domains, which a port-level bench cannot place.
+     - moderate
+     - None in the design. The bench sweeps each request over every ring cycle of a window, and its
+       reference accepts for each alignment only the outcomes that the specification allows.
+     - Bench runs ``sweep_config``, ``ring_actions_flags`` and ``datapath_flags``, tests ``hold_sweep``.
+       Of 22 faults planted in the ECO's logic, 20 fail at least one run; the two that survive are listed
+       with the reason they can't be seen at the ports (run ``bench_hold``).
+   * - R49
+     - A hold armed in the cycle of a hit lets two updates land after the limit, against "at most one".
+     - minor
+     - The bound holds with the copy set in both cycles. A row states the case of arming beside a hit.
+     - Bench run ``datapath_flags``, test ``hold_before_arming``: a limit reached and left before the hold
+       was armed leaves ``HELD`` clear, and one still held is held after the next update. An RTL that takes
+       the earlier hit fails it.
+   * - R50
+     - The release procedure wrote taps and then restarted, which discards them, and did not say that
+       re-arming beside a limit holds again at once.
+     - minor
+     - Two procedures, ``RESTART`` alone or ``TAP_WRITE`` off the limit, clear, poll and set, each with
+       its effect.
+     - Bench runs ``datapath_flags`` (test ``hold_release``, the release by ``RESTART`` under traffic) and
+       ``ring_regs_flags`` (test ``hold_register``, the release by ``CTRL`` with the poll).
+   * - R51
+     - A ``TAP_WRITE`` of 0x100 while held makes the next snapshot read ``SATURATED`` 1 beside a tap at
+       +32767, against the text, and with no action it reads 0 beside that tap.
+     - minor
+     - The text follows ECO 1's rule, and says that ``SATURATED`` 0 while held does not mean that no
+       accumulator stands at a limit.
+     - Every bench run checks both flag bits at every read of ``SNAPSHOT_FLAGS``, and bits 31:2 at 0.
+       Test ``hold_crossing`` of run ``datapath_flags`` reads ``SATURATED`` 0 after a burst while held.
+   * - R52
+     - No row gave an access in the first cycle after a core reset.
+     - minor
+     - A row gives a ``CTRL`` write in the first ring cycle in which ``STATUS.CORE_RESET`` reads 0.
+     - Partly: bench run ``core_reset_flags``, test ``hold_core_reset``, writes ``CTRL`` beside reads of
+       ``STATUS`` across the end of a core reset and checks the value in force after it, not the set
+       between the reset and the write.
+   * - R53
+     - Old software that writes ``CTRL`` with high bits set arms the hold, and software cannot tell the
+       release.
+     - minor
+     - Stated: such software writes bit 2 as 0, and a write and read back of bit 2 tells the release.
+     - Bench run ``ring_regs_flags``, test ``hold_register``: ``CTRL`` read back with bit 2 set and clear
+       beside the other bits.

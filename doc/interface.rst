@@ -358,7 +358,8 @@ registers it lives in the ring domain, is read back from the ring register, and 
 rest of the configuration set (section "Configuration registers"). The core acts on its own copy, which a
 core reset returns to 0. Below, "the copy is set in cycle ``c``" means that the set in force in ``c``
 has the bit set. Software that predates ECO 2 must write bit 2 as 0. Software can tell whether a block
-has ECO 2 by writing ``CTRL`` with bit 2 set and reading it back, which also sends the bit to the core.
+has ECO 2 by writing ``CTRL`` with bit 2 set and reading it back. The write also arms the hold, so
+software then writes the bit clear again unless it means to hold.
 
 The core keeps a hold state ``HELD`` beside the saturation flag. A hit is a hit as the section "Saturation
 flag" defines it. ``HELD`` stands in each core cycle as follows:

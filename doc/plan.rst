@@ -224,7 +224,10 @@ The update of each accumulator, for ``mu = MU_CO`` on ``h_xx`` and ``mu = MU_CR`
 It happens in each cycle in which the gradient valid reaches the accumulators and ``ADAPT`` is set in
 the core's configuration. The gradient valid is the sample valid AND ``ADAPT``, formed where the error is
 computed and carried on an ungated valid chain. The accumulators AND it with ``ADAPT`` again, so updates
-stop in the cycle in which the core takes ``ADAPT`` = 0, and gradients in flight are discarded.
+stop in the first cycle in which a set with ``ADAPT`` = 0 is in force, and gradients in flight are
+discarded. From release 1.6 the accumulators also take ``ADAPT`` out of that AND while ``HELD`` is set
+(ECO 2, the interface specification's section "Hold on saturation"). The tiles' gradient valid and the
+core's copy of ``ADAPT`` are left as they are.
 
 An action replaces that cycle's update. The accumulators reset to a spike, because all-zero taps are a
 fixed point of CMA. For odd ``N``, ``a_xx[(N-1)/2].i = 0x7F00``. For even ``N``, ``a_xx[N/2-1].i`` and
@@ -486,8 +489,9 @@ Clocks
 
 The uncertainty is 27 ps for setup and 8 ps for hold in every mode. The clocks are asynchronous, and
 every crossing goes through ``sync_2ff`` or is qualified by one. The data that crosses (transfer register,
-action register, snapshot words, and from ECO 1 the copy of the saturation flag) is held stable by its
-four-phase handshake from before the request is seen until after the acknowledge is seen.
+action register, snapshot words, from ECO 1 the copy of the saturation flag, and from ECO 2 the transfer
+register's bit of ``HOLD_ON_SATURATION`` and the copy of ``HELD``) is held stable by its four-phase
+handshake from before the request is seen until after the acknowledge is seen.
 
 Scan
 ----
@@ -501,7 +505,8 @@ registers. The longest chain sets the shift time of every pattern, so no ``clk``
 that it finds, so they follow the netlist and the tile. No chain, and no segment ahead of a tile, ends on
 a synchronizer's first stage. In ``shift`` mode both clocks run at 100 MHz and ``scan_en`` is held at 1.
 Since release 1.5 the registers of ECO 1 are part of the RTL and are stitched like every other. The spare
-flip-flops join no chain (section "Spare cells").
+flip-flops join no chain until a metal fix uses them (section "Spare cells"). Each of ECO 2's flip-flops
+then joins the chain of the register whose clock it takes, right after that register.
 
 Floorplan
 ---------
@@ -931,7 +936,10 @@ of the electrical repair, once global placement has placed the logic:
      - 50 um
      - 11 x 5 points, 38.340 x 41.040 um
      - 33: 29 on the grid, 4 by the control
-     - 87.1 um\ :sup:`2`, 1.36% of the cell area
+     - 87.1 um\ :sup:`2`, 1.38% of the cell area
+
+The shares are those of the routed layouts (runs ``spares_1_5`` and ``release_1_5``), whose own cell area
+the tree and the repairs raise after the insertion.
 
 The grid's pitches and the groups' places follow the outline, the rows and the netlist, and no
 coordinate is written in the settings.
@@ -955,6 +963,57 @@ target, or where the spares' share of the cell area lies outside 1% to 2%. The d
 that to its farthest spare. ``make check-spares-faults`` runs it on five spoiled copies of the layout
 (a moved spare, a removed one, an output on a logic net, an input off its tie, a cell placed far away),
 each of which must fail for its own reason.
+
+ECO 2 on the spares
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 builds ECO 2, the hold on saturation, from the top's spares in metal and vias only. It takes
+five flip-flops and fourteen gates. Each flip-flop joins a register of the frozen top: it takes that
+register's clock net, gated or free, and its scan enable, and it follows that register in its chain.
+No spare flip-flop has a reset, so every clear is logic at its data input, as the registers beside it
+have theirs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Clock
+     - Loads
+     - Cleared by
+     - Joins
+   * - ``CTRL`` bit 2
+     - ``ring_clk``, behind the ``CTRL`` gate
+     - a write of ``CTRL``
+     - the ring reset
+     - ``ctrl[1]``, chain 19
+   * - transfer bit
+     - ``ring_clk``, behind the transfer gate
+     - the start of a transfer
+     - the ring reset
+     - ``config_xfer[1]``, chain 19
+   * - core copy of the bit
+     - ``clk``, behind the configuration gate
+     - the core's take of a set
+     - the core reset
+     - ``config_copy[1]``, a ``clk`` chain
+   * - ``HELD``
+     - ``clk``, free
+     - every cycle
+     - the core reset, an applied ``RESTART``, the copy clear
+     - ``saturated``, a ``clk`` chain
+   * - copy of ``HELD``
+     - ``clk``, behind the snapshot gate
+     - an accepted snapshot
+     - none
+     - ``snapshot_saturated``, a ``clk`` chain
+
+The transfer bit loads with the rest of the transfer register, so the core never takes bit 2 from one
+set and the other bits from another. The hit that sets ``HELD`` is built from two nets of ECO 1's logic
+in the frozen top: the stage-14 valid and the complement of "an accumulator stands at a limit". The
+flag's input had +341 ps of setup in release 1.5, so a spare gate or two on that path cost nothing that
+matters. ``HELD`` gates ``ADAPT`` at the two pins where it enters the stage-14 valid and the
+accumulators' clock gate, one register away from the update loop's adders. The ECO notes give the gates
+and the stage.
 
 Threshold voltages
 ------------------
