@@ -305,7 +305,7 @@ def chain_number(port):
     return int(match.group(1)) if match else 0
 
 
-def check_chains(design, expected, pass_through, listing, failures):
+def check_chains(design, expected, pass_through, listing, failures, spares=frozenset()):
     pin_net = index_nets(design, {"scan_out", "sym", "grd_vld", "sym_vld"})
     chains = trace_chains(design, pass_through)
     registers = {name for name, item in design["components"].items() if item["master"].startswith("SDFH")}
@@ -357,7 +357,11 @@ def check_chains(design, expected, pass_through, listing, failures):
         print(f"chain {port} registers {len(flops)} blocks {len(blocks)} length {len(listed)} "
               f"clock {','.join(sorted(map(str, roots)))}")
         on_chain.update(flops)
-    missing = registers - on_chain
+    # Spare flip-flops stay off the chains until an ECO uses them.
+    idle = {name for name in registers - on_chain if name in spares}
+    if spares:
+        print(f"spare flip-flops: {len(idle)} off the chains, {len(spares & on_chain)} on them")
+    missing = registers - on_chain - idle
     if missing:
         failures.append(f"scan: {len(missing)} scan flip-flops are on no chain, e.g. {sorted(missing)[0]}")
 
@@ -572,6 +576,7 @@ def main():
     parser.add_argument("--listing", required=True, help="the stitcher's chain listing")
     parser.add_argument("--tile-lef", default="build/mimo_tile/mimo_tile.lef")
     parser.add_argument("--port-table", default="doc/interface.rst", help="the top's port table, with its edges")
+    parser.add_argument("--spares", help="the spare listing, for a layout after a metal-only ECO")
     arguments = parser.parse_args()
 
     failures = []
@@ -606,7 +611,13 @@ def main():
         if tile_size is None:
             raise CheckError(f"{arguments.tile_lef}: no size for mimo_tile")
         check_tiles(design, "mimo_tile", tile_size, failures)
-        check_chains(design, 20, {"mimo_tile": ("scan_in", "scan_out", "clk")}, listing, failures)
+        spares = set()
+        if arguments.spares:
+            spares = {line.split()[2] for line in open(arguments.spares)
+                      if line.startswith("cell ") and len(line.split()) > 3 and line.split()[3].startswith("SDFH")}
+            if not spares:
+                raise CheckError(f"{arguments.spares} lists no spare flip-flop")
+        check_chains(design, 20, {"mimo_tile": ("scan_in", "scan_out", "clk")}, listing, failures, spares)
 
     shapes = read_pin_shapes(arguments.placed_def)
     if arguments.level == "mimo_tile":

@@ -150,6 +150,28 @@ def read_listing(path, problems):
     return groups, members
 
 
+def read_connections(path, members, problems):
+    """The pins that a metal-only ECO moved: instance, pin and the net it must be on."""
+    used = {}
+    try:
+        handle = open(path, errors="replace")
+    except OSError as error:
+        raise CheckError(f"cannot read the ECO's connections {path}: {error.strerror}")
+    with handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 3:
+                problems.add("listing", f"{os.path.basename(path)}:{number}: unparsed line '{line.strip()[:100]}'")
+                continue
+            instance = words[0].replace("\\", "")
+            used[(instance, words[1])] = words[2].replace("\\", "")
+    if not used:
+        problems.add("listing", f"{path} lists no connection")
+    return used
+
+
 def read_mix(text):
     mix = {}
     for item in text.split():
@@ -197,7 +219,7 @@ def placement(words, start, where):
     return status, location, orient
 
 
-def read_layout(path, macros, listed_nets):
+def read_layout(path, macros, listed_nets, watched=frozenset()):
     layout = {"design": None, "units": None, "die": None, "rows": [], "members": {}, "own": [], "blocks": [],
               "tap_area": 0.0, "unknown_masters": {}, "unplaced_own": [], "nets": {}, "pin_nets": {},
               "double_pins": [], "declared": {}, "counted": {"COMPONENTS": 0, "NETS": 0}, "component_names": set()}
@@ -252,12 +274,13 @@ def read_layout(path, macros, listed_nets):
 
     def finish_net():
         layout["counted"]["NETS"] += 1
-        if net_name in listed_nets or any(instance.startswith("spare_") for instance, _ in connections):
+        plain = [(instance.replace("\\", ""), pin) for instance, pin in connections]
+        if net_name in listed_nets or any(instance.startswith("spare_") or instance in watched for instance, _ in plain):
             if net_name in nets:
                 raise CheckError(f"{path}: net {net_name} is given twice")
             nets[net_name] = connections
-            for item in connections:
-                if item[0].startswith("spare_"):
+            for item in plain:
+                if item[0].startswith("spare_") or item[0] in watched:
                     if item in pin_nets:
                         layout["double_pins"].append((item, pin_nets[item], net_name))
                     pin_nets[item] = net_name
@@ -503,7 +526,7 @@ def check_groups(groups, members, layout, macros, mix, problems):
     return complete
 
 
-def check_connections(groups, members, layout, macros, problems):
+def check_connections(groups, members, layout, macros, problems, used):
     nets = layout["nets"]
     pin_nets = layout["pin_nets"]
     found = layout["members"]
@@ -552,6 +575,8 @@ def check_connections(groups, members, layout, macros, problems):
             for pin in signal_pins(macro, "INPUT"):
                 totals["inputs"] += 1
                 net = pin_nets.get((name, pin))
+                if (name, pin) in used:
+                    continue
                 if net is None:
                     problems.add("input", f"{name} pin {pin} (group {group_name}) is on no net, "
                                           f"it must be on its group's tie net")
@@ -560,6 +585,8 @@ def check_connections(groups, members, layout, macros, problems):
             for pin in signal_pins(macro, "OUTPUT"):
                 totals["outputs"] += 1
                 net = pin_nets.get((name, pin))
+                if (name, pin) in used:
+                    continue
                 if net is None or len(nets[net]) == 1:
                     totals["outputs_open"] += 1
                     continue
@@ -601,6 +628,15 @@ def check_connections(groups, members, layout, macros, problems):
                     if pin in tied:
                         tied[pin] += 1
 
+    # Pins that the ECO moved, spares and frozen cells alike
+    for (name, pin), wanted in sorted(used.items()):
+        net = pin_nets.get((name, pin))
+        if net != wanted:
+            problems.add("eco", f"{name} pin {pin} is on {'net ' + net if net else 'no net'}, "
+                                f"the ECO's connections give net {wanted}")
+    totals["used_pins"] = len(used)
+    totals["used_cells"] = len({name for name, _ in used if name in members})
+
     # Pins unknown to the LEF
     for (name, pin), net in sorted(pin_nets.items()):
         macro = master_of(name)
@@ -616,7 +652,7 @@ def centre(macros, master, x, y, orient):
     return x + width / 2.0, y + height / 2.0
 
 
-def check_distance(groups, complete, layout, macros, target_um, problems):
+def check_distance(groups, complete, layout, macros, target_um, problems, report_only=False):
     units = layout["units"]
     found = layout["members"]
     reach = []
@@ -644,6 +680,7 @@ def check_distance(groups, complete, layout, macros, target_um, problems):
     worst = (-1.0, None, None)
     total = 0.0
     beyond = 0
+    beyond_box = None
     sizes = {}
     for name, master, x, y, orient in cells:
         size = sizes.get(master)
@@ -664,13 +701,18 @@ def check_distance(groups, complete, layout, macros, target_um, problems):
         total += best
         if best > target_um:
             beyond += 1
+            if beyond_box is None:
+                beyond_box = [cx, cy, cx, cy]
+            beyond_box = [min(beyond_box[0], cx), min(beyond_box[1], cy),
+                          max(beyond_box[2], cx), max(beyond_box[3], cy)]
         if best > worst[0]:
             worst = (best, name, best_group)
-    if worst[0] > target_um:
+    if worst[0] > target_um and not report_only:
         problems.add("distance", f"own cell {worst[1]} is {worst[0]:.1f} um from its nearest complete group "
                                  f"{worst[2]}, above the target of {target_um:g} um "
                                  f"({beyond} of {len(cells)} own cells beyond it)")
-    return {"worst": worst, "mean": total / len(cells), "cells": len(cells), "beyond": beyond}
+    return {"worst": worst, "mean": total / len(cells), "cells": len(cells), "beyond": beyond,
+            "beyond_box": beyond_box}
 
 
 def areas(members, layout, macros):
@@ -703,13 +745,18 @@ def run(arguments):
             raise CheckError(f"--mix names {master}, which no LEF describes")
     groups, members = read_listing(arguments.listing, problems)
     listed_nets = {member["net"] for member in members.values() if member["net"]}
-    layout = read_layout(arguments.layout, macros, listed_nets)
+    used = read_connections(arguments.eco_connections, members, problems) if arguments.eco_connections else {}
+    layout = read_layout(arguments.layout, macros, listed_nets, {name for name, _ in used})
     check_layout_file(layout, arguments.level, problems)
 
     check_members(members, layout, macros, arguments.vt, problems)
     complete = check_groups(groups, members, layout, macros, mix, problems)
-    totals, tied = check_connections(groups, members, layout, macros, problems)
-    reach = check_distance(groups, complete, layout, macros, arguments.target_um, problems)
+    totals, tied = check_connections(groups, members, layout, macros, problems, used)
+    # After a metal-only ECO a group serves further changes only if the ECO
+    # left all of it, and the distance to such groups is reported, not judged.
+    touched = {members[name]["group"] for name, _ in used if name in members}
+    whole = [name for name in complete if name not in touched]
+    reach = check_distance(groups, whole, layout, macros, arguments.target_um, problems, report_only=bool(used))
 
     spare_area, tie_area, own_area = 0.0, 0.0, 0.0
     if not layout["unknown_masters"]:
@@ -736,6 +783,10 @@ def run(arguments):
     table.append(f"spare check of {arguments.level}: {arguments.layout}, {arguments.listing}")
     table.append(f"{'groups':<22}{len(groups)} ({', '.join(f'{kind} {count}' for kind, count in kinds.items())}), "
                  f"{len(complete)} complete")
+    if used:
+        table.append(f"{'ECO':<22}{totals['used_pins']} pins moved, {totals['used_cells']} spares used in "
+                     f"{len(touched)} groups ({', '.join(sorted(touched, key=lambda g: int(g[1:]) if g[1:].isdigit() else 0))}), "
+                     f"{len(whole)} groups left whole")
     table.append(f"{'spare cells':<22}{cell_count} cells and {tie_count} ties listed, "
                  f"{len(layout['members'])} spare_ instances in the layout")
     table.append(f"{'spare area':<22}{spare_area + tie_area:.2f} um2 (cells {spare_area:.2f}, ties {tie_area:.2f})")
@@ -746,6 +797,11 @@ def run(arguments):
         distance, cell, group_name = reach["worst"]
         table.append(f"{'worst distance':<22}{distance:.2f} um from {cell} to group {group_name} "
                      f"(target {arguments.target_um:g} um, {reach['beyond']} cells beyond)")
+        if used and reach["beyond_box"]:
+            box = reach["beyond_box"]
+            table.append(f"{'short of the target':<22}{reach['beyond']} own cells, within x {box[0]:.1f} to "
+                         f"{box[2]:.1f} um and y {box[1]:.1f} to {box[3]:.1f} um, lie farther than "
+                         f"{arguments.target_um:g} um from every whole group")
         table.append(f"{'mean distance':<22}{reach['mean']:.2f} um to the nearest complete group, "
                      f"over {reach['cells']} own cells")
     else:
@@ -760,7 +816,9 @@ def run(arguments):
     table.append(f"{'spare inputs':<22}{totals['inputs_tied']} of {totals['inputs']} tied within their group "
                  f"(SI {tied['SI']}, SE {tied['SE']}, CLK {tied['CLK']})")
     table.append(f"{'spare outputs':<22}{totals['outputs_open']} of {totals['outputs']} open")
-    if totals["inputs"] and totals["inputs_tied"] == totals["inputs"] and totals["outputs_open"] == totals["outputs"]:
+    if used:
+        table.append(f"{'':<22}besides the pins that the ECO moved, as its connections list them")
+    elif totals["inputs"] and totals["inputs_tied"] == totals["inputs"] and totals["outputs_open"] == totals["outputs"]:
         table.append(f"{'':<22}so no spare is in a scan chain or on a clock tree (SI, SE and CLK are tied)")
     else:
         table.append(f"{'':<22}so some spares may join a scan chain or a clock tree, see the failures")
@@ -778,6 +836,7 @@ def main():
     parser.add_argument("--area-min-pct", type=float, required=True)
     parser.add_argument("--area-max-pct", type=float, required=True)
     parser.add_argument("--vt", required=True)
+    parser.add_argument("--eco-connections", help="the pins that a metal-only ECO moved, with their nets")
     parser.add_argument("--out")
     arguments = parser.parse_args()
 
