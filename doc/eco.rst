@@ -4,7 +4,7 @@ Satinwood-MIMO ECO notes
 A change after tape-out goes into the routed top as an ECO. Release 1.4 added ECO 1, the saturation flag,
 to release 1.3's routed top with new cells. Release 1.5 folds ECO 1 into the sources and carries spare
 cell groups at both levels (plan, section "Spare cells"), so that the next change can be made in metal
-only.
+only. Release 1.6 adds ECO 2, the hold on saturation, to release 1.5's routed top that way.
 
 Functional ECO stage
 --------------------
@@ -35,10 +35,76 @@ the equivalence checker on the ECO'd netlist against the changed RTL, guided by 
 stages. ``build/<ECO>/2_repair.func.timing`` reads the touched paths in both modes at SS and FF, and
 ``build/<ECO>/start.func.timing`` the same paths on the start.
 
-The stage adds cells. A metal-only change must instead take its gates and flip-flops from the spare
-groups that ``build/<level>/spares.txt`` lists, leave every cell in its place, and keep the base layers
-frozen in the sign-off's comparison with the start (``[frozen]`` with ``keep = ["base_layers"]``).
-``make check-spares`` then still holds for every group that the change did not use.
+The stage adds cells. A metal-only change instead takes its gates and flip-flops from the spare groups,
+as the next section describes.
+
+Metal-only ECO stage
+--------------------
+
+A metal-only change leaves every cell of the start where it is and changes wires and vias alone. Its
+logic is written by hand in the cell types of the spare groups, in a file of the change
+(``eco/eco2_spares.txt`` for ECO 2):
+
+- ``cell NAME TYPE PIN=NET ..`` is a gate;
+- ``register NAME TYPE JOINED RTL PIN=NET ..`` is a flip-flop for the register ``RTL`` of the patched RTL
+  that joins the frozen register ``JOINED``: it takes that register's clock net, gated or free, and its
+  scan enable, and goes right after it in its scan chain;
+- ``move CELL PIN NET was=NET`` moves a frozen cell's input pin to a new net, after checking that the pin
+  carries the named net or a buffered copy of it;
+- ``check NET same|not REGISTER`` checks that a frozen net carries a register's inverted output, or its
+  complement, through buffers and inverters.
+
+The checks guard the polarity of the frozen nets that the change takes. The routed layout keeps the
+synthesized netlist's net names, but its repairs may turn an inverter pair around: in release 1.5's top
+the net that the synthesized netlist gives as the core reset carries its complement.
+
+Nets named ``eco2_*`` are new, and so is a net named after a register of the patched RTL, which carries
+that register's value. Other nets are those of the frozen top, given by name, as the net on a frozen pin
+(``pin:``) or as the net behind an input port's buffer (``port:``). Spare inputs that a line
+leaves out stay on their group's tie, which reads 0. No spare group holds a tie to 1, so every input of
+an AND4 is connected, and a two- or three-input AND repeats an input.
+
+Three steps build the change, each a target of ``flow/eco2.mk``:
+
+1. ``make LEVEL=satinwood_mimo eco2-spares`` (``flow/spare_assign.tcl``) places each cell on the nearest
+   free spare of its type, by Manhattan distance from the mean place of what it connects to: the frozen
+   pins, the register that it joins, the moved pins that its output feeds, and the cells placed before
+   it. A spare is free while every input is on its group's tie net and its output drives nothing. The
+   script finds every object by query and names no instance or coordinate. It writes the assignment
+   (cell, type, spare, group, distance), the connections (every pin that moves, with its net) and the
+   chain listing with each new flip-flop after the register that it joins. Each flip-flop takes the scan
+   input of the register that follows the joined one, hold buffers included, and feeds that register's
+   scan input. All that follows in that chain turns polarity, since every flip-flop inverts.
+2. The metal-only stage (``flow/metal_eco.tcl``) reads the start's routed database, checks each
+   connection (the pin exists, is not a supply pin, and a spare's pin is still tied), moves the pins,
+   checks that no touched net has two drivers, removes the wires of every touched net and routes them
+   again, incrementally in global route and then in detailed route. Left to itself the detailed router
+   rips up and rewires neighbours: on ECO 2 it rewired 159 nets that the change does not touch, against
+   the limit of 150 rerouted nets. During the detailed route the stage therefore holds every untouched
+   net as a special net made of its own shapes, which the router takes as fixed, and gives each its
+   wires back afterwards. Nets with a non-default rule, the clock tree's, stay ordinary, because the
+   router keeps their wider spacing only from ordinary nets. The router then checks the whole layout
+   again. The stage fails on any violation, on any untouched net whose wiring changed, and on any cell
+   added, removed, resized, moved or changed in status. Fillers and taps stay, so every base layer keeps
+   its shapes.
+3. ``make eco2-final`` streams the GDS from the new DEF and writes the views.
+
+The checks of the change:
+
+- ``scripts/def_wire_diff.py`` compares the start's and the ECO's DEFs: components, every section but
+  the nets, the special nets by layer (M8, M9, V7 and V8 held), and the wiring of every signal net, split
+  into the nets that the connections touch and all others. It fails on a changed cell or special wire
+  and above a count of rerouted nets.
+- ``scripts/gds_layers.py`` compares the two GDS files layer by layer and cell by cell, and fails where a
+  base layer or a held layer differs.
+- ``make check-spares`` with ``SPARE_CONNECTIONS`` reads the ECO's connections: each moved pin must be on
+  its listed net, and every other spare pin as the start left it. It reports, and does not judge, how
+  far the groups that the ECO left whole are from the own cells.
+- ``scripts/eco_config_check.py`` checks that the sign-off configuration's ``[frozen]`` exceptions and
+  crossings name the spares that hold the ECO's flip-flops.
+- ``flow/metal_eco_report.tcl`` reads, in each mode at the slow and the fast corner on the sign-off's
+  extraction, the ECO's flip-flops, the moved pins, the frozen nets that gained loads and the paths
+  through the spares, on the ECO'd layout and on the start.
 
 Proof of a changed layout
 -------------------------

@@ -98,11 +98,14 @@ $(ECO_DIR)/2_repair.odb: $(ECO_DIR)/1_patch.odb $(ECO_DIR)/1_patch.spef flow/fun
 	  STAGE_OUT=$(basename $@) $(call place_route,flow/functional_eco_repair.tcl,$(basename $@).log)
 
 # FINAL LAYOUT
-$(ECO_DIR)/final.def: $(ECO_DIR)/2_repair.odb
-	cp $(ECO_DIR)/2_repair.odb $(ECO_DIR)/final.odb
-	cp $(ECO_DIR)/2_repair.v $(ECO_DIR)/final.v
-	cp $(ECO_DIR)/1_patch.chain $(ECO_DIR)/final.chain
-	cp $(ECO_DIR)/2_repair.def $@
+# The repair after the patch, or the last stage of a change that names its own.
+ECO_FINAL ?= $(ECO_DIR)/2_repair
+ECO_FINAL_CHAIN ?= $(ECO_DIR)/1_patch.chain
+$(ECO_DIR)/final.def: $(ECO_FINAL).odb
+	cp $(ECO_FINAL).odb $(ECO_DIR)/final.odb
+	cp $(ECO_FINAL).v $(ECO_DIR)/final.v
+	cp $(ECO_FINAL_CHAIN) $(ECO_DIR)/final.chain
+	cp $(ECO_FINAL).def $@
 
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def scripts/gds_merge.py $(MACRO_GDS)
 	klayout -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(CELL_LEFS) $(MACRO_LEFS)" -rd gds_files="$(CELL_GDS)" \
