@@ -631,7 +631,7 @@ def check_connections(groups, members, layout, macros, problems, used):
     # Pins that the ECO moved, spares and frozen cells alike
     for (name, pin), wanted in sorted(used.items()):
         net = pin_nets.get((name, pin))
-        if net != wanted:
+        if (net or "").replace("\\", "") != wanted:
             problems.add("eco", f"{name} pin {pin} is on {'net ' + net if net else 'no net'}, "
                                 f"the ECO's connections give net {wanted}")
     totals["used_pins"] = len(used)
