@@ -48,7 +48,9 @@ logic is written by hand in the cell types of the spare groups, in a file of the
 - ``cell NAME TYPE PIN=NET ..`` is a gate;
 - ``register NAME TYPE JOINED RTL PIN=NET ..`` is a flip-flop for the register ``RTL`` of the patched RTL
   that joins the frozen register ``JOINED``: it takes that register's clock net, gated or free, and its
-  scan enable, and goes right after it in its scan chain;
+  scan enable, and goes right after it in its scan chain; with ``scan=NET`` it feeds the chain through
+  one of the file's inverters, onto ``NET``, so that a chain that gains an odd number of flip-flops
+  keeps its polarity at the port;
 - ``move CELL PIN NET was=NET`` moves a frozen cell's input pin to a new net, after checking that the pin
   carries the named net or a buffered copy of it;
 - ``check NET same|not REGISTER`` checks that a frozen net carries a register's inverted output, or its

@@ -4,7 +4,8 @@
 # register NAME TYPE JOINED RTL PIN=NET ..
 #                                a flip-flop on a spare for the register RTL of the patched RTL: it takes
 #                                the clock of the frozen register JOINED, that register's scan enable,
-#                                and the place after it in its scan chain
+#                                and the place after it in its scan chain; with scan=NET it feeds the
+#                                chain through the file's inverter onto NET
 # move CELL PIN NET [was=NET]    a frozen cell's input pin to another net, from NET or a buffered copy of it
 # check NET same|not REGISTER     the frozen net carries the register's inverted output QN (same) or its
 #                                complement (not), through buffers and inverters
@@ -41,7 +42,9 @@ move u_ring_node.ring_o_data[1]$_DFF_P_ D eco2_data_1_d
 # CORE COPY OF BIT 2
 # net22371 is the leaf of the core reset's tree that the other bits of the copy take.
 check net22371 not u_reset_ctrl.core_reset$_DFF_P_
-register copy_2 SDFHx1_ASAP7_75t_L u_core_config.config_copy[1]$_DFF_P_ u_core_config.config_copy[39] D=eco2_copy_2_d QN=eco2_copy_2_n
+# Its chain gains no other flip-flop, so the register after it takes the inverted output, and the chain
+# keeps the polarity at its port.
+register copy_2 SDFHx1_ASAP7_75t_L u_core_config.config_copy[1]$_DFF_P_ u_core_config.config_copy[39] D=eco2_copy_2_d QN=eco2_copy_2_n scan=u_core_config.config_copy[39]
 cell copy_2_d NOR2x1_ASAP7_75t_L A=eco2_transfer_2_n B=net22371 Y=eco2_copy_2_d
 
 # HELD

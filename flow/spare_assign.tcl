@@ -160,12 +160,21 @@ while {[gets $file line] >= 0} {
   set fields [split [regsub -all {\s+} $line " "] " "]
   switch [lindex $fields 0] {
     cell {
-      lappend cells [dict create name [lindex $fields 1] type [lindex $fields 2] joined "" rtl "" \
+      lappend cells [dict create name [lindex $fields 1] type [lindex $fields 2] joined "" rtl "" scan "" \
         pins [lrange $fields 3 end]]
     }
     register {
+      set pins {}
+      set scan ""
+      foreach pair [lrange $fields 5 end] {
+        if {[string match scan=* $pair]} {
+          set scan [string range $pair 5 end]
+        } else {
+          lappend pins $pair
+        }
+      }
       lappend cells [dict create name [lindex $fields 1] type [lindex $fields 2] joined [lindex $fields 3] \
-        rtl [lindex $fields 4] pins [lrange $fields 5 end]]
+        rtl [lindex $fields 4] pins $pins scan $scan]
       dict set new_nets [lindex $fields 4] 1
     }
     move {
@@ -374,14 +383,30 @@ foreach cell $cells {
     set follower [follower $joined]
     set scan_in [$follower getNet]
     set data_out ""
+    set scan_out ""
     foreach pair [dict get $cell pins] {
       if {[string match QN=* $pair]} {
         set data_out [string range $pair 3 end]
       }
     }
+    # A register may feed the chain through an inverter of the file's, so that
+    # the chain keeps its polarity after it.
+    if {[dict get $cell scan] ne ""} {
+      set scan_out [dict get $cell scan]
+      set inverter ""
+      foreach other $cells {
+        if {[string match INV* [dict get $other type]] && "A=$data_out" in [dict get $other pins] \
+            && "Y=$scan_out" in [dict get $other pins]} {
+          set inverter $other
+        }
+      }
+      if {$inverter eq ""} {
+        error "[dict get $cell name]: no inverter of the file takes $data_out to $scan_out"
+      }
+    }
     connect $inst SI [$scan_in getName]
-    connect [$follower getInst] SI [db_name $data_out]
-    lappend chain_inserts [list $joined [$inst getName]]
+    connect [$follower getInst] SI [db_name [expr {$scan_out eq "" ? $data_out : $scan_out}]]
+    lappend chain_inserts [list $joined [$inst getName] [expr {$scan_out ne ""}]]
   }
   lassign [dict get $target_of $name] x y
   set rtl [dict get $cell rtl]
@@ -408,9 +433,10 @@ close $assignment
 # SCAN CHAINS
 # The start's chain listing with each new flip-flop after the register that
 # it joins. Every flip-flop inverts, so the polarity of all that follows in
-# that chain turns over.
+# that chain turns over, unless the new flip-flop feeds the chain through an
+# inverter.
 foreach insert $chain_inserts {
-  lassign $insert joined spare
+  lassign $insert joined spare restored
   set index [lsearch -exact -index 2 $entries [db_name $joined]]
   if {$index < 0} {
     error "$joined is in no chain of $env(CHAIN_LISTING_IN)"
@@ -419,7 +445,7 @@ foreach insert $chain_inserts {
   set polarity [lindex [lindex $entries $index] 3]
   set flipped [dict get {true inverted inverted true} $polarity]
   set entries [linsert $entries [expr {$index + 1}] [list $chain 0 $spare $flipped]]
-  for {set later [expr {$index + 2}]} {$later < [llength $entries] && [lindex $entries $later 0] == $chain} {incr later} {
+  for {set later [expr {$index + 2}]} {!$restored && $later < [llength $entries] && [lindex $entries $later 0] == $chain} {incr later} {
     lset entries $later 3 [dict get {true inverted inverted true} [lindex $entries $later 3]]
   }
 }
