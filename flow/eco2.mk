@@ -156,3 +156,15 @@ $(CORRELATION_DIR)/equiv.log: $(ECO_DIR)/correlation_block.v $(CORRELATION_DIR)/
 $(ECO_DIR)/synth_named.v: $(ECO_DIR)/synth_combined.v $(CORRELATION_DIR)/equiv.log $(ECO_DIR)/assignment.txt \
   scripts/eco_synth_names.py
 	python3 scripts/eco_synth_names.py $(ECO_DIR)/synth_combined.v $(ECO_DIR)/assignment.txt --out $@
+
+# PICTURES
+# The ECO'd top as routed, and the spares that the ECO uses among the frozen
+# cells, its flip-flops marked.
+ECO2_USED = $(shell awk '!/^\#/ && $$8 == "-" {print $$3}' $(ECO_DIR)/assignment.txt)
+ECO2_FLOPS = $(shell awk '!/^\#/ && $$8 != "-" {print $$3}' $(ECO_DIR)/assignment.txt)
+.PHONY: eco2-pictures
+eco2-pictures: doc/images/satinwood_mimo_eco2_routed.png doc/images/satinwood_mimo_eco2_spares.png
+doc/images/satinwood_mimo_eco2_spares.png: $(ECO_DIR)/final.def $(ECO_DIR)/assignment.txt scripts/eco_picture.py
+	python3 scripts/eco_picture.py $< --lef $(CELL_LEFS) $(MACRO_LEFS) --added $(ECO2_USED) \
+	  --registers $(ECO2_FLOPS) --margin 10 --scale 16 --out $(ECO_DIR)/cells.ppm
+	magick $(ECO_DIR)/cells.ppm -resize "800x800>" -colors 16 -strip PNG8:$@

@@ -19,7 +19,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--added", required=True, help="pattern of the ECO's cell names")
+    parser.add_argument("--added", nargs="+", required=True, help="patterns of the ECO's cell names")
     parser.add_argument("--registers", nargs="*", default=[], help="the ECO's new registers")
     parser.add_argument("--scale", type=float, default=20.0, help="pixels per um")
     parser.add_argument("--margin", type=float, default=4.0, help="um around the ECO's cells")
@@ -35,7 +35,7 @@ def main():
     def kind(name, master):
         if name in args.registers:
             return "register"
-        if fnmatch.fnmatchcase(name, args.added):
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.added):
             return "added"
         if master.startswith(("FILLER", "TAPCELL", "DECAP")):
             return None
@@ -44,9 +44,9 @@ def main():
         return "block" if sizes[master][0] > 20 else "frozen"
 
     marked = [(x / units, y / units) for name, master, x, y in cells
-              if name in args.registers or fnmatch.fnmatchcase(name, args.added)]
+              if name in args.registers or any(fnmatch.fnmatchcase(name, pattern) for pattern in args.added)]
     if not marked:
-        sys.exit(f"FAIL no cell matches {args.added}")
+        sys.exit(f"FAIL no cell matches {' '.join(args.added)}")
     # The picture frames the largest group of the ECO's cells, where groups lie
     # more than two margins apart in y.
     marked.sort(key=lambda point: point[1])
