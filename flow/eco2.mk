@@ -123,7 +123,7 @@ eco2-layers: $(ECO_DIR)/final.gds
 # synthesized correlation, taken out of its flat netlist as a block, stands in
 # for it once it is proved against the correlation's RTL.
 ECO_BOXED_SYNTH := $(ECO_DIR)/boxed_synth/synth.v
-$(ECO_BOXED_SYNTH): $(ECO_SRC)/rtl/applied $(ECO_START_SYNTH)
+$(ECO_BOXED_SYNTH): $(ECO_SRC)/rtl/applied $(ECO_DIR)/start_synth/synth.v
 	mkdir -p $(dir $@)
 	$(subst BLACKBOXES=mimo_tile,BLACKBOXES="mimo_tile correlation",$(ECO_SYNTH_ENV)) RTL_FILES="$(ECO_RTL)" \
 	  SYNTH_LIKE=$(ECO_DIR)/start_synth/choices.txt $(call eco_synthesize,$(dir $@))
