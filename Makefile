@@ -796,7 +796,8 @@ signoff-eco2:
 	python3 scripts/check_floorplan.py satinwood_mimo $(ECO_DIR)/final.def --floorplan-def build/satinwood_mimo/4_scan_swap.def \
 	  --listing $(ECO_DIR)/final.chain --spares $(ECO_START)/spares.txt
 	$(MAKE) $(ECO_CHECKS) scan-shift gating-routed flat-timing clock-report edge-budgets
-	$(MAKE) $(ECO_CHECKS) gating-check RTL_FILES="$(ECO_RTL)" GATING_NETLIST=build/signoff/satinwood_mimo_eco2/mutants
+	$(MAKE) $(ECO_CHECKS) gating-check RTL_FILES="$(ECO_RTL)" GATING_NETLIST=build/signoff/satinwood_mimo_eco2/mutants \
+	  GATING_RUNS=tests/gating/satinwood_mimo_eco2_runs.txt
 	$(MAKE) $(ECO_CHECKS) check-spares check-spares-faults SPARE_LISTING=$(ECO_START)/spares.txt \
 	  SPARE_CONNECTIONS=$(ECO_DIR)/connections.txt
 	$(MAKE) xcheck XCHECK_RTL_DIR=$(ECO_SRC)/rtl XCHECK_DIR=build/checks/xcheck_eco2
