@@ -88,3 +88,7 @@ layout_1_5,satinwood_mimo,15_eco,12.3,0.0,6.3,8,0,41687,47166.5,"sign-off's extr
 release_1_5,mimo_tile,signoff,17.6,0.0,4.1,,0,11387,1632.9,"SIGNOFF PASS with --record and --release; power 7.980 mW; IR 0.49%; mutants 29/30 and 11/11"
 release_1_5,satinwood_mimo,signoff,12.7,0.0,6.3,,0,41671,6407.8,"SIGNOFF PASS with --record and --release; power 148.53 mW; IR 1.17%; mutants 28/30 and 17/20; flat +12.3, +4.1; edge budgets at least 13.9 ps above"
 make_signoff_1_5,both,signoff,12.7,0.0,6.3,,0,223863,,"fresh clone of 60e48ca: make signoff exited 0 in 43 min 56 s; both levels SIGNOFF PASS and every own check; synthesized netlists, DEFs, LEFs and views equal to the working build's byte for byte"
+frozen_rebuild_1_6,both,final,,,,,,223863,,"fresh clone at v1.5: make in 581 s; netlists, DEFs, databases, listings, LEFs and Liberty byte for byte release 1.5's; GDS equal but for header dates"
+eco2_stage,satinwood_mimo,1_metal,12.3,0.0,6.3,,0,41671,6407.8,"ECO 2 on 19 spares in 4 groups; 83 pins moved; 54 nets rerouted, 0 other; no cell or base layer changed; HELD's input +189.5 ps; update loop +31.8 ps in, +48.5 ps out"
+eco2_equivalence,satinwood_mimo,equiv,,,,,,35139,,"full synthesis: 112 product bits undecided (with operators pinned too); correlation apart: 7322 of 7322 registers proved; block equivalent to its RTL in 14 s"
+release_1_6,satinwood_mimo_eco2,signoff,12.7,0.0,6.3,,0,41671,6407.8,"SIGNOFF PASS with --record and --release; power 148.53 mW; IR 1.17%; mutants 28/30 and 20/20; flat +12.3, +4.1; views within 1.6 ps of flat; nets rerouted 54"

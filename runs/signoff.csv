@@ -43,3 +43,19 @@ satinwood_mimo_eco1,setup_slack_ns,0.032678
 satinwood_mimo_eco1,synth_cells,34571
 satinwood_mimo_eco1,timed_endpoints,38036
 satinwood_mimo_eco1,wire_length_um,722275
+satinwood_mimo_eco2,bench_latency_cycles,8
+satinwood_mimo_eco2,bench_loop_cycles,17
+satinwood_mimo_eco2,bench_symbols_per_cycle,16
+satinwood_mimo_eco2,cell_area_um2,6407.79
+satinwood_mimo_eco2,core_area_um2,85975.3
+satinwood_mimo_eco2,die_area_um2,86607.5
+satinwood_mimo_eco2,excepted_endpoints,472
+satinwood_mimo_eco2,exceptions,14
+satinwood_mimo_eco2,hold_slack_ns,0.006342
+satinwood_mimo_eco2,max_delays_ns,10.909
+satinwood_mimo_eco2,period_ns,0.909
+satinwood_mimo_eco2,power_mw,148.532
+satinwood_mimo_eco2,setup_slack_ns,0.012723
+satinwood_mimo_eco2,synth_cells,35139
+satinwood_mimo_eco2,timed_endpoints,38056
+satinwood_mimo_eco2,wire_length_um,714046
