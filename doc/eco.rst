@@ -117,13 +117,17 @@ operators, since the two added registers moved its clock-tree estimate by 0.04 p
 sign-off's prover nor the equivalence checker decided those products against release 1.3's (run
 ``eco1_equivalence``).
 
-A later functional ECO can close that gap by keeping the unchanged correlation as a block of its own:
+ECO 2 closes that gap by keeping the unchanged correlation apart (run ``eco2_equivalence``). The top of
+release 1.5 is flat and frozen, so its correlation can't be a kept hierarchy, and the proof takes it
+from the synthesized netlist instead:
 
-- synthesize ``u_correlation`` as a kept hierarchy, so that its cells stay apart in the netlist and the
-  routed layout;
-- prove that block once against its RTL; a change elsewhere leaves its netlist as it is, so the proof
-  stands;
-- prove the changed top with the correlation as a black box in both the reference and the netlist, so
-  that its inputs become compared outputs and its outputs free inputs.
+- the patched top is synthesized by the same flow with the module ``correlation`` as a black box;
+- ``scripts/block_extract.py`` takes the ``u_correlation`` registers, clock gates and their cone out of
+  release 1.5's synthesized netlist and writes them as a module with the RTL's ports, after checking
+  that every input of the black box is the uninverted output of one of the cone's boundary registers;
+- the equivalence checker proves that block against the correlation's RTL once;
+- the two together are ``files.synth`` of the ECO's sign-off, which proves every register of the ECO'd
+  layout against them with no undecided point.
 
-The top's synthesis is flat in release 1.5, so this needs a synthesis change, and it has not been tried.
+The result is not one synthesis run of the whole patched RTL, and the README lists that as open. A
+change to the correlation itself would need a full synthesis and a proof that decides the products.

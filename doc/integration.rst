@@ -4,8 +4,29 @@ Satinwood-MIMO integration notes
 The block is handed over as a hard macro, ``satinwood_mimo``, which holds 16 copies of the hardened
 tile ``mimo_tile``. The chip places the top only, and the tile's views come along for flows that open
 the top's layout. ``make handoff LEVEL=mimo_tile`` and then ``make handoff LEVEL=satinwood_mimo`` write
-each level's views to ``build/handoff/<level>``, both from the layouts of release 1.5. Each figure below
-names the run that gave it.
+each level's views to ``build/handoff/<level>``: the tile's from release 1.5's layout, which release 1.6
+keeps, and the top's from release 1.6's ECO'd layout. Each figure below names the run that gave it.
+
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5 with ECO 2, the hold on saturation, made in metal and vias only (interface
+specification, section "Hold on saturation"). For the integrator:
+
+- Register bits: ``CTRL`` bit 2 ``HOLD_ON_SATURATION`` (read-write, reset 0) and ``SNAPSHOT_FLAGS`` bit 1
+  ``HELD`` (read-only, read as bit 0 is). Before release 1.6 ``CTRL`` ignored bit 2, so software written
+  for release 1.5 must write it as 0, or it arms the hold.
+- Views: the tile's views are release 1.5's, byte for byte. The top's LEF is release 1.5's byte for byte:
+  the same ports, pin shapes, pin order, outline and power layers. The top's GDS, netlist, SPEF, Liberty
+  and constraints are new, since wires changed.
+- Pins: the same, with the same timing budgets.
+- Masks: ECO 2 changes M1 to M7 and V1 to V6, and M1 only in the pads of new V1 vias. No base layer
+  changes (wells, diffusion, gate, implants, contacts, cell markers), and neither do V7, M8, V8 and M9,
+  which carry the power grid (run ``eco2_stage``).
+- Spares: ECO 2 uses 19 of the top's 627 spare cells, in groups g29 (9), g26 (6), g18 (3) and g11 (1).
+  The used spares are connected, so a lint of the hand-off netlist lists 608 unloaded spare outputs at
+  the top, against 627 before. Five used spare flip-flops are now in scan chains 4, 17 and 19, and on
+  the clock tree; the other 61 stay off both.
 
 Release 1.5
 -----------
@@ -95,7 +116,7 @@ early arrival for a ``-min`` delay, with the 5% derates. An input delay is there
 that arrival, and an output delay the budget less it. Each file names its register and both arrivals
 in a comment. The clocks are propagated, and the exceptions keep their reasons.
 
-.. list-table:: Mean clock arrival at the registers, in ps (run ``release_1_5``)
+.. list-table:: Mean clock arrival at the registers, in ps (runs ``release_1_6`` and ``release_1_5``)
    :header-rows: 1
 
    * - Clock
@@ -103,21 +124,22 @@ in a comment. The clocks are propagated, and the exceptions keep their reasons.
      - TT
      - FF
    * - ``clk`` at the top
-     - 390.1
-     - 287.9
-     - 229.4
+     - 390.2
+     - 288.0
+     - 229.5
    * - ``ring_clk`` at the top
-     - 134.9
-     - 98.2
-     - 77.3
+     - 135.5
+     - 98.6
+     - 77.5
    * - ``clk`` in the tile
      - 133.9
      - 98.4
      - 77.9
 
-For example the samples' ``-max`` input delay at SS is 320 + 416.2 = 736.2 ps. The means equal those
-that the sign-off measured. Release 1.4's were 373.2, 275.0 and 219.1 ps for ``clk`` at the top, from
-another layout.
+For example the samples' ``-max`` input delay at SS is 320 + 415.5 = 735.5 ps, from the late arrival at
+the register nearest the mean. The means equal those that the sign-off measured. ECO 2's five flip-flops
+moved the top's means by at most 0.6 ps: release 1.5's were 390.1, 287.9 and 229.4 ps for ``clk`` and
+134.9, 98.2 and 77.3 ps for ``ring_clk``.
 
 The budgets in ``func`` mode, in ps, counted from the mean arrival of the clock given:
 
