@@ -88,7 +88,8 @@ Three steps build the change, each a target of ``flow/eco2.mk``:
    router keeps their wider spacing only from ordinary nets. The router then checks the whole layout
    again. The stage fails on any violation, on any untouched net whose wiring changed, and on any cell
    added, removed, resized, moved or changed in status. Fillers and taps stay, so every base layer keeps
-   its shapes.
+   its shapes. No cell moves and no gap opens, so the start's fill is the ECO's fill, and the stage adds
+   none; the sign-off's ``frozen`` check holds it, fill included, to the start.
 3. ``make eco2-final`` streams the GDS from the new DEF and writes the views.
 
 The checks of the change:

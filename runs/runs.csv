@@ -92,3 +92,4 @@ frozen_rebuild_1_6,both,final,,,,,,223863,,"fresh clone at v1.5: make in 581 s; 
 eco2_stage,satinwood_mimo,1_metal,12.3,0.0,6.3,,0,41671,6407.8,"ECO 2 on 19 spares in 4 groups; 83 pins moved; 54 nets rerouted, 0 other; no cell or base layer changed; HELD's input +189.5 ps; update loop +31.8 ps in, +48.5 ps out"
 eco2_equivalence,satinwood_mimo,equiv,,,,,,35139,,"full synthesis: 112 product bits undecided (with operators pinned too); correlation apart: 7322 of 7322 registers proved; block equivalent to its RTL in 14 s"
 release_1_6,satinwood_mimo_eco2,signoff,12.7,0.0,6.3,,0,41671,6407.8,"SIGNOFF PASS with --record and --release; power 148.53 mW; IR 1.17%; mutants 28/30 and 20/20; flat +12.3, +4.1; views within 1.6 ps of flat; nets rerouted 54"
+make_signoff_1_6,satinwood_mimo_eco2,signoff,12.7,0.0,6.3,,0,223863,,"fresh clone: make, then make signoff at 121e08a (tile and release 1.5's top pass; the ECO'd top's record check without its committed row) and make signoff-eco2 at 8b1fe62: every sign-off and own check passes in 70 min 32 s; layouts equal the working build's"
