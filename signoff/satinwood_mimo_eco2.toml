@@ -1,9 +1,12 @@
 include = ["signoff/satinwood_mimo.limits.toml", "signoff/satinwood_mimo.common.toml"]
 design = "designs/satinwood_mimo_eco2.json"
 
-# The patched RTL synthesized in full, with the operators built as release
-# 1.5's synthesis chose them, and its five new registers named after the
-# spares that hold them.
+# Not one synthesis run of the patched RTL: the patched top synthesized with
+# the correlation as a black box, joined with release 1.5's synthesized
+# correlation taken out of its flat netlist as a block and proved equal to its
+# RTL on its own, and its five new registers named after the spares that hold
+# them (the ECO notes, "Proof of a changed layout"; run eco2_equivalence). The full
+# synthesis of the patched RTL left 112 product bits undecided.
 [files]
 synth = "build/eco2/synth_named.v"
 def = "build/eco2/final.def"
