@@ -24,6 +24,7 @@ CANDIDATES = 46
 
 ADAPT = 1
 PENALTY = 2
+HOLD = 4
 
 
 def step_register(mu_co, mu_cr, beta, leak):
@@ -116,6 +117,7 @@ class Case:
         self.results = []
         self.check = None
         self.tile_ports = False
+        self.hold = False                       # HOLD_ON_SATURATION written after the writes, kept by the event
 
     def initial_state(self, n_taps):
         registers = dict(RESET_REGISTERS)
@@ -127,6 +129,8 @@ class Case:
                 accumulators[offset - TAP_WRITE] = (to_signed16(data), to_signed16(data >> 16))
             else:
                 store_register(registers, offset, data)
+        if self.hold:
+            registers[CTRL] |= HOLD
         return registers, accumulators
 
     def candidate_cycles(self):
@@ -156,7 +160,7 @@ class Case:
                     core.schedule_action(effective, (TAP_WRITE, offset - TAP_WRITE, value))
                 else:
                     changed = dict(registers)
-                    store_register(changed, offset, data)
+                    store_register(changed, offset, data | HOLD if self.hold and offset == CTRL else data)
                     core.change_config(effective, CoreConfig(changed))
             self.results.append(core.run(self.stimulus[core.cycle:]))
         return self.results
@@ -236,7 +240,7 @@ def update_written(core):
     if cycle + 1 in core.actions:
         return True
     pending = core.pending.get(cycle)
-    return pending is not None and bool(pending[0]) and bool(core.config_at(cycle).adapt)
+    return pending is not None and bool(pending[0]) and bool(core.config_at(cycle).adapt) and not core.held
 
 
 def tile_port_words(case, n_taps):

@@ -95,7 +95,7 @@ NOT_READY = 3
 def store_register(registers, offset, data):
     """Ring register write as stored, with the fields' clamps."""
     if offset == CTRL:
-        registers[CTRL] = data & 0x3
+        registers[CTRL] = data & 0x7
     elif offset == MODULUS:
         registers[MODULUS] = data & 0xFFFF
     elif offset == ERROR_SHIFT:
@@ -113,6 +113,7 @@ class CoreConfig:
         registers = {**RESET_REGISTERS, **(registers or {})}
         self.adapt = registers[CTRL] & 1
         self.penalty = (registers[CTRL] >> 1) & 1
+        self.hold = (registers[CTRL] >> 2) & 1
         self.modulus = registers[MODULUS]
         self.error_shift = registers[ERROR_SHIFT]
         self.mu_co = registers[STEP] & 0xF
@@ -203,7 +204,7 @@ def snapshot_flags_answer(command, data, copy, snapshot_ready, core_reset):
     if command == WRITE:
         return ANSWERED, data
     if snapshot_ready and not core_reset:
-        return ANSWERED, copy & 1
+        return ANSWERED, copy & 3
     return NOT_READY, 0
 
 
@@ -222,6 +223,10 @@ class Core:
 
     A snapshot of cycle s copies the accumulators of cycle s and the saturation flag with the hit of cycle s.
     Cycles in core reset process nothing and leave the core in its reset state.
+
+    HELD of cycle c + 1 is set when the set in force has HOLD_ON_SATURATION in cycles c and c + 1 and cycle c
+    had HELD or a hit, without a core reset or an applied RESTART. The update of a held cycle is dropped, and
+    a snapshot copies HELD of its own cycle into bit 1 of its flags.
     """
 
     def __init__(self, n_taps, config, accumulators=None):
@@ -247,6 +252,10 @@ class Core:
         self.snapshot_flags = None
         self.snapshots = []
         self.hit_cycles = []
+
+        # Hold on saturation
+        self.held = False
+        self.held_cycles = []
 
     # Configuration and actions
 
@@ -367,16 +376,18 @@ class Core:
                            "penalty_sum": penalty_sum, "penalty": penalty})
 
     def update_accumulators(self):
+        """Writes the action or the update of the cycle, and tells whether a RESTART was applied."""
         c = self.cycle
         pending = self.pending.pop(c, None)
         self.written = False
         if c + 1 in self.actions:
-            self.apply_action(self.actions.pop(c + 1))
+            action = self.actions.pop(c + 1)
+            self.apply_action(action)
             self.written = True
-            return
+            return action[0] == RESTART
         config = self.config_at(c)
-        if pending is None or not pending[0] or not config.adapt:
-            return
+        if pending is None or not pending[0] or not config.adapt or self.held:
+            return False
         self.written = True
         _, totals, tap, penalty = pending
         mu_config = self.config_at(c - 2)
@@ -386,6 +397,7 @@ class Core:
             if index == tap:
                 step = csub(step, penalty)
             self.accumulators[index] = csat(cadd(self.accumulators[index], step), 16)
+        return False
 
     # Saturation flag and reset
 
@@ -393,13 +405,21 @@ class Core:
         hit = self.written and holds_limit(self.accumulators)
         if hit:
             self.hit_cycles.append(self.cycle)
+        if self.held:
+            self.held_cycles.append(self.cycle)
         if self.cycle in self.snapshot_cycles:
             self.snapshot_words = list(self.accumulators)
-            self.snapshot_flags = self.saturated | hit
+            self.snapshot_flags = self.saturated | hit | self.held << 1
             self.snapshots.append((self.cycle, self.snapshot_words, self.snapshot_flags))
             self.saturated = 0
         elif hit:
             self.saturated = 1
+        return hit
+
+    def hold_next(self, hit, restarted):
+        c = self.cycle
+        armed = self.config_at(c).hold and self.config_at(c + 1).hold
+        self.held = bool(armed and (self.held or hit) and not restarted)
 
     def hold_reset(self):
         c = self.cycle
@@ -407,6 +427,7 @@ class Core:
             self.change_config(c, CoreConfig())
         self.saturated = 0
         self.written = False
+        self.held = False
         self.accumulators = spike(self.n_taps)
         self.history_x = [(0, 0)] * len(self.history_x)
         self.history_y = [(0, 0)] * len(self.history_y)
@@ -419,10 +440,11 @@ class Core:
         if self.cycle in self.reset_cycles:
             self.hold_reset()
         else:
-            self.count_saturation()
+            hit = self.count_saturation()
             if valid:
                 self.process_vector(samples_x, samples_y)
-            self.update_accumulators()
+            restarted = self.update_accumulators()
+            self.hold_next(hit, restarted)
         self.cycle += 1
 
     def run(self, stimulus):
