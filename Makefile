@@ -719,8 +719,7 @@ check-spares-faults:
 # The sign-off's source, bench, coverage and mutant checks; the tile through
 # global placement and its chain, with the placed checks and equivalence, and
 # through routing with the spare check and its spoiled layouts; the early
-# checks of both levels; the patched sources of ECO 2 with their bench. The
-# model's own unit tests come first.
+# checks of both levels. The model's own unit tests come first.
 ci:
 	python3 tests/test_model.py
 	signoff run signoff/satinwood_mimo.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench -j 6
@@ -730,9 +729,6 @@ ci:
 	$(MAKE) LEVEL=mimo_tile check-spares check-spares-faults
 	$(MAKE) LEVEL=satinwood_mimo synth
 	$(MAKE) LEVEL=satinwood_mimo early EARLY_INPUT=build/satinwood_mimo/synth.v
-	$(MAKE) eco2-src
-	python3 $(ECO_SRC)/tests/test_model.py
-	signoff run signoff/satinwood_mimo_eco2.toml --only lock,design,bench --out build/signoff/ci_eco2_bench -j 6
 BUILD_TILE := build/mimo_tile
 
 # TILE SUPPLY LANDINGS
@@ -755,21 +751,19 @@ tile-landings-check:
 	@echo "tile landings: PASS"
 
 # FUNCTIONAL ECO
-include flow/eco2.mk
 include flow/functional_eco.mk
 
 .PHONY: all
 all:
 	$(MAKE) LEVEL=mimo_tile final gds views
 	$(MAKE) LEVEL=satinwood_mimo final gds views
-	$(MAKE) LEVEL=satinwood_mimo eco2-src eco2-final
 
 # SIGN-OFF
 # Every level from its sources to GDS and views, the sign-off of each, and the
 # project's own checks. The tile comes first, since the top reads its views and
-# its sign-off report, and release 1.5's top comes before the ECO that changes it.
-.PHONY: signoff signoff-tile signoff-top signoff-eco2
-signoff: signoff-tile signoff-top signoff-eco2
+# its sign-off report.
+.PHONY: signoff signoff-tile signoff-top
+signoff: signoff-tile signoff-top
 	$(MAKE) xcheck proof-valid-reset proof-valid-reset-controls
 
 signoff-tile:
@@ -786,31 +780,13 @@ signoff-top:
 	$(MAKE) LEVEL=satinwood_mimo floorplan-check scan-shift gating-check gating-routed flat-timing clock-report edge-budgets \
 	  check-spares check-spares-faults update-loop
 
-# The ECO'd top's checks read its layout, its chain listing and the patched
-# RTL, and the spare check reads the ECO's connections.
-ECO_CHECKS := LEVEL=satinwood_mimo CHECK_LAYOUTS=$(ECO_DIR) CHECK_DIR=build/checks/eco2 LAYOUT_LISTING=$(ECO_DIR)/final.chain
-signoff-eco2:
-	$(MAKE) LEVEL=satinwood_mimo eco2-src eco2-final
-	python3 scripts/eco_config_check.py signoff/satinwood_mimo_eco2.toml $(ECO_DIR)/assignment.txt
-	signoff run signoff/satinwood_mimo_eco2.toml
-	python3 scripts/check_floorplan.py satinwood_mimo $(ECO_DIR)/final.def --floorplan-def build/satinwood_mimo/4_scan_swap.def \
-	  --listing $(ECO_DIR)/final.chain --spares $(ECO_START)/spares.txt
-	$(MAKE) $(ECO_CHECKS) scan-shift gating-routed flat-timing clock-report edge-budgets
-	$(MAKE) $(ECO_CHECKS) gating-check RTL_FILES="$(ECO_RTL)" GATING_NETLIST=build/signoff/satinwood_mimo_eco2/mutants \
-	  GATING_RUNS=tests/gating/satinwood_mimo_eco2_runs.txt
-	$(MAKE) $(ECO_CHECKS) check-spares check-spares-faults SPARE_LISTING=$(ECO_START)/spares.txt \
-	  SPARE_CONNECTIONS=$(ECO_DIR)/connections.txt
-	$(MAKE) xcheck XCHECK_RTL_DIR=$(ECO_SRC)/rtl XCHECK_DIR=build/checks/xcheck_eco2
-	$(MAKE) LEVEL=satinwood_mimo eco2-update-loop eco2-layers
-
 # HAND-OFF
 # The views that chip integration takes for a level: GDS, LEF, Liberty at each
 # corner, the routed netlist, the parasitics and the constraints of each mode
 # at each corner. Each corner's constraints give every port delay as a number,
 # so they need no helper. The timer sessions run OpenROAD, as the sign-off does.
 HANDOFF_DIR := build/handoff/$(LEVEL)
-# The top's hand-off is the ECO'd layout of release 1.6.
-HANDOFF_SOURCE ?= $(if $(filter satinwood_mimo,$(LEVEL)),$(ECO_DIR),$(BUILD))
+HANDOFF_SOURCE ?= $(BUILD)
 HANDOFF_MODES := func shift
 HANDOFF_THREADS := 4
 timer = openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit $(1) > $(2) 2>&1 || { tail -3 $(2); exit 1; }

@@ -6,6 +6,15 @@ to release 1.3's routed top with new cells. Release 1.5 folds ECO 1 into the sou
 cell groups at both levels (plan, section "Spare cells"), so that the next change can be made in metal
 only. Release 1.6 adds ECO 2, the hold on saturation, to release 1.5's routed top that way.
 
+From release 1.7 on, ECO 2's patches are part of the sources: ``rtl/``, the model and the bench are
+release 1.5's with ECO 2 applied, and the layouts of both levels are built anew from them. ECO 2's
+patches, its spare file, its make include, its sign-off configuration and the scripts of its proof
+(the block extraction and the spare names in the synthesized netlist) left main; they stand at tag
+v1.6, where ``make`` builds release 1.6. The metal-only stage's scripts stay as the project's ECO
+tooling: ``flow/spare_assign.tcl``, ``flow/metal_eco.tcl``, ``flow/metal_eco_report.tcl``,
+``scripts/def_wire_diff.py``, ``scripts/gds_layers.py`` and the ECO mode of ``scripts/check_spares.py``.
+The steps below describe them as ECO 2 ran them.
+
 Functional ECO stage
 --------------------
 
@@ -66,7 +75,7 @@ that register's value. Other nets are those of the frozen top, given by name, as
 leaves out stay on their group's tie, which reads 0. No spare group holds a tie to 1, so every input of
 an AND4 is connected, and a two- or three-input AND repeats an input.
 
-Three steps build the change, each a target of ``flow/eco2.mk``:
+Three steps build the change, each a make target at release 1.6:
 
 1. ``make LEVEL=satinwood_mimo eco2-spares`` (``flow/spare_assign.tcl``) places each cell on the nearest
    free spare of its type, by Manhattan distance from the mean place of what it connects to: the frozen
@@ -103,7 +112,7 @@ The checks of the change:
 - ``make check-spares`` with ``SPARE_CONNECTIONS`` reads the ECO's connections: each moved pin must be on
   its listed net, and every other spare pin as the start left it. It reports, and does not judge, how
   far the groups that the ECO left whole are from the own cells.
-- ``scripts/eco_config_check.py`` checks that the sign-off configuration's ``[frozen]`` exceptions and
+- at release 1.6, a script checked that the sign-off configuration's ``[frozen]`` exceptions and
   crossings name the spares that hold the ECO's flip-flops.
 - ``flow/metal_eco_report.tcl`` reads, in each mode at the slow and the fast corner on the sign-off's
   extraction, the ECO's flip-flops, the moved pins, the frozen nets that gained loads and the paths
@@ -123,7 +132,7 @@ release 1.5 is flat and frozen, so its correlation can't be a kept hierarchy, an
 from the synthesized netlist instead:
 
 - the patched top is synthesized by the same flow with the module ``correlation`` as a black box;
-- ``scripts/block_extract.py`` takes the ``u_correlation`` registers, clock gates and their cone out of
+- a script (at release 1.6) takes the ``u_correlation`` registers, clock gates and their cone out of
   release 1.5's synthesized netlist and writes them as a module with the RTL's ports, after checking
   that every input of the black box is the uninverted output of one of the cone's boundary registers;
 - the equivalence checker proves that block against the correlation's RTL once;
