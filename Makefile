@@ -38,10 +38,25 @@ SPARE_MIX := SDFHx1_ASAP7_75t_L:2 ICGx1_ASAP7_75t_L:1 NAND2x1_ASAP7_75t_L:2 NOR2
 SPARE_TIE := TIELOx1_ASAP7_75t_L
 SPARE_VT := L
 
+# CLOCK
+# The layouts are built at the 1.2 GHz grade's clock, with the grade's
+# constraints, and the same layouts are signed off at 1.1 GHz too. CLOCK picks
+# the functional constraints that the checks of a built layout read: 1200 for
+# the grade's (constraints/LEVEL_1200.func.sdc), 1100 for the product's
+# (constraints/LEVEL.func.sdc). Scan shift runs at 100 MHz at both.
+LAYOUT_CLOCK := 1200
+CLOCK ?= 1200
+clock_name = $(2)$(if $(filter 1200,$(1)),_1200,$(if $(filter 1100,$(1)),,$(error CLOCK is 1100 or 1200, not '$(1)')))
+# The constraints of a mode at CLOCK, for a level, and the sign-off
+# configuration of a level at CLOCK.
+mode_sdc = constraints/$(if $(filter func,$(1)),$(call clock_name,$(CLOCK),$(2)),$(2)).$(1).sdc
+CONFIG = signoff/$(call clock_name,$(CLOCK),$(LEVEL)).toml
+
 # DESIGN
-DESIGN_JSON ?= designs/$(LEVEL).json
+# The layout's workload runs at the layout's clock.
+DESIGN_JSON ?= designs/$(call clock_name,$(LAYOUT_CLOCK),$(LEVEL)).json
 RTL_FILES ?= $(shell python3 scripts/design_json.py $(DESIGN_JSON) files)
-SDC_FUNC ?= constraints/$(LEVEL).func.sdc
+SDC_FUNC ?= constraints/$(call clock_name,$(LAYOUT_CLOCK),$(LEVEL)).func.sdc
 
 export LEVEL PLATFORM_DIR DONT_USE UTILIZATION ASPECT OUTLINE PIN_ORDER PLACE_DENSITY
 export CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW HOLD_MARGIN HOLD_CELLS ECO_HOLD_MARGIN RECOVERY_MARGIN REPAIR_FREE_PORTS \
@@ -187,7 +202,8 @@ $(BUILD)/15_eco.odb: $(BUILD)/14_fill.spef
 # router's extraction and on the sign-off's.
 $(BUILD)/final.timing: $(BUILD)/final.def $(BUILD)/15_eco.spef flow/routed_timing.tcl
 	for mode in func shift; do \
-	  $(STAGE_ENV_15_eco) STAGE_IN=$(BUILD)/final.odb ROUTED_MODE=$$mode ROUTED_SPEF=$(BUILD)/15_eco.spef SDC_FILE=constraints/$(LEVEL).$$mode.sdc \
+	  $(STAGE_ENV_15_eco) STAGE_IN=$(BUILD)/final.odb ROUTED_MODE=$$mode ROUTED_SPEF=$(BUILD)/15_eco.spef \
+	    SDC_FILE=$$(test $$mode = func && echo $(SDC_FUNC) || echo constraints/$(LEVEL).$$mode.sdc) \
 	    $(call place_route,flow/routed_timing.tcl,$(BUILD)/final.$$mode.timing) || exit 1; \
 	done
 	grep -h "^ROUTED" $(BUILD)/final.func.timing $(BUILD)/final.shift.timing | tee $@
@@ -517,7 +533,7 @@ define flat_session
 	  TOP_PARASITICS=$$(cut -d' ' -f1 $(CHECK_DIR)/parasitics.txt) \
 	  TILE_NETLIST=$(TILE_CHECK_DIR)/netlist.v TILE_SPEF=$(FLAT_TILE_SPEF) \
 	  TILE_LIBERTY=build/mimo_tile/mimo_tile_$(3).lib LIBERTY_FILES="$(subst _SS_,_$(3)_,$(LIBERTY_LVT) $(LIBERTY_SLVT))" \
-	  SDC_FILE=constraints/$(LEVEL).$(4).sdc FLAT_VIEW=$(2) FLAT_CORNER=$(3) FLAT_MODE=$(4) TILE_CLOCK_SLEW=$(TILE_CLOCK_SLEW_$(3)) \
+	  SDC_FILE=$(call mode_sdc,$(4),$(LEVEL)) FLAT_VIEW=$(2) FLAT_CORNER=$(3) FLAT_MODE=$(4) TILE_CLOCK_SLEW=$(TILE_CLOCK_SLEW_$(3)) \
 	  FLAT_OUT=$(5)/$(2)_$(3)_$(4) $(call place_route,flow/$(1).tcl,$(5)/$(2)_$(3)_$(4).log)
 
 endef
@@ -539,12 +555,12 @@ flat-timing: PNR_THREADS := $(CHECK_THREADS)
 # tests/cases/edge_faults for a copy of those constraints.
 EDGE_FAULT ?=
 EDGE_DIR := $(CHECK_DIR)/edge$(if $(EDGE_FAULT),_fault)
-EDGE_SDC = $(if $(EDGE_FAULT),$(EDGE_DIR)/mimo_tile.$(1).sdc,constraints/mimo_tile.$(1).sdc)
+EDGE_SDC = $(if $(EDGE_FAULT),$(EDGE_DIR)/mimo_tile.$(1).sdc,$(call mode_sdc,$(1),mimo_tile))
 edge-budgets: check-views tile-views
 	@test -n "$(TILE_VIEWS)" || { echo "edge budgets need a level with tiles"; exit 1; }
 	rm -rf $(EDGE_DIR) && mkdir -p $(EDGE_DIR)
-	$(if $(EDGE_FAULT),$(foreach mode,$(FLAT_MODES),sed -f $(EDGE_FAULT) constraints/mimo_tile.$(mode).sdc > $(call EDGE_SDC,$(mode)) && \
-	  ! cmp -s constraints/mimo_tile.$(mode).sdc $(call EDGE_SDC,$(mode)) &&) true)
+	$(if $(EDGE_FAULT),$(foreach mode,$(FLAT_MODES),sed -f $(EDGE_FAULT) $(call mode_sdc,$(mode),mimo_tile) > $(call EDGE_SDC,$(mode)) && \
+	  ! cmp -s $(call mode_sdc,$(mode),mimo_tile) $(call EDGE_SDC,$(mode)) &&) true)
 	$(foreach mode,$(FLAT_MODES),$(call flat_session,edge_budgets,flat,FF,$(mode),$(EDGE_DIR)))
 	python3 scripts/edge_budgets.py $(EDGE_DIR) --corner FF $(foreach mode,$(FLAT_MODES),--mode $(mode) $(call EDGE_SDC,$(mode))) \
 	  > $(EDGE_DIR)/edge_budgets.txt; status=$$?; cat $(EDGE_DIR)/edge_budgets.txt; test $$status = 0
@@ -634,7 +650,7 @@ clock-power:
 PLACED := $(BUILD)/6_scan_stitch
 check-placed: $(PLACED).odb flow/check_placed.tcl
 	for mode in func shift; do \
-	  STAGE_IN=$< STAGE_OUT=$(PLACED).$$mode SDC_FILE=constraints/$(LEVEL).$$mode.sdc \
+	  STAGE_IN=$< STAGE_OUT=$(PLACED).$$mode SDC_FILE=$$(test $$mode = func && echo $(SDC_FUNC) || echo constraints/$(LEVEL).$$mode.sdc) \
 	    $(call place_route,flow/check_placed.tcl,$(PLACED).$$mode.check.log) \
 	    || { grep -h "FAIL\|Error" $(PLACED).$$mode.check.log; exit 1; }; \
 	done
@@ -666,7 +682,7 @@ equiv-placed: $(PLACED).odb flow/write_netlist.tcl
 # or, for a level that is not placed here, on its synthesized netlist.
 EARLY_INPUT ?= $(PLACED).def
 early:
-	signoff run signoff/$(LEVEL).toml --early $(EARLY_INPUT) --out build/signoff/early_$(LEVEL)
+	signoff run $(CONFIG) --early $(EARLY_INPUT) --out build/signoff/early_$(call clock_name,$(CLOCK),$(LEVEL))
 
 # The placed layout against the floorplan and scan targets. SCAN_LISTING_FAULT
 # spoils a copy of the stitcher's listing here as well.
@@ -785,7 +801,8 @@ signoff-top:
 # corner, the routed netlist, the parasitics and the constraints of each mode
 # at each corner. Each corner's constraints give every port delay as a number,
 # so they need no helper. The timer sessions run OpenROAD, as the sign-off does.
-HANDOFF_DIR := build/handoff/$(LEVEL)
+# One folder for each clock: the layout and views are the same, the constraints differ.
+HANDOFF_DIR := build/handoff/$(call clock_name,$(CLOCK),$(LEVEL))
 HANDOFF_SOURCE ?= $(BUILD)
 HANDOFF_MODES := func shift
 HANDOFF_THREADS := 4
@@ -807,7 +824,7 @@ $(TIMER_LIBERTY_DIR)/%.lib: $(LIB_DIR)/%.lib
 
 define handoff_constraints
 	LIBERTY_FILES="$(call timer_liberty,$(1))" MACRO_LIBERTY="$(subst _SS.,_$(1).,$(MACRO_LIBERTY))" \
-	  DEF_IN=$(HANDOFF_SOURCE)/final.def SPEF_IN=$(HANDOFF_DIR)/$(LEVEL).spef SDC_FILE=constraints/$(LEVEL).$(2).sdc \
+	  DEF_IN=$(HANDOFF_SOURCE)/final.def SPEF_IN=$(HANDOFF_DIR)/$(LEVEL).spef SDC_FILE=$(call mode_sdc,$(2),$(LEVEL)) \
 	  HANDOFF_CORNER=$(1) SDC_OUT=$(HANDOFF_DIR)/$(LEVEL).$(2).$(1).sdc \
 	  $(call timer,flow/handoff_constraints.tcl,$(BUILD)/handoff_$(2)_$(1).log)
 
@@ -832,13 +849,13 @@ handoff: $(HANDOFF_VIEWS) $(foreach corner,$(VIEW_CORNERS),$(call timer_sequenti
 # EDGE_TOLERANCE ps on every path across a block's edge.
 READ_CORNERS := SS TT FF
 EDGE_TOLERANCE := 5
-READ_DIR := build/handoff_read/$(LEVEL)
+READ_DIR := build/handoff_read/$(call clock_name,$(CLOCK),$(LEVEL))
 define handoff_read
 	LIBERTY_FILES="$(call timer_liberty,$(1))" \
-	  BLOCK_LEFS="$(foreach block,$(BLACKBOXES),build/handoff/$(block)/$(block).lef)" \
-	  BLOCK_LIBERTY="$(foreach block,$(BLACKBOXES),build/handoff/$(block)/$(block)_$(1).lib)" \
-	  BLOCK_NETLISTS="$(foreach block,$(BLACKBOXES),build/handoff/$(block)/final.v)" \
-	  BLOCK_PARASITICS="$(foreach block,$(BLACKBOXES),build/handoff/$(block)/$(block).spef)" \
+	  BLOCK_LEFS="$(foreach block,$(BLACKBOXES),build/handoff/$(call clock_name,$(CLOCK),$(block))/$(block).lef)" \
+	  BLOCK_LIBERTY="$(foreach block,$(BLACKBOXES),build/handoff/$(call clock_name,$(CLOCK),$(block))/$(block)_$(1).lib)" \
+	  BLOCK_NETLISTS="$(foreach block,$(BLACKBOXES),build/handoff/$(call clock_name,$(CLOCK),$(block))/final.v)" \
+	  BLOCK_PARASITICS="$(foreach block,$(BLACKBOXES),build/handoff/$(call clock_name,$(CLOCK),$(block))/$(block).spef)" \
 	  BLOCK_NAMES="$(BLACKBOXES)" HANDOFF_FLAT=$(if $(filter flat,$(3)),1,0) \
 	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$(1) HANDOFF_MODE=$(2) READ_OUT=$(READ_DIR)/$(3)_$(2)_$(1) \
 	  $(call $(if $(filter flat,$(3)),flat_timer,timer),flow/handoff_read.tcl,$(READ_DIR)/$(3)_$(2)_$(1).log)

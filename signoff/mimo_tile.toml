@@ -1,13 +1,8 @@
 # The tile's own drop is fed only where the top's M7 straps land on its M6
 # supply pins, so the M6 between two landings counts in the tile's 1.0%. The
 # sources file is written from the top's power grid by make tile-landings.
-include = ["signoff/mimo_tile.limits.toml", "signoff/mimo_tile.power.toml"]
+include = ["signoff/mimo_tile.limits.toml", "signoff/mimo_tile.power.toml", "signoff/mimo_tile.common.toml"]
 design = "designs/mimo_tile.json"
-
-[files]
-synth = "build/mimo_tile/synth.v"
-def = "build/mimo_tile/final.def"
-gds = "build/mimo_tile/final.gds"
 
 [[mode]]
 name = "func"
@@ -16,12 +11,6 @@ sdc = ["constraints/mimo_tile.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/mimo_tile.shift.sdc"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in", "scan_out"]
-stage = "layout"
-reason = "the flow swaps every flip-flop for SDFH and stitches the tile's chain after placement"
 
 # Windows, taps, configuration and reset leave spine registers a few um from the
 # tile pins: clock to output of about 50 ps at the slow corner, a short wire, a
@@ -47,14 +36,3 @@ name = ["grd_*"]
 modes = ["func"]
 output_ns = [0.0, 0.40]
 
-# every port during scan shift, with the same hold budgets
-[[timing.port]]
-name = ["*"]
-modes = ["shift"]
-input_ns = [0.015, 4.0]
-output_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = ["*"]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 4.0

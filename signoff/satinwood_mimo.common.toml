@@ -1,11 +1,5 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/satinwood_mimo.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/satinwood_mimo.shift.sdc"]
-
+# What the top's sign-off configurations at 1.1 GHz (satinwood_mimo) and at the
+# 1.2 GHz grade (satinwood_mimo_1200) share: one layout, signed off at both clocks.
 [[inserted]]
 hold = { scan_en = 0, "mimo_tile/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -18,12 +12,6 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.32]
 output_ns = [0.0, 0.36]
-
-# Release 1.3's power target: at least 8% below release 1.2's 175.5 mW on the
-# same workload and settings, all 16 tiles included.
-[[goal]]
-figure = "power_mw"
-max = 161
 
 [[macro]]
 name = "mimo_tile"

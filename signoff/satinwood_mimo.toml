@@ -5,3 +5,18 @@ design = "designs/satinwood_mimo.json"
 synth = "build/satinwood_mimo/synth.v"
 def = "build/satinwood_mimo/final.def"
 gds = "build/satinwood_mimo/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/satinwood_mimo.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/satinwood_mimo.shift.sdc"]
+
+# Release 1.3's power target: at least 8% below release 1.2's 175.5 mW on the
+# same workload and settings, all 16 tiles included.
+[[goal]]
+figure = "power_mw"
+max = 161
+
