@@ -11,6 +11,12 @@ read_liberty {*}$env(LIBERTY_FILES)
 set_dont_use $env(DONT_USE)
 
 # DESIGN
+# Modules that the level's settings name keep their ports and boundary, each
+# built where it stands, so that a later change elsewhere leaves them alone.
+if {[info exists env(KEEP_MODULES)] && $env(KEEP_MODULES) ne ""} {
+  set_keep_hierarchy -in_place {*}$env(KEEP_MODULES)
+}
+
 # Hardened blocks stay instances of their own.
 set boxes {}
 foreach module $env(BLACKBOXES) {
