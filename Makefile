@@ -177,6 +177,19 @@ $(BUILD)/report.rpt: $(BUILD)/8_detail_place.odb flow/$(SCRIPT_report).tcl flow/
 	STAGE_IN=$< STAGE_OUT=$(basename $@) $(call place_route,flow/$(SCRIPT_report).tcl,$(basename $@).log)
 	@cat $@
 
+# MEASURE
+# The placed layout's setup by unit and its twenty worst paths in parts, at
+# the slow corner on placement's wire estimates with ideal clocks, and the
+# report's cell counts with the SLVT share.
+.PHONY: measure
+measure: $(BUILD)/measure.rst
+$(BUILD)/measure.rst: $(BUILD)/8_detail_place.odb $(BUILD)/report.rpt flow/grade_measure.tcl scripts/grade_measure.py
+	STAGE_IN=$< STAGE_OUT=$(BUILD)/measure $(call place_route,flow/grade_measure.tcl,$(BUILD)/measure.log)
+	python3 scripts/grade_measure.py $(BUILD)/measure --title "$(LEVEL) placed at $(LAYOUT_CLOCK) MHz" > $@.tmp
+	grep -h "SLVT\|^cells\|utilization\|tile timing view" $(BUILD)/report.rpt >> $@.tmp
+	mv $@.tmp $@
+	@cat $@
+
 # PICTURE
 # The placed layout drawn from its DEF, reduced to 16 colours to stay small.
 image: doc/images/$(LEVEL)_placed.png

@@ -32,7 +32,8 @@ proc count_cells {block units} {
       if {[string match *_ASAP7_75t_SL $name]} {
         dict incr counts slvt
       }
-      if {[string match SDFH* $name]} {
+      # Spare flip-flops, named spare_* by the spare stage, join no chain.
+      if {[string match SDFH* $name] && ![string match spare_* [$inst getName]]} {
         dict incr counts registers
       }
     }
