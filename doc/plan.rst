@@ -4,7 +4,9 @@ Satinwood-MIMO plan
 Satinwood-MIMO is the adaptive 2x2 polarization equalizer for one 8.8 GBd subcarrier of the metro
 coherent DSP. It runs at 1.1 GHz (909 ps) and takes 16 T/2-spaced samples per polarization per cycle, so
 each cycle gives 8 symbols per polarization. It is an ASAP7 hard macro with no memories, built as a top
-level, ``satinwood_mimo``, around 16 copies of one hardened tile, ``mimo_tile``.
+level, ``satinwood_mimo``, around 16 copies of one hardened tile, ``mimo_tile``. From release 1.7 the same
+layouts also serve a 1.2 GHz speed grade (833 ps) for 9.6 GBd subcarriers, with the same function cycle
+for cycle (section "1.2 GHz grade").
 
 Tile (r, k) gives symbol k (0 to 7) of output row r. Row 1 is output X and row 2 output Y. Each tile runs
 a T/2-spaced FIR with ``N = N_TAPS`` complex taps per filter over both input polarizations, then the CMA
@@ -1086,3 +1088,105 @@ Power
 Placement and every repair price the power of the bench's workload at the ports, which the flow writes
 from the RTL. The power figure is the sign-off's, at TT on the bench's workload: each tile counts with its
 own run, and the top's own cells with the top's run.
+
+1.2 GHz grade
+-------------
+
+The grade runs release 1.6's function at 833 ps, 76 ps less than 909 ps, in the same outline, with the
+same ports, pins and pin order. Its sign-off levels are ``mimo_tile_1200`` and ``satinwood_mimo_1200``,
+whose bars are the 1.1 GHz product's but for the core clock's period. We build one layout per level at
+833 ps and sign the same layouts off at both clocks, so main carries no second layout. Latency (8 at
+the ports), the loop (17 at the taps, 22 at the ports) and the 16 symbols a cycle are unchanged, and
+the locked testbench checks them exactly.
+
+Constraints
+~~~~~~~~~~~
+
+The grade's constraints differ from the product's in the core clock alone: 833 ps, with the same 27 ps
+setup and 8 ps hold uncertainty and 5% OCV. The top's port budgets stay in picoseconds (samples 320 ps in,
+symbols 360 ps out, the ring 4 ns), because the neighbouring blocks' delays do not shrink with our
+clock. The one-cycle bounds on the resets and the crossings become 833 ps. Scan shift stays at 100 MHz.
+
+The tile's setup budgets also stay in picoseconds: inputs arrive 150 ps after the tile's clock, the
+symbols leave 150 ps and the gradients 400 ps before the next edge. They stand for spine registers and
+the first tree adder, whose delays do not scale with the period, and flat timing of the routed top
+checks them at both clocks. The tile's hold budgets are derived again from the grade's routed top, by
+the rule of section "Hold" (the earliest figure of each group, less 15 ps, rounded down to 5 ps), and
+the tile's constraints give the derivation beside the figures.
+
+Starting point
+~~~~~~~~~~~~~~
+
+Release 1.6's RTL, synthesized and placed at 833 ps with the grade's constraints and release 1.6's flow
+(run ``grade_start``), gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Worst setup at placement
+     - Failing endpoints
+     - Failing units
+     - SLVT
+   * - tile
+     - -16.7 ps
+     - 29
+     - gradient 22, filter 5, error 2
+     - 11.1%
+   * - top
+     - -141.5 ps
+     - 166
+     - correlation 146, gradient tree 20
+     - 24.8%
+
+Synthesis times its netlist against the clock, so at 833 ps it built faster arithmetic than at 909 ps
+(5% more cells in the tile, 4% more at the top) and estimated both levels met. Placement reads ideal
+clocks and no repair after the tree. The tile's misses lie inside its units, register to register
+through the arithmetic. At the top the correlation's stage-8 products miss by up to 141.5 ps. About
+370 ps of each of those paths passes before the first product gate: a symbol bit of the output stage in
+column 3 or 4 crosses to the correlation's fence in column 5 and drives every partial product of the
+three lags. The update loop's other units keep at least +15.3 ps (accumulators) at placement.
+
+Plan by unit
+~~~~~~~~~~~~
+
+- Tile, gradient, filter and error units: the repairs after the tree (sizing, SLVT on the paths that
+  need it, buffering) are expected to recover the 17 ps and more, since release 1.6's tile gained some
+  30 ps from placement to the routed layout. No RTL change is planned.
+- Top, correlation: the symbol bits' fanout is the first lever. The repairs buffer the symbol nets
+  towards the fence and size the first partial-product gates, which is expected to take some 150 ps
+  out of the 370 ps before the products. SLVT on the products is the second lever, within the 28%.
+  If that is not enough, two steps follow in order. The fence could move one column west, nearer the
+  symbols of columns 3 and 4. Beyond that, the output stage's registers for symbols 3 to 5 could be
+  duplicated inside the fence. The copies take the same data in the same cycle, so every port keeps its
+  value in every cycle, and the equivalence checker proves the synthesized result equal to the
+  unchanged RTL's.
+- Top, gradient tree: the repairs, as in the tile.
+- Update loop (accumulators, correlation, broadcast, the flag's compare): the loop's cycle counts are
+  fixed, so no register moves in it. Its paths are watched through ``make update-loop`` at each layout.
+
+Synthesis keeps the correlation's boundary (the ECO notes, "Proof of a changed layout"): the module
+keeps its ports and is built where it stands, with the times of the whole top. A later ECO elsewhere in
+the top can then be proved with the correlation's netlist as it stands. We keep it unless it costs the
+grade's timing, and the layout runs give its cost either way.
+
+Layout
+~~~~~~
+
+The outline, the die area, the channels of at most 12 um, the pin order and the tile's starting
+utilization are release 1.6's. The spares follow section "Spare cells" and are placed anew with the
+layout. Each scan chain takes its north strip registers first, nearest to its scan input, and leaves
+the strip once. Release 1.6's chain 17 crossed the upper row of tiles four times between the spine and
+the core reset's synchronizer, and one of those links loaded an accumulator output with 18 fF; ``make
+scan-links`` now fails on such a link. The flow times on the sign-off's extraction, and its last stage
+repairs the routed layout.
+
+Targets
+~~~~~~~
+
+The grade keeps every target of the product: SLVT at most 28% of each level's cells, the tile's hold
+cells at most 462, the top's own placed cells at most 46,000 with the spares, the spare targets of
+release 1.5, static IR at most 1.0% in the tile and 2.0% at the top, the hand-off views within 5 ps of
+flat timing across the tiles' edges at both clocks, and the tile's hold budgets met at every pin of the
+routed top. Power on the bench's workload at TT is at most 175 mW at 1.2 GHz, release 1.3's 161 mW at
+the same energy per cycle, and at most 161 mW at 1.1 GHz on the same layout.
