@@ -510,6 +510,44 @@ xcheck: $(CELL_MODELS)
 	grep -h -E "XCHECK|BENCH FAIL" $(XCHECK_DIR)/top_rtl.log $(XCHECK_DIR)/tile_netlist.log | head -40; \
 	test $$failed = 0
 
+# DIRECTED TESTS
+# Each bench of tests/directed runs on the RTL in the four-state simulator.
+# directed-faults runs them on a copy of the RTL with each patch of
+# tests/directed/faults applied, and fails if a fault passes every bench. A
+# fault is caught only by a BENCH FAIL line: a bench that ends without one is
+# an error.
+DIRECTED_DIR := build/directed
+DIRECTED_TESTS := $(sort $(wildcard tests/directed/*_tb.sv))
+DIRECTED_FAULTS := $(sort $(wildcard tests/directed/faults/*.patch))
+DIRECTED_RTL := $(shell python3 scripts/design_json.py designs/satinwood_mimo.json files)
+.PHONY: directed directed-faults
+directed:
+	@test -n "$(DIRECTED_TESTS)" || { echo "no bench in tests/directed"; exit 1; }
+	rm -rf $(DIRECTED_DIR)/clean && mkdir -p $(DIRECTED_DIR)/clean
+	failed=0; \
+	for test in $(DIRECTED_TESTS); do top=$$(basename $$test .sv); log=$(DIRECTED_DIR)/clean/$$top.log; \
+	  $(call simulate,$$top,$(BENCH_CELLS) $(DIRECTED_RTL) $$test,,,$$log,1ps/1ps) || failed=1; \
+	  python3 scripts/bench_verdict.py $$log || failed=1; \
+	done; \
+	test $$failed = 0
+
+directed-faults:
+	@test -n "$(DIRECTED_TESTS)" -a -n "$(DIRECTED_FAULTS)" || { echo "no bench or no fault in tests/directed"; exit 1; }
+	failed=0; \
+	for fault in $(DIRECTED_FAULTS); do name=$$(basename $$fault .patch); dir=$(DIRECTED_DIR)/$$name; \
+	  rm -rf $$dir && mkdir -p $$dir && cp -r rtl $$dir/rtl && patch -s -p1 -d $$dir < $$fault || exit 1; \
+	  caught=""; \
+	  for test in $(DIRECTED_TESTS); do top=$$(basename $$test .sv); log=$$dir/$$top.log; \
+	    $(call simulate,$$top,$(BENCH_CELLS) $(patsubst rtl/%,$$dir/rtl/%,$(DIRECTED_RTL)) $$test,,,$$log,1ps/1ps); \
+	    if python3 scripts/bench_verdict.py $$log > /dev/null 2>&1; then continue; fi; \
+	    grep -q "^BENCH FAIL" $$log || { echo "$$name: $$top ended without a verdict"; failed=1; continue; }; \
+	    caught="$$caught $$top"; \
+	  done; \
+	  if test -n "$$caught"; then echo "$$name: caught by$$caught"; grep -h -m 1 "^BENCH FAIL" $$dir/*.log; \
+	  else echo "$$name: survives"; failed=1; fi; \
+	done; \
+	test $$failed = 0
+
 # CLOCK GATING OF THE FINAL LAYOUT
 # The clock gating check on the final netlist of the level, with the tile's
 # final netlist in the top. The flow resizes the clock gates, so every size of
