@@ -11,7 +11,9 @@ comes from a check of case ``average_rounding`` against the penalty's formulas a
 written from the plan's Numerics section and the interface's formats without the model. R34 to R41 come
 from the review of ECO 1 of release 1.4, the saturation flag, against the requirements, the plan and the
 ECO's specification alone, before the ECO's RTL patch was written. R42 to R53 come from the same review
-of ECO 2 of release 1.6, the hold on saturation.
+of ECO 2 of release 1.6, the hold on saturation. R54 to R65 come from the review of the 1.2 GHz grade of
+release 1.7 against the requirements and the plan alone, with its section "1.2 GHz grade", before any
+change for the grade's timing (run ``grade_review``).
 
 .. list-table::
    :header-rows: 1
@@ -417,3 +419,92 @@ of ECO 2 of release 1.6, the hold on saturation.
      - Stated: such software writes bit 2 as 0, and a write and read back of bit 2 tells the release.
      - Bench run ``ring_regs_flags``, test ``hold_register``: ``CTRL`` read back with bit 2 set and clear
        beside the other bits.
+   * - R54
+     - The symbols leave with 360 ps of output delay, so at 833 ps a register clocked 387 ps into the tree
+       (406 ps with OCV) has about 40 ps left for its clock to output and the port's drive.
+     - serious
+     - The top's port budgets count from the mean clock arrival at the top's own registers, as the
+       constraints set them, not from the ``clk`` pin, so the tree's insertion does not come off them.
+       The plan's constraints section says so.
+     - Setup at SS on the routed top in both modes, port paths included, in the sign-off of
+       ``satinwood_mimo_1200`` and ``satinwood_mimo`` (run ``release_1_7``).
+   * - R55
+     - The tile keeps its outline, and the netlist synthesized at 833 ps is larger: it starts at 65.3% of
+       the core against 62%, outside the floorplan check's 1.5 points.
+     - serious
+     - Synthesis of the tile at high effort, and the power weight of its synthesis lowered so that the
+       tile starts within the check, with the power that this costs measured on the routed tile.
+     - ``make LEVEL=mimo_tile floorplan-check`` (starting utilization), run ``grade_layout``.
+   * - R56
+     - The correlation's first lever brings it to about +8.5 ps at placement, below the top's 20 ps
+       margin on global routes, before routing, skew and OCV take their share.
+     - serious
+     - Each lever is judged on the routed layout's slack on the sign-off's extraction, not on placement.
+     - Run ``grade_layout``: the routed tops with the flat and the kept correlation.
+   * - R57
+     - The fallbacks move the problem: a fence one column west crosses the centre cut at 83 to 92% of its
+       tracks, and copies of the symbol registers inside the fence put 100 um of wire in the tile's 150 ps
+       symbol budget.
+     - moderate
+     - Neither fallback is taken before its cut counts are read at global route and its tile-edge paths in
+       flat timing. The first levers met the grade (R56), so neither was needed.
+     - Run ``grade_layout``.
+   * - R58
+     - The update loop keeps +15.3 ps at placement, the accumulator feeds itself so skew cannot help, and
+       a scan link on an accumulator output alone costs more than that.
+     - moderate
+     - The repairs after the tree, SLVT within the 28% first, and no scan link into the north strip (R59).
+       ``make update-loop`` reads the loop at each routed layout.
+     - ``make update-loop``; setup at SS on the routed top in the sign-off at both clocks.
+   * - R59
+     - The scan link rule names no limit that a check can apply, and ordering by clock leaf after the tree
+       can undo any order set at the stitch.
+     - moderate
+     - The rule as checked: every chain takes its north strip registers first, nearest to its scan input,
+       and leaves the strip once; no link runs from a register below the strip into it. The north strip's
+       registers lead their chains before the tree, and the order by leaf keeps them there.
+     - ``make scan-links`` on the routed top (it fails on release 1.6's layout with 23 such links); the
+       scan shift simulation through every chain.
+   * - R60
+     - Hold does not depend on the period, yet the tile's 1.1 GHz and 1.2 GHz constraints could carry two
+       sets of hold budgets for one layout, and budgets derived after the tile is built come too late for
+       it.
+     - moderate
+     - One set of hold budgets in both of the tile's constraints, derived from the grade's first routed
+       top; the tile is built again against them, and the grade has converged when ``make edge-budgets``
+       passes on the next routed top at both clocks.
+     - ``make edge-budgets`` at both clocks; hold at FF in both modes in the tile's sign-off at both
+       clocks.
+   * - R61
+     - The SLVT share is read at placement, before the repairs that spend it; the top starts at 24.8%.
+     - moderate
+     - The share is also read on each routed layout, and the flow's repairs are held to the 28% there.
+     - ``make floorplan-check`` at placement; the routed share in run ``grade_layout``.
+   * - R62
+     - 161 mW at 1.2/1.1 is 175.6 mW, and a larger netlist with more SLVT could draw about 183 mW at 1.2 GHz
+       and 168 mW at 1.1 GHz.
+     - moderate
+     - Power is measured on the same layout at both clocks by the sign-off's run of the bench's workload;
+       the grade's 175 mW and the product's 161 mW stand as targets.
+     - The power figure of the sign-off of ``satinwood_mimo_1200`` and ``satinwood_mimo`` (run
+       ``release_1_7``).
+   * - R63
+     - Static drop rises with the current, about 14% at 1.2 GHz on an unchanged grid, and the plan did
+       not say which clock's power the IR run takes.
+     - moderate
+     - Each sign-off configuration runs IR on its own clock's power, so the grade's carries the 1.2 GHz
+       currents.
+     - IR in the sign-off of all four configurations.
+   * - R64
+     - The core reset's minimum was derived with 44 core cycles for 4 ring cycles; at 833 ps they are 49.
+     - minor
+     - The plan derives it in time, 51 cycles at 909 ps and 56 at 833 ps, both within 64, and the
+       interface specification gives the grade's clock.
+     - Partly: the sign-off's bench runs at 833 ps for the grade, core resets of the minimum length
+       included. The locked bench keeps a fixed phase between the two clocks.
+   * - R65
+     - The grade does not say whether ECO 2 comes from the RTL or from spare cells.
+     - moderate
+     - ECO 2's patches are part of the sources, so the grade synthesizes them; its registers are ordinary
+       scan flip-flops stitched by the flow, and every spare group stays whole.
+     - The sign-off's bench and equivalence on the grade's netlists; ``make check-spares``.

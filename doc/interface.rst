@@ -25,7 +25,7 @@ Ports
      - in
      - 1
      - north
-     - core clock, 909 ps
+     - core clock, 909 ps (833 ps at the 1.2 GHz grade)
    * - ``rst_n``
      - in
      - 1

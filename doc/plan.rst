@@ -466,8 +466,9 @@ registered stages, because ASAP7 has no scan flip-flop with an asynchronous rese
   ``sync_2ff``. Both sides of every handshake are held at rest while either domain is in reset.
 
 The core reset's minimum length of 64 cycles covers its synchronizer and distribution (4 cycles), the
-stages from the accumulators to the tile tap registers (3 cycles), and 4 ring cycles (44 core cycles), in
-which the ring sees the reset and brings its handshakes to rest. The ring reset's 8 ring cycles cover its
+stages from the accumulators to the tile tap registers (3 cycles), and 4 ring cycles of 10 ns, in
+which the ring sees the reset and brings its handshakes to rest: 44 core cycles at 909 ps and 49 at the
+1.2 GHz grade's 833 ps, so 51 and 56 cycles in all, both within 64. The ring reset's 8 ring cycles cover its
 own 3 stages and the core's synchronizer of it.
 
 Clocks
