@@ -49,7 +49,12 @@ if {[info exists env(SYNTH_POWER_WEIGHT)] && $env(SYNTH_POWER_WEIGHT) ne ""} {
 }
 
 # SYNTHESIS
-synthesize -stages $out_dir/stages {*}$power_options
+# Effort as the level's settings give it, medium where they give none.
+set effort medium
+if {[info exists env(SYNTH_EFFORT)] && $env(SYNTH_EFFORT) ne ""} {
+  set effort $env(SYNTH_EFFORT)
+}
+synthesize -stages $out_dir/stages -effort $effort {*}$power_options
 write_netlist $out_dir/synth.v
 
 # REPORTS
