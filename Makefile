@@ -80,8 +80,9 @@ SYNTH_ACTIVITY := $(if $(SYNTH_POWER_WEIGHT),$(BUILD)/workload_ports.vcd)
 $(BUILD)/synth.v: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(LEVEL_SETTINGS) $(SYNTH_ACTIVITY)
 	@test -n "$(RTL_FILES)" || { echo "no RTL files for $(LEVEL)"; exit 1; }
 	mkdir -p $(BUILD)
-	TOP=$(LEVEL) RTL_FILES="$(RTL_FILES)" BLACKBOXES="$(BLACKBOXES)" DONT_USE="$(SYNTH_DONT_USE)" \
+	TOP=$(LEVEL) RTL_FILES="$(RTL_FILES)" BLACKBOXES="$(BLACKBOXES)" KEEP_MODULES="$(KEEP_MODULES)" DONT_USE="$(SYNTH_DONT_USE)" \
 	  SYNTH_POWER_WEIGHT="$(SYNTH_POWER_WEIGHT)" SYNTH_ACTIVITY="$(SYNTH_ACTIVITY)" SYNTH_ACTIVITY_SCOPE="$(POWER_TEST_SCOPE)" \
+	  SYNTH_EFFORT="$(SYNTH_EFFORT)" \
 	  $(call synthesize,$(BUILD))
 	@grep -E "FLOW-040" $(BUILD)/synth.log
 
@@ -744,6 +745,16 @@ floorplan-check: $(PLACED).def
 	python3 scripts/check_floorplan.py $(LEVEL) $(PLACED).def --floorplan-def $(BUILD)/4_scan_swap.def \
 	  --listing $(FLOORPLAN_LISTING)
 
+# SCAN LINKS
+# The routed top's chains against its north strip: each chain takes the
+# strip's registers first and leaves the strip once. SCAN_LINKS_LAYOUT may
+# name another routed top's folder, such as release 1.6's, which fails.
+SCAN_LINKS_LAYOUT ?= $(CHECK_LAYOUTS)
+.PHONY: scan-links
+scan-links:
+	python3 scripts/scan_links.py $(SCAN_LINKS_LAYOUT)/final.def $(SCAN_LINKS_LAYOUT)/$(CHAIN_LISTING) \
+	  --block-lef $(firstword $(MACRO_LEFS)) --block $(firstword $(BLACKBOXES))
+
 # SPARE CELLS
 # The routed layout against the spares' listing and the plan's targets.
 # SPARE_FAULT names a sed script of tests/cases/spare_faults that spoils a
@@ -790,6 +801,8 @@ check-spares-faults:
 ci:
 	python3 tests/test_model.py
 	signoff run signoff/satinwood_mimo.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench -j 6
+	signoff run signoff/satinwood_mimo_1200.toml --only design,bench --out build/signoff/ci_bench_1200 -j 6
+	$(MAKE) directed directed-faults
 	$(MAKE) LEVEL=mimo_tile $(BUILD_TILE)/6_scan_stitch.odb
 	$(MAKE) LEVEL=mimo_tile check-placed equiv-placed floorplan-check early
 	$(MAKE) LEVEL=mimo_tile final
@@ -831,10 +844,14 @@ all:
 # its sign-off report.
 .PHONY: signoff signoff-tile signoff-top
 signoff: signoff-tile signoff-top
-	$(MAKE) xcheck proof-valid-reset proof-valid-reset-controls
+	$(MAKE) xcheck directed directed-faults proof-valid-reset proof-valid-reset-controls
 
+# Each level's one layout is signed off at the 1.2 GHz grade's clock and at
+# 1.1 GHz, and the checks that read constraints run at both.
+SIGNOFF_CLOCKS := 1200 1100
 signoff-tile:
 	$(MAKE) LEVEL=mimo_tile final gds views
+	signoff run signoff/mimo_tile_1200.toml
 	signoff run signoff/mimo_tile.toml
 	$(MAKE) LEVEL=mimo_tile floorplan-check scan-shift gating-check gating-routed check-spares check-spares-faults
 
@@ -843,9 +860,11 @@ signoff-tile:
 signoff-top:
 	$(MAKE) LEVEL=satinwood_mimo final gds views
 	$(MAKE) tile-landings-check
+	signoff run signoff/satinwood_mimo_1200.toml
 	signoff run signoff/satinwood_mimo.toml
-	$(MAKE) LEVEL=satinwood_mimo floorplan-check scan-shift gating-check gating-routed flat-timing clock-report edge-budgets \
+	$(MAKE) LEVEL=satinwood_mimo floorplan-check scan-shift scan-links gating-check gating-routed clock-report \
 	  check-spares check-spares-faults update-loop
+	$(foreach clock,$(SIGNOFF_CLOCKS),$(MAKE) LEVEL=satinwood_mimo CLOCK=$(clock) flat-timing edge-budgets &&) true
 
 # HAND-OFF
 # The views that chip integration takes for a level: GDS, LEF, Liberty at each

@@ -2,6 +2,9 @@
 CLOCKS := clk ring_clk
 # The tiles are hardened once and placed as macros.
 BLACKBOXES := mimo_tile
+# The correlation keeps its boundary, so that an ECO elsewhere in the top can
+# be proved with the correlation's netlist as it stands.
+KEEP_MODULES := correlation
 # No power weight in synthesis: the tile's weight gave the top's own cells
 # 21.99 mW at global route against 21.53 mW without, since wires and the clock
 # tree draw most of the top's power (run synthesis_power).

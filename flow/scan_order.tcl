@@ -63,7 +63,9 @@ proc links_directly {from to} {
 }
 
 # Listing lines give the chain, when there are several, then the index, the
-# register and its polarity. Names with a slash belong to a block.
+# register and its polarity. A name that is no instance of the level, but has
+# a slash, belongs to a block: the correlation's own registers are named
+# u_correlation/ too, since synthesis keeps its boundary.
 set listing_lines {}
 set file [open $env(CHAIN_LISTING_IN)]
 foreach line [split [string trim [read $file]] "\n"] {
@@ -79,12 +81,9 @@ foreach line $listing_lines {
   set fields [split $line " "]
   set chain [expr {[llength $fields] == 4 ? [lindex $fields 0] : 0}]
   set name [lindex $fields end-1]
-  set inst NULL
-  if {![string match */* $name]} {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      error "$name of the chain listing is not in the layout"
-    }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" && ![string match */* $name]} {
+    error "$name of the chain listing is not in the layout"
   }
   lappend entries [list $chain $inst]
   if {$inst eq "NULL" || $chain ne $run_chain || ([llength $run] && ![links_directly [lindex $run end] $inst])} {

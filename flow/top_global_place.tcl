@@ -27,7 +27,8 @@ foreach inst [$block getInsts] {
 # placed whole in one column, its logic with its registers. A gate belongs
 # to the unit whose registers most of its loads lead to. The penalty's output
 # registers and their shift logic stay outside, so that they can sit between
-# the fence and the accumulators that they drive at the centre.
+# the fence and the accumulators that they drive at the centre. Synthesis
+# keeps the correlation's boundary, so its cells are named u_correlation/.
 proc owner {inst} {
   global owners
   if {[dict exists $owners $inst]} {
@@ -67,9 +68,9 @@ foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {[string match TAPCELL* $master_name] || $master_name eq "mimo_tile"} {
     dict set owners $inst other
-  } elseif {[regexp {^u_correlation\.(penalty|penalty_select)\\?\[} $name]} {
+  } elseif {[regexp {^u_correlation[./](penalty|penalty_select)\\?\[} $name]} {
     dict set owners $inst other
-  } elseif {[string match u_correlation.* $name]} {
+  } elseif {[regexp {^u_correlation[./]} $name]} {
     dict set owners $inst correlation
   } elseif {[string match u_* $name]} {
     dict set owners $inst other

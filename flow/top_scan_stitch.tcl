@@ -178,6 +178,35 @@ dict for {chain tile} $tiles {
   dict set chains $chain $members
 }
 
+# NORTH STRIP FIRST
+# The reset synchronizers sit in the north strip, beside the scan ports and
+# across the upper row of tiles from the spine. A chain takes its north strip
+# flip-flops first, nearest to its scan input, so that it crosses the row once,
+# from the last of them, and never loads a spine register with a link there.
+set north_edge 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lassign [$inst getLocation] tile_x tile_y
+    set north_edge [expr {max($north_edge, $tile_y + [[$inst getMaster] getHeight])}]
+  }
+}
+proc north_first {chain members} {
+  global block north_edge
+  lassign [[$block findBTerm "scan_in\[$chain\]"] getFirstPinLocation] found port_x port_y
+  set north {}
+  set south {}
+  foreach inst $members {
+    lassign [$inst getLocation] x y
+    if {$y >= $north_edge} {
+      lappend north [list [expr {abs($x - $port_x)}] $inst]
+    } else {
+      lappend south $inst
+    }
+  }
+  set north [lmap item [lsort -integer -index 0 $north] { lindex $item 1 }]
+  return [concat $north $south]
+}
+
 # FREE CHAINS
 # The remaining clk flip-flops split west to east into equal parts, one for
 # each free chain, and the ring_clk flip-flops form the last chain.
@@ -189,9 +218,10 @@ for {set part 0} {$part < $parts} {incr part} {
   set first [expr {$part * [llength $by_x] / $parts}]
   set last [expr {($part + 1) * [llength $by_x] / $parts - 1}]
   set members [lmap item [lrange $by_x $first $last] { lindex $item 1 }]
-  dict set chains [lindex $free_chains $part] [band_order $members]
+  set chain [lindex $free_chains $part]
+  dict set chains $chain [north_first $chain [band_order $members]]
 }
-dict set chains $ring_chain [band_order $ring_flops]
+dict set chains $ring_chain [north_first $ring_chain [band_order $ring_flops]]
 
 # STITCH
 # SDFH shows the complement of SI on QN, so each stage inverts the bit that it

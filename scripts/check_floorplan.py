@@ -309,6 +309,10 @@ def check_chains(design, expected, pass_through, listing, failures, spares=froze
     pin_net = index_nets(design, {"scan_out", "sym", "grd_vld", "sym_vld"})
     chains = trace_chains(design, pass_through)
     registers = {name for name, item in design["components"].items() if item["master"].startswith("SDFH")}
+    # A kept module's registers are named module/register too; a block's are
+    # named after the block's instance.
+    block_instances = {name.replace("\\", "") for name, item in design["components"].items()
+                       if item["master"] in pass_through}
     plain = [name for name, item in design["components"].items()
              if re.match(r"(DFF|DHL|DLL)", item["master"])]
     if plain:
@@ -342,8 +346,9 @@ def check_chains(design, expected, pass_through, listing, failures, spares=froze
         if listed is None:
             failures.append(f"scan: the chain from {port} is not in the listing")
             continue
-        listed_flops = [name for name in listed if "/" not in name]
-        listed_blocks = list(dict.fromkeys(name.split("/")[0] for name in listed if "/" in name))
+        listed_flops = [name for name in listed if name.split("/")[0] not in block_instances]
+        listed_blocks = list(dict.fromkeys(name.split("/")[0] for name in listed
+                                           if name.split("/")[0] in block_instances))
         layout_flops = [name.replace("\\", "") for name in flops]
         if listed_flops != layout_flops:
             index = next((i for i, pair in enumerate(zip(listed_flops, layout_flops)) if pair[0] != pair[1]),

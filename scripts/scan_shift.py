@@ -192,6 +192,7 @@ def main():
             tile_listing = read_listing(args.tile_listing)[0]
             tile_chain = trace(read_netlist(args.tile_netlist), "scan_in", "scan_out")
             compare("of the tile", tile_chain, tile_listing, problems)
+        tile_instances = {instance for cell, instance, _ in netlist[1].values() if cell == TILE}
         ports = sorted({int(match) for net in netlist[0] for match in re.findall(r"^scan_in\[(\d+)\]$", net)})
         if not ports:
             ports = [None]
@@ -218,8 +219,8 @@ def main():
         lengths[number] = len(listed)
         # A chain through a tile lists the tile's flip-flops as tile/flip-flop,
         # ahead of them the segment of the level's own.
-        tiles = list(dict.fromkeys(flop.split("/")[0] for flop, _ in listed if "/" in flop))
-        own = sum("/" not in flop for flop, _ in listed)
+        tiles = list(dict.fromkeys(flop.split("/")[0] for flop, _ in listed if flop.split("/")[0] in tile_instances))
+        own = sum(flop.split("/")[0] not in tile_instances for flop, _ in listed)
         through = f", {own} of the level's own and {len(listed) - own} in {', '.join(tiles)}" if tiles else ""
         report.append(f"chain {number}: {len(listed)} flip-flops listed{through}, "
                       f"{'untraced' if traced is None else str(len(traced)) + ' traced'}")
