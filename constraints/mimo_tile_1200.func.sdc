@@ -21,25 +21,24 @@ set_load 4 [all_outputs]
 
 # HOLD BUDGETS
 # The -min budgets of the tile's ports, in ps from the mean clock arrival at the
-# tile's registers, as the top gives them. Each is the earliest figure that flat
-# timing of the routed top read at the fast corner across any of the 16 tiles'
-# edges (make edge-budgets at the top), in the layouts of releases 1.2 and 1.3,
-# less a margin of 15 ps, rounded down to 5 ps. The margin is the most that the
-# earliest figure of a port group moved between those two layouts (scan_out,
-# 12.0 to -2.5 ps). Both modes read the same figures.
-# - Inputs come from spine registers: their data arrives 31.1 ps after the
-#   tile's clock at the earliest (tap_cr), so inputs may change 15 ps after it.
+# tile's registers, as the top gives them. Hold does not depend on the period,
+# so the constraints of both clocks carry the same figures. Each is the earliest
+# figure that flat timing of the grade's first routed top read at the fast
+# corner across any of the 16 tiles' edges (make edge-budgets at the top), less
+# a margin of 15 ps, rounded down to 5 ps. The margin is the most that the
+# earliest figure of a port group moved between the layouts of releases 1.2 and
+# 1.3 (scan_out, 12.0 to -2.5 ps). Both modes read the same figures.
+# - Inputs come from spine registers: their data arrives 29.4 ps after the
+#   tile's clock at the earliest (tap_cr), so inputs may change 10 ps after it.
 # - The symbols go to collection registers that the top clocks later than the
-#   tile's registers: the tile must hold them 34.8 ps past its clock (-34.8).
-# - The gradients pass the first tree adder: -12.3 ps (grd_vld).
+#   tile's registers: the tile must hold them 27.6 ps past its clock (-27.6).
+# - The gradients pass the first tree adder: -5.3 ps (grd_co).
 # - scan_out enters the next segment's first register: -2.5 ps.
-# Setup budgets are not derived so; they stand below.
-# At the grade both sets start from the 1.1 GHz figures in ps, since the
-# spine's registers and adders do not speed up with the clock. Each is to be
-# derived again from the grade's routed top.
-set input_min 15
-set symbol_min -50
-set gradient_min -30
+# Setup budgets are not derived so; they stand below, in ps at both clocks,
+# since the spine's registers and adders do not speed up with the clock.
+set input_min 10
+set symbol_min -45
+set gradient_min -25
 set scan_out_min -20
 
 # SPINE INTERFACE ON CLK

@@ -2,11 +2,14 @@
 CLOCKS := clk
 BLACKBOXES :=
 # Synthesis prices the switching of the bench's workload: 1% of power is worth
-# 0.1% of area. At global route the tile's power on the workload fell from 8.82
-# to 8.02 mW, for 2.7% more area at synthesis, and the tile starts at 63.0% of
-# its fixed outline. Weights of 0.25 and above start it above 63.5% (5 gave
-# 7.83 mW at 66.3%), outside the requirements' start of 62% (run synthesis_power).
-SYNTH_POWER_WEIGHT := 0.1
+# 0.05% of area, at high effort. At 909 ps a weight of 0.1 took the tile's power
+# from 8.82 to 8.02 mW at global route for 2.7% more area (run synthesis_power).
+# At 833 ps the netlist is larger: weight 0.1 at medium effort started the tile
+# at 65.3% of its fixed outline, outside the floorplan check's 62% +- 1.5.
+# High effort with weight 0.05 starts it at 63.2%, and the routed tile draws
+# 8.98 mW at 1.2 GHz against 9.01 mW (run grade_layout).
+SYNTH_POWER_WEIGHT := 0.05
+SYNTH_EFFORT := high
 
 # FLOORPLAN
 # The outline holds the netlist at 62% of the core at the start, with every

@@ -15,7 +15,7 @@ reason = "the flow swaps every flip-flop for SDFH and stitches the tile's chain 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.015, 4.0]
+input_ns = [0.010, 4.0]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]

@@ -15,12 +15,12 @@ sdc = ["constraints/mimo_tile.shift.sdc"]
 # Windows, taps, configuration and reset leave spine registers a few um from the
 # tile pins: clock to output of about 50 ps at the slow corner, a short wire, a
 # buffer for the two tiles of a column, and up to 30 ps of skew against the mean.
-# The earliest change is 15 ps after the tile's mean clock arrival, as the
+# The earliest change is 10 ps after the tile's mean clock arrival, as the
 # constraints' hold budgets derive it from flat timing of the routed top.
 [[timing.port]]
 name = ["rst", "win_*", "tap_*", "cfg_*", "scan_en", "scan_in"]
 modes = ["func"]
-input_ns = [0.015, 0.15]
+input_ns = [0.010, 0.15]
 
 # The symbol goes straight into a collection register in the spine: a short
 # wire, its setup time and the same skew.
