@@ -9,6 +9,10 @@ KEEP_MODULES := correlation
 # 21.99 mW at global route against 21.53 mW without, since wires and the clock
 # tree draw most of the top's power (run synthesis_power).
 SYNTH_POWER_WEIGHT :=
+# High effort: with the correlation's boundary kept, the top routed at +3.9 ps
+# of setup at 833 ps from medium effort and at +28.4 ps from high effort, on
+# the sign-off's extraction (run grade_layout).
+SYNTH_EFFORT := high
 
 # HARDENED TILE
 # The tile's slow-corner timing view is read once it has been written. Until
