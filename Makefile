@@ -222,6 +222,14 @@ $(BUILD)/final.timing: $(BUILD)/final.def $(BUILD)/15_eco.spef flow/routed_timin
 	done
 	grep -h "^ROUTED" $(BUILD)/final.func.timing $(BUILD)/final.shift.timing | tee $@
 
+# The routed layout's SLVT cells by unit, and its setup at SS with them and
+# with each in its LVT twin, on the sign-off's extraction.
+.PHONY: slvt-value
+slvt-value: $(BUILD)/final.def $(BUILD)/15_eco.spef flow/slvt_value.tcl
+	$(STAGE_ENV_15_eco) STAGE_IN=$(BUILD)/final.odb ROUTED_SPEF=$(BUILD)/15_eco.spef \
+	  $(call place_route,flow/slvt_value.tcl,$(BUILD)/slvt_value.log)
+	@grep -h "^SLVT" $(BUILD)/slvt_value.log
+
 # The update loop at SS on the sign-off's extraction: the worst setup through
 # the accumulators' outputs and into their inputs, and into the saturation
 # flag, whose compare loads those outputs.
