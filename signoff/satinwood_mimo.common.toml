@@ -13,11 +13,6 @@ modes = ["func"]
 input_ns = [0.0, 0.32]
 output_ns = [0.0, 0.36]
 
-[[macro]]
-name = "mimo_tile"
-lef = "build/mimo_tile/mimo_tile.lef"
-gds = "build/mimo_tile/final.gds"
-lib = { slow = "build/mimo_tile/mimo_tile_SS.lib", typical = "build/mimo_tile/mimo_tile_TT.lib", fast = "build/mimo_tile/mimo_tile_FF.lib" }
 
 # CLOCK-DOMAIN CROSSINGS
 # The four-phase handshakes: each request enters sync_2ff in the core domain and

@@ -21,3 +21,11 @@ sdc = ["constraints/satinwood_mimo.shift.sdc"]
 [[goal]]
 figure = "power_mw"
 max = 175
+
+# The tile, with the power and the verdict of its sign-off at the 1.2 GHz grade's clock.
+[[macro]]
+name = "mimo_tile"
+lef = "build/mimo_tile/mimo_tile.lef"
+gds = "build/mimo_tile/final.gds"
+lib = { slow = "build/mimo_tile/mimo_tile_SS.lib", typical = "build/mimo_tile/mimo_tile_TT.lib", fast = "build/mimo_tile/mimo_tile_FF.lib" }
+report = "build/signoff/mimo_tile_1200/report.json"
