@@ -1023,9 +1023,11 @@ Threshold voltages
 
 LVT is the base. Synthesis reads the LVT libraries first, and only the LVT sequential library, so every
 flip-flop and clock gate is LVT. The clock trees are built from LVT buffers. SLVT serves logic only, on
-paths that need it, and is held to at most 28% of the cells of each level. At placement the tile has
-9.4% SLVT cells and the top 20.5% of its own, by the floorplan check of run ``release_1_5``
-(the tile had 21.5% and the top 19.4% in runs ``signoff_tile`` and ``signoff_top``).
+paths that need it, and is held to at most 28% of the cells of each level. In release 1.7, at 833 ps,
+the floorplan check reads 16.5% SLVT in the tile and 25.2% at the top at their stitched placements;
+the recovery stage gives slack beyond its margin back to LVT, so the routed layouts hold
+9.1% and 12.1%. At the top every SLVT cell but the repair cells lies in the correlation, a quarter of
+its cells, and with each in its LVT twin the routed top would miss by 128.3 ps (run ``grade_layout``).
 
 Margins and power recovery
 --------------------------
@@ -1165,6 +1167,10 @@ Plan by unit
 - Top, gradient tree: the repairs, as in the tile.
 - Update loop (accumulators, correlation, broadcast, the flag's compare): the loop's cycle counts are
   fixed, so no register moves in it. Its paths are watched through ``make update-loop`` at each layout.
+
+The layouts met the grade without the fallbacks and without an RTL change: the repairs after the tree
+closed both levels from their placement figures, and synthesis at high effort gave the top the margin
+that the kept boundary took (run ``grade_layout``).
 
 Synthesis keeps the correlation's boundary (the ECO notes, "Proof of a changed layout"): the module
 keeps its ports and is built where it stands, with the times of the whole top. A later ECO elsewhere in
