@@ -70,3 +70,11 @@ scheme = "qualified"
 from = ["u_tap_accumulators.snapshot_saturated"]
 to = ["u_ring_node.ring_o_data"]
 reason = "the saturation flag's copy, written with the snapshot words and read only while SNAPSHOT_READY follows the synchronized acknowledge"
+
+# The copy of HELD (ECO 2) is a core register read in the ring domain under the
+# snapshot words' scheme, as the saturation flag's copy is.
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap_accumulators.snapshot_held"]
+to = ["u_ring_node.ring_o_data"]
+reason = "the copy of HELD, written with the snapshot words and read only while SNAPSHOT_READY follows the synchronized acknowledge"
