@@ -93,3 +93,12 @@ eco2_stage,satinwood_mimo,1_metal,12.3,0.0,6.3,,0,41671,6407.8,"ECO 2 on 19 spar
 eco2_equivalence,satinwood_mimo,equiv,,,,,,35139,,"full synthesis: 112 product bits undecided (with operators pinned too); correlation apart: 7322 of 7322 registers proved; block equivalent to its RTL in 14 s"
 release_1_6,satinwood_mimo_eco2,signoff,12.7,0.0,6.3,,0,41671,6407.8,"SIGNOFF PASS with --record and --release; power 148.53 mW; IR 1.17%; mutants 28/30 and 20/20; flat +12.3, +4.1; views within 1.6 ps of flat; nets rerouted 54"
 make_signoff_1_6,satinwood_mimo_eco2,signoff,12.7,0.0,6.3,,0,223863,,"fresh clone: make, then make signoff at 121e08a (tile and release 1.5's top pass; the ECO'd top's record check without its committed row) and make signoff-eco2 at 8b1fe62: every sign-off and own check passes in 70 min 32 s; layouts equal the working build's"
+grade_start,mimo_tile,8_detail_place,-16.7,-160.5,23.3,,,11929,1694.8,"release 1.6's RTL at 833 ps; ideal clocks; 29 failing endpoints (gradient 22, filter 5, error 2); SLVT 11.1%"
+grade_start,satinwood_mimo,8_detail_place,-141.5,-6545.4,22.9,,,39367,6089.5,"release 1.6's RTL at 833 ps on release 1.6's tile views; ideal clocks; 166 failing endpoints (correlation 146, gradient tree 20); SLVT 24.8%"
+grade_layout_a0,mimo_tile,final,17.0,0.0,3.4,,,11944,,"flow of release 1.6 at 833 ps; sign-off extraction; routed SLVT 7.9%"
+grade_layout_a0,satinwood_mimo,final,20.6,0.0,6.4,,,43319,,"flow of release 1.6 at 833 ps, correlation flat; sign-off extraction; routed SLVT 17.5%"
+grade_layout_a1,satinwood_mimo,final,3.9,0.0,6.6,,,42451,,"correlation kept apart, north strip first in each chain; sign-off's slack check +3.96 and +2.45 ps; SLVT 24.8%"
+grade_layout_a1_high,satinwood_mimo,final,28.4,0.0,6.4,,,,,"a1 with the top synthesized at high effort"
+grade_layout_a2,mimo_tile,final,18.4,0.0,3.7,,,11482,1656.6,"high effort, power weight 0.05, hold budgets from a1's top; starts at 63.2%; SLVT 9.1%; 118 hold cells"
+grade_layout_a2,satinwood_mimo,final,18.2,0.0,6.3,,,43878,,"high effort, correlation kept apart, on a2's tile; SLVT 12.1%; edge budgets pass with 12.0 ps"
+grade_layout_a2_flat,satinwood_mimo,final,24.3,0.0,7.3,,,,,"a2 with the correlation flat, for the boundary's cost (6.1 ps)"
