@@ -7,6 +7,29 @@ the top's layout. ``make handoff LEVEL=mimo_tile`` and then ``make handoff LEVEL
 each level's views to ``build/handoff/<level>``: the tile's from release 1.5's layout, which release 1.6
 keeps, and the top's from release 1.6's ECO'd layout. Each figure below names the run that gave it.
 
+Release 1.7
+-----------
+
+Release 1.7 is the 1.2 GHz speed grade of release 1.6's function: the same function cycle for cycle,
+with both levels synthesized and laid out anew at 833 ps, and the same layouts signed off at 1.1 GHz as
+well (plan, section "1.2 GHz grade"). For the integrator:
+
+- Ports, pins, pin order, outlines and power layers of both levels are release 1.6's, so the block drops
+  into the same slot. The LEF of each level is written again from its new layout.
+- Every other view is new: GDS, netlist, SPEF, Liberty and constraints.
+- The views are the same at both clocks: the Liberty files hold arcs, not the clock. The hand-off has a
+  folder for each clock, ``build/handoff/<level>_1200`` at 833 ps and ``build/handoff/<level>`` at
+  909 ps, with the same layout, views and parasitics and each clock's constraints.
+- The top's port budgets are the same in ps at both clocks: samples 320 ps in, symbols 360 ps out,
+  the ring 4 ns. The resets and the crossings are bounded to one cycle of ``clk``, 833 ps at the grade.
+- Register map, resets and the ring protocol are release 1.6's; ECO 2's hold on saturation is part of the
+  sources. The core reset's minimum of 64 ``clk`` cycles holds at both clocks.
+- The correlation is a module of its own in the synthesized netlist, so its cells are named
+  ``u_correlation/`` in the top's netlist and layout.
+- Each top scan chain takes its north strip registers first, so the chains' orders differ from release
+  1.6's. Chain lengths and ports are unchanged in number: 20 chains, the ``clk`` chains 1,500 or 1,501
+  long and the ``ring_clk`` chain 186.
+
 Release 1.6
 -----------
 
@@ -116,7 +139,7 @@ early arrival for a ``-min`` delay, with the 5% derates. An input delay is there
 that arrival, and an output delay the budget less it. Each file names its register and both arrivals
 in a comment. The clocks are propagated, and the exceptions keep their reasons.
 
-.. list-table:: Mean clock arrival at the registers, in ps (runs ``release_1_6`` and ``release_1_5``)
+.. list-table:: Mean clock arrival at the registers, in ps (run ``release_1_7``)
    :header-rows: 1
 
    * - Clock
@@ -124,22 +147,20 @@ in a comment. The clocks are propagated, and the exceptions keep their reasons.
      - TT
      - FF
    * - ``clk`` at the top
-     - 390.2
-     - 288.0
-     - 229.5
+     - 360.4
+     - 265.9
+     - 212.3
    * - ``ring_clk`` at the top
-     - 135.5
-     - 98.6
-     - 77.5
+     - 180.8
+     - 133.6
+     - 106.9
    * - ``clk`` in the tile
-     - 133.9
-     - 98.4
-     - 77.9
+     - 136.8
+     - 99.9
+     - 78.9
 
-For example the samples' ``-max`` input delay at SS is 320 + 415.5 = 735.5 ps, from the late arrival at
-the register nearest the mean. The means equal those that the sign-off measured. ECO 2's five flip-flops
-moved the top's means by at most 0.6 ps: release 1.5's were 390.1, 287.9 and 229.4 ps for ``clk`` and
-134.9, 98.2 and 77.3 ps for ``ring_clk``.
+For example the samples' ``-max`` input delay at SS is 320 + 385.7 = 705.7 ps, from the late arrival at
+the register nearest the mean. The arrivals are the same at both clocks, since the layout is one.
 
 The budgets in ``func`` mode, in ps, counted from the mean arrival of the clock given:
 
@@ -172,7 +193,7 @@ The budgets in ``func`` mode, in ps, counted from the mean arrival of the clock 
      - 360, 0
    * - ``rst_n``, ``ring_rst_n``
      - none
-     - at most 909 to the synchronizers, no hold
+     - at most one ``clk`` cycle (833 or 909) to the synchronizers, no hold
      - 
 
 The input budget assumes the CD compensation block abuts the west edge, and the output budget that
@@ -189,25 +210,26 @@ of the tree before their register.
 For hold, the tile's budgets come from the routed top. ``make edge-budgets`` at the top reads the
 flat top at FF in both modes and gives, at each of the 16 tiles' pins, the earliest input arrival and
 the ``-min`` output delay that the flat hold slack through the pin stands for, both from the mean
-early clock arrival at that tile's registers. The budgets are the earliest such figures in the
-layouts of releases 1.2 and 1.3, less 15 ps, the most that a port group's earliest figure moved
-between the two, rounded down to 5 ps. The tile's constraints give the figures beside them.
+early clock arrival at that tile's registers. The budgets are the earliest such figures on the grade's
+first routed top, less 15 ps, the most that a port group's earliest figure moved between the layouts of
+releases 1.2 and 1.3, rounded down to 5 ps. Hold does not depend on the period, so both clocks take the
+same budgets. The tile's constraints give the figures beside them.
 
-.. list-table:: The tile's hold budgets, in ps from its mean clock arrival, both modes
+.. list-table:: The tile's hold budgets, in ps from its mean clock arrival, both modes and both clocks
    :header-rows: 1
 
    * - Ports
-     - Earliest figure, 1.2 and 1.3
+     - Earliest figure
      - Budget
    * - inputs but ``scan_en``
-     - 31.1 (``tap_cr``)
-     - ``-min 15``: an input may change 15 ps after the tile's clock
+     - 29.4 (``tap_cr``)
+     - ``-min 10``: an input may change 10 ps after the tile's clock
    * - ``sym_vld``, ``sym``
-     - -34.8
-     - ``-min -50``: the tile holds them 50 ps past its clock
+     - -27.6
+     - ``-min -45``: the tile holds them 45 ps past its clock
    * - ``grd_vld``, ``grd_co``, ``grd_cr``
-     - -12.3 (``grd_vld``)
-     - ``-min -30``
+     - -5.3 (``grd_co``)
+     - ``-min -25``
    * - ``scan_out``
      - -2.5
      - ``-min -20``
@@ -218,24 +240,30 @@ between the two, rounded down to 5 ps. The tile's constraints give the figures b
 The tile's views assume these budgets at its ports: they time the tile's own paths, and its flow meets
 hold against the budgets with 5 ps of margin. The symbols' budget is negative because the top clocks
 its collection registers later than the tiles' registers. A top that places the tile must give each
-input at least 15 ps after the tile's mean clock arrival and capture the outputs within the budgets;
+input at least 10 ps after the tile's mean clock arrival and capture the outputs within the budgets;
 ``make edge-budgets`` fails where a pin of the routed top reads less than its budget.
 
 We read the top's folder in a fresh OpenROAD session with only the tile's LEF and Liberty beside it
-(runs ``handoff_read``, ``handoff_read_tt``, ``release_1_3_views``, ``release_1_4`` and ``release_1_5``). Setup and hold in both modes at SS, TT and FF equal the
-sign-off's figures to within 0.001 ps. OpenSTA passes no clock edge through the kit's clock gates while ``SE`` is held at 1, so in
+(runs ``handoff_read``, ``handoff_read_tt``, ``release_1_3_views``, ``release_1_4``, ``release_1_5`` and
+``release_1_7``), at each clock with that clock's folders. In release 1.7 the tile's setup and hold in
+both modes at SS, TT and FF equal the sign-off's figures to within 0.001 ps, and so does the top's setup
+at SS. On the top's sample inputs the read differs from the sign-off: hold on ``in_x[118]`` reads
+3.7, 2.8 and 0.3 ps at SS, TT and FF against the sign-off's 10.0, 6.1 and 3.1 ps, and setup from
+``in_vld`` reads 6.1 and 4.9 ps more at TT and FF, at both clocks. Release 1.5's read agreed within
+0.001 ps everywhere; the cause of the difference was not traced. OpenSTA passes no clock edge through the kit's clock gates while ``SE`` is held at 1, so in
 ``shift`` mode it leaves the registers behind them unconstrained. The read therefore takes a run-time
 copy of the kit's sequential library without the ``when`` condition of the gate's clock arc, as the
 sign-off does. With the library as shipped, shift hold reads 2 to 14 ps too well.
 
 The same folders were also read flat in OpenSTA, with the tile's hand-off netlist and SPEF in each of
 its 16 places. Across every tile's edge, the chain segments through ``scan_in`` and ``scan_out``
-included, the read on the tile's views lies within 1.6 ps of the flat read at SS setup, 1.2 ps at TT
-setup, 0.7 ps at TT hold and 0.7 ps at FF hold, in both modes (run ``release_1_5``). The views
-are written on the same SPEF that the folder holds. Written on the router's own extraction, which reads
-2 to 3% more capacitance, they lay up to 8.8 ps from flat timing (run ``edge_agreement``): a flow that
-rewrites the views should keep them on the sign-off's parasitics. Flat, the top gives +12.3 ps of setup
-at SS and +4.1 ps of hold at FF, inside a tile (release 1.4: +19.8 and +5.6 ps).
+included, the read on the tile's views lies within 3.1 ps of the flat read at SS setup, 1.2 ps at TT
+setup, 0.8 ps at TT hold and 0.7 ps at FF hold, in both modes and at both clocks (run ``release_1_7``).
+The views are written on the same SPEF that the folder holds. Written on the router's own extraction,
+which reads 2 to 3% more capacitance, they lay up to 8.8 ps from flat timing (run ``edge_agreement``): a
+flow that rewrites the views should keep them on the sign-off's parasitics. Flat, the top gives +18.2 ps
+of setup at SS at 833 ps (+94.2 ps at 909 ps) and +1.8 ps of hold at FF, on a port path into the input
+register (release 1.6: +12.3 and +4.1 ps at 909 ps).
 
 Pins
 ----

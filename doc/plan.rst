@@ -564,7 +564,7 @@ gradients, with the scan ports at the two ends.
 .. figure:: images/mimo_tile_routed.png
    :width: 30%
 
-   The routed tile of release 1.5, signed off in run ``release_1_5``, pins at the bottom.
+   The routed tile of release 1.7, signed off at both clocks in run ``release_1_7``, pins at the bottom.
 
 Top
 ~~~
@@ -766,7 +766,7 @@ the top still routed with no router violation (run ``top_penalty_final``).
 .. figure:: images/satinwood_mimo_placed.png
    :width: 100%
 
-   The top after detailed placement in release 1.5 (run ``release_1_5``). The fences hold each column's registers
+   The top after detailed placement in release 1.7 (run ``grade_layout``, attempt a2). The fences hold each column's registers
    in a strip at the column's centre, and the correlation fills column 5 and reaches into its
    neighbours' halves of the spine. The channels and the strips beside the tiles stay empty.
 
@@ -784,7 +784,7 @@ top's registers.
 .. figure:: images/satinwood_mimo_routed.png
    :width: 100%
 
-   The routed top of release 1.5, signed off in run ``release_1_5``, with the fill cells and supply
+   The routed top of release 1.7, signed off at both clocks in run ``release_1_7``, with the fill cells and supply
    nets hidden. The tiles' scan
    wires cross the north row of tiles on M7, and the ring's wires and the clock trunk come down the
    central channel.
