@@ -24,10 +24,10 @@ Sign-off
      - PASS
      - PASS
    * - verdict with ``--release``
-     - {TILE1200_REL}
-     - {TILE1100_REL}
-     - {TOP1200_REL}
-     - {TOP1100_REL}
+     - PASS
+     - PASS
+     - PASS
+     - PASS
    * - setup at SS with OCV
      - +18.6 ps
      - +94.6 ps
@@ -88,7 +88,8 @@ Extraction
 ----------
 
 The flow times the routed layout on the router's extraction and on the sign-off's extractor, and its last
-stage repairs on the latter:
+stage repairs on the latter. On these layouts it found nothing to repair at either level: no setup miss,
+and hold above its margins of 3 ps in the tile and 6 ps at the top.
 
 .. list-table::
    :header-rows: 1

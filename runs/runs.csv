@@ -102,3 +102,7 @@ grade_layout_a1_high,satinwood_mimo,final,28.4,0.0,6.4,,,,,"a1 with the top synt
 grade_layout_a2,mimo_tile,final,18.4,0.0,3.7,,,11482,1656.6,"high effort, power weight 0.05, hold budgets from a1's top; starts at 63.2%; SLVT 9.1%; 118 hold cells"
 grade_layout_a2,satinwood_mimo,final,18.2,0.0,6.3,,,43878,,"high effort, correlation kept apart, on a2's tile; SLVT 12.1%; edge budgets pass with 12.0 ps"
 grade_layout_a2_flat,satinwood_mimo,final,24.3,0.0,7.3,,,,,"a2 with the correlation flat, for the boundary's cost (6.1 ps)"
+release_1_7,mimo_tile_1200,signoff,18.6,0.0,2.4,,0,11482,1656.6,"SIGNOFF PASS with --record and --release at 833 ps; power 9.007 mW; IR 0.46%; mutants 29/30 and 11/11"
+release_1_7,mimo_tile,signoff,94.6,0.0,2.4,,0,11482,1656.6,"the same layout at 909 ps: SIGNOFF PASS with --record and --release; power 8.255 mW; IR 0.43%"
+release_1_7,satinwood_mimo_1200,signoff,18.4,0.0,3.1,,0,43878,6704.1,"SIGNOFF PASS with --record and --release at 833 ps; power 167.26 mW; IR 1.32%; mutants 28/30 and 20/20; flat +18.2, +1.8; views within 3.1 ps of flat; edge budgets >= 12.0 ps above"
+release_1_7,satinwood_mimo,signoff,94.4,0.0,3.1,,0,43878,6704.1,"the same layout at 909 ps: SIGNOFF PASS with --record and --release; power 154.06 mW; IR 1.21%; flat +94.2, +1.8"
