@@ -360,15 +360,19 @@ and its clock must run throughout.
      - Takes effect
    * - ``rst_n``
      - 64 ``clk`` cycles
-     - top logic at the 3rd ``clk`` edge, tiles at the 4th
+     - the distributed reset rises at the 3rd ``clk`` edge after ``rst_n`` falls; the top logic takes its
+       reset values from the 4th edge, the tiles from the 5th
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles
-     - at the 3rd ``ring_clk`` edge
+     - the distributed reset rises at the 3rd ``ring_clk`` edge after ``ring_rst_n`` falls; the ring
+       drops the words sampled from the 4th
 
-Their order doesn't matter. Either may come alone or with the other, and after either ends the ring
-sends its whole configuration to the core again, so software rewrites nothing. The taps restart at
-the reset spike after a core reset. The interface specification, section "Resets", gives what each
-reset does.
+After power-up both resets must be applied, each for at least its minimum length, before the first
+valid vector or ring request. Later, either may come alone or with the other, in either order. After a
+core reset alone the ring sends its registers to the core again, and software rewrites nothing. After a
+ring reset the registers, and with the first set the core's configuration, return to their reset
+values, and software writes its configuration again. The taps restart at the reset spike after a core
+reset. The interface specification, section "Resets", gives what each reset does.
 
 Configuration ring
 ------------------

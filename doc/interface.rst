@@ -230,12 +230,19 @@ saturates to -32767 at its next update, and the tap in use is limited as usual.
 ``STATUS`` bits:
 
 - ``CORE_RESET`` is the core reset as seen in the ring domain.
-- ``CONFIG_PENDING`` is set while a configuration set waits for or is in transfer to the core. A core
-  reset sets it one ring cycle after ``CORE_RESET``, so a single read can show ``CORE_RESET`` set with
-  ``CONFIG_PENDING`` still clear.
+- ``CONFIG_PENDING`` is set while a configuration set waits for or is in transfer to the core. It stays
+  set until the transfer has ended (step 4), and a read that passes the node 8 ring cycles after a write
+  made with no transfer in flight, or 16 after any write, reads it clear, unless a later write or a reset
+  came between. A core reset sets it one ring cycle after ``CORE_RESET``, so a single read can show
+  ``CORE_RESET`` set with ``CONFIG_PENDING`` still clear.
 - ``ACTION_BUSY`` is set from an accepted ``RESTART`` or ``TAP_WRITE`` until the core has applied it.
-- ``SNAPSHOT_READY`` is set once a snapshot has completed and no reset or new request has followed it.
+- ``SNAPSHOT_READY`` is set once a snapshot has completed and no reset or new request has followed it. A
+  core reset clears it one ring cycle after ``CORE_RESET`` sets, so a single read can show ``CORE_RESET``
+  with ``SNAPSHOT_READY`` still set.
 - ``SNAPSHOT_BUSY`` is set from an accepted ``SNAPSHOT`` until its acknowledge returns.
+
+Where ``ACTION_BUSY`` and ``SNAPSHOT_BUSY`` clear "within 8 ring cycles of the request", a ``STATUS`` read
+that passes the node 8 or more ring cycles after the accepted request reads the bit clear.
 
 Configuration registers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -509,7 +516,9 @@ Resets
 ------
 
 Both resets are asynchronous inputs. Each is synchronized by two flip-flops of its own clock and then
-distributed through registered stages. Until it takes effect the domain works normally.
+distributed through registered stages. Until it takes effect the domain works normally. After power-up
+both resets must be applied, each for at least its minimum length, before the first valid vector or ring
+request.
 
 .. list-table::
    :header-rows: 1
@@ -519,24 +528,30 @@ distributed through registered stages. Until it takes effect the domain works no
      - Minimum length
      - Ends
    * - ``rst_n``
-     - top logic at the 3rd ``clk`` edge after ``rst_n`` falls, tiles at the 4th
+     - the distributed reset rises at the 3rd ``clk`` edge after ``rst_n`` falls; the top logic takes its
+       reset values from the 4th edge, the tiles from the 5th
      - 64 ``clk`` cycles
-     - top logic works from the 3rd ``clk`` edge after ``rst_n`` rises, tiles from the 4th
+     - the distributed reset falls at the 3rd ``clk`` edge after ``rst_n`` rises; the 4th edge is the top
+       logic's first normal edge, the 5th the tiles'
    * - ``ring_rst_n``
-     - at the 3rd ``ring_clk`` edge after ``ring_rst_n`` falls
+     - the distributed reset rises at the 3rd ``ring_clk`` edge after ``ring_rst_n`` falls; the word
+       sampled at that edge is still answered, and the words sampled from the 4th are dropped
      - 8 ``ring_clk`` cycles
-     - at the 3rd ``ring_clk`` edge after ``ring_rst_n`` rises
+     - it falls at the 3rd ``ring_clk`` edge after ``ring_rst_n`` rises; the word sampled at the 4th edge
+       is executed
 
 What a core reset does:
 
-- The valid pipeline empties, so ``out_vld`` stays low for vectors presented from 2 cycles before it takes
-  effect until it ends. ``in_vld`` is ignored while the core is in reset.
+- The valid pipeline empties when the top takes its reset values: ``out_vld`` is low from the 4th ``clk``
+  edge after ``rst_n`` falls until the reset ends, so the vectors sampled at the last 4 ``clk`` edges
+  before the fall never leave. ``in_vld`` is ignored while the core is in reset.
 - The window history and the correlation averages clear to 0, the accumulators go to the reset spike, and
   the taps in use follow them within the minimum length.
 - The core's configuration returns to the reset values of the table. The ring sees the core reset through
   its own synchronizer, sets the pending flag and sends its set again once the reset ends.
 - An outstanding action or snapshot is cancelled. Reads of ``TAP_READ`` and ``SNAPSHOT_FLAGS`` are
-  answered not-ready until a new snapshot completes. ``STATUS.CORE_RESET`` reads 1.
+  answered not-ready until a new snapshot completes. ``STATUS.CORE_RESET`` sets up to 3 ring cycles after
+  the core reset takes effect and clears up to 3 ring cycles after it ends.
 - The saturation flag clears (ECO 1). ``HELD`` clears, and so does the core's copy of
   ``HOLD_ON_SATURATION`` (ECO 2).
 - The ring's registers keep their values, and the ring keeps passing words.
