@@ -744,14 +744,42 @@ EARLY_INPUT ?= $(PLACED).def
 early:
 	signoff run $(CONFIG) --early $(EARLY_INPUT) --out build/signoff/early_$(call clock_name,$(CLOCK),$(LEVEL))
 
-# The placed layout against the floorplan and scan targets. SCAN_LISTING_FAULT
-# spoils a copy of the stitcher's listing here as well.
-FLOORPLAN_LISTING := $(if $(SCAN_LISTING_FAULT),$(BUILD)/floorplan_fault.chain,$(PLACED).chain)
-floorplan-check: $(PLACED).def
-	$(if $(SCAN_LISTING_FAULT),sed -f $(SCAN_LISTING_FAULT) $(PLACED).chain > $(FLOORPLAN_LISTING) \
-	  && ! cmp -s $(PLACED).chain $(FLOORPLAN_LISTING))
-	python3 scripts/check_floorplan.py $(LEVEL) $(PLACED).def --floorplan-def $(BUILD)/4_scan_swap.def \
-	  --listing $(FLOORPLAN_LISTING)
+# The placed layout and the flow's settings against the floorplan and scan
+# targets. A level with hardened blocks also has its cells judged against the
+# blocks' halos once they are legalized.
+# FLOORPLAN_FAULT names a sed script of tests/cases/floorplan_faults/LEVEL,
+# which spoils copies of both layouts, of the stitcher's listing or of the
+# level's settings, as its name ends in .def.sed, .listing.sed or .settings.sed.
+# floorplan-check-faults runs each one, which must fail with the message that
+# the script's expect line gives.
+FLOORPLAN_FAULT ?=
+FLOORPLAN_FAULT_DIR := $(BUILD)/floorplan_fault
+FLOORPLAN_LEGAL_SOURCE := $(if $(BLACKBOXES),$(BUILD)/8_detail_place.def)
+spoiled = $(if $(filter %.$(1).sed,$(FLOORPLAN_FAULT)),$(FLOORPLAN_FAULT_DIR)/$(notdir $(2)),$(2))
+spoil = $(if $(filter %.$(2).sed,$(FLOORPLAN_FAULT)),sed -f $(FLOORPLAN_FAULT) $(1) > $(call spoiled,$(2),$(1)) &&)
+changed = $(if $(filter %.$(2).sed,$(FLOORPLAN_FAULT)),! cmp -s $(1) $(call spoiled,$(2),$(1)) ||)
+floorplan-check: $(PLACED).def $(FLOORPLAN_LEGAL_SOURCE)
+	$(if $(FLOORPLAN_FAULT),rm -rf $(FLOORPLAN_FAULT_DIR) && mkdir -p $(FLOORPLAN_FAULT_DIR) && \
+	  $(foreach file,$(PLACED).def $(FLOORPLAN_LEGAL_SOURCE),$(call spoil,$(file),def)) \
+	  $(call spoil,$(PLACED).chain,listing) $(call spoil,$(LEVEL_SETTINGS),settings) \
+	  { $(foreach file,$(PLACED).def $(FLOORPLAN_LEGAL_SOURCE),$(call changed,$(file),def)) \
+	    $(call changed,$(PLACED).chain,listing) $(call changed,$(LEVEL_SETTINGS),settings) false; })
+	python3 scripts/check_floorplan.py $(LEVEL) $(call spoiled,def,$(PLACED).def) --floorplan-def $(BUILD)/4_scan_swap.def \
+	  $(if $(FLOORPLAN_LEGAL_SOURCE),--legal-def $(call spoiled,def,$(FLOORPLAN_LEGAL_SOURCE))) \
+	  --listing $(call spoiled,listing,$(PLACED).chain) --settings $(call spoiled,settings,$(LEVEL_SETTINGS))
+
+FLOORPLAN_FAULTS := $(wildcard tests/cases/floorplan_faults/$(LEVEL)/*.sed)
+.PHONY: floorplan-check-faults
+floorplan-check-faults:
+	@test -n "$(FLOORPLAN_FAULTS)" || { echo "no floorplan faults for $(LEVEL)"; exit 1; }
+	@for fault in $(FLOORPLAN_FAULTS); do \
+	  expect=$$(sed -n 's/^# expect: //p' $$fault); \
+	  test -n "$$expect" || { echo "$$fault: no expect line"; exit 1; }; \
+	  if $(MAKE) --no-print-directory floorplan-check FLOORPLAN_FAULT=$$fault > $(BUILD)/floorplan_fault.log 2>&1; \
+	  then echo "$$fault: the check passed"; exit 1; fi; \
+	  grep -qF "FAIL $$expect" $(BUILD)/floorplan_fault.log \
+	    || { echo "$$fault: no failure '$$expect'"; grep "FAIL\|could not" $(BUILD)/floorplan_fault.log | head -5; exit 1; }; \
+	  echo "$$(basename $$fault): fails with '$$expect'"; done
 
 # SCAN LINKS
 # The routed top's chains against its north strip: each chain takes the

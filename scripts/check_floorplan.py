@@ -15,6 +15,8 @@ CHANNEL_MAX_UM = 12.0
 OUTLINE_RATIO = (1.9, 2.1)      # the top's die width over its height
 SLVT_SHARE_MAX = 0.28
 CHAIN_EXCESS_MAX = 0.10         # a chain over the mean of its clock's chains
+TILE_HALO_UM = 1.08             # the plan's keep-out around each tile
+ROW_HEIGHT_DBU = 270
 NOT_CELLS = ("TAPCELL", "FILLER", "DECAP")
 
 
@@ -26,7 +28,8 @@ class CheckError(Exception):
 
 def read_def(path):
     text = open(path).read()
-    design = {"units": None, "die": None, "components": {}, "pins": {}, "nets": {}}
+    design = {"units": None, "die": None, "components": {}, "pins": {}, "nets": {}, "rows": [],
+              "placement_blockages": []}
     match = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     if not match:
         raise CheckError(f"{path}: no UNITS line")
@@ -35,6 +38,25 @@ def read_def(path):
     if not match:
         raise CheckError(f"{path}: no rectangular DIEAREA")
     design["die"] = tuple(int(value) for value in match.groups())
+
+    for x, y, orient, count, step in re.findall(
+            r"^ROW \S+ \S+ (-?\d+) (-?\d+) (\w+) DO (\d+) BY 1 STEP (\d+) 0 ;", text, re.M):
+        design["rows"].append((int(x), int(y), int(x) + int(count) * int(step)))
+    if len(design["rows"]) != len(re.findall(r"^ROW ", text, re.M)):
+        raise CheckError(f"{path}: a ROW line is not a single horizontal row")
+    section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.S | re.M)
+    for statement in section.group(1).split(";") if section else []:
+        if not statement.split():
+            continue
+        if not re.match(r"\s*- (PLACEMENT|LAYER)", statement):
+            raise CheckError(f"{path}: unparsed blockage text '{statement.strip()[:60]}'")
+        if statement.split()[1] == "PLACEMENT":
+            if re.search(r"\+ (SOFT|PARTIAL)", statement):
+                continue
+            rects = re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
+            if not rects:
+                raise CheckError(f"{path}: a placement blockage without a rectangle")
+            design["placement_blockages"] += [tuple(int(value) for value in rect) for rect in rects]
 
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
     if not section:
@@ -424,6 +446,74 @@ def check_tiles(design, tile_master, tile_size, failures):
         print(f"row {row} strips and channels um: " + " ".join(f"{gap / units:.3f}" for gap, _ in gaps))
 
 
+# KEEP-OUTS
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def contains(outer, inner):
+    return outer[0] <= inner[0] and outer[1] <= inner[1] and outer[2] >= inner[2] and outer[3] >= inner[3]
+
+
+def check_keep_outs(design, legal, tile_master, tile_size, settings, cell_sizes, failures):
+    """The halo setting against the plan, a placement blockage over each row of tiles and its halos,
+    no row inside a tile's halo, and no own cell there once the cells are legalized."""
+    units = design["units"]
+    halo_setting = flow_length(settings, "TILE_HALO", units)
+    if halo_setting != round(TILE_HALO_UM * units):
+        failures.append(f"keep-outs: the flow's TILE_HALO is {halo_setting / units:.3f} um, the plan has "
+                        f"{TILE_HALO_UM} um")
+    halo = round(TILE_HALO_UM * units)
+    width, height = (round(size * units) for size in tile_size)
+    halos = {}
+    bands = {}
+    for name, item in design["components"].items():
+        match = re.match(r"u_tile_([12])_(\d)$", name)
+        if item["master"] != tile_master or not match or item["location"] is None:
+            continue
+        x, y = item["location"]
+        halos[name] = (x - halo, y - halo, x + width + halo, y + height + halo)
+        band = bands.setdefault(match.group(1), list(halos[name]))
+        bands[match.group(1)] = [min(band[0], x - halo), min(band[1], y - halo),
+                                 max(band[2], x + width + halo), max(band[3], y + height + halo)]
+    if sorted(bands) != ["1", "2"]:
+        raise CheckError("the keep-out check needs both rows of tiles")
+
+    for row, band in sorted(bands.items()):
+        if not any(contains(blockage, band) for blockage in design["placement_blockages"]):
+            failures.append(f"keep-outs: no placement blockage covers tile row {row} and its halos "
+                            f"({', '.join(f'{value / units:.3f}' for value in band)} um)")
+
+    rows_inside = [(x0, y) for x0, y, x1 in design["rows"]
+                   if any(overlaps((x0, y, x1, y + ROW_HEIGHT_DBU), box) for box in halos.values())]
+    if rows_inside:
+        x, y = rows_inside[0]
+        rows = "1 row enters" if len(rows_inside) == 1 else f"{len(rows_inside)} rows enter"
+        failures.append(f"keep-outs: {rows} a tile's halo, e.g. the row at "
+                        f"({x / units:.3f}, {y / units:.3f}) um")
+
+    cells_inside = []
+    for name, item in legal["components"].items():
+        if item["master"] == tile_master or item["location"] is None:
+            continue
+        if item["master"] not in cell_sizes:
+            raise CheckError(f"no LEF size for {item['master']}")
+        x, y = item["location"]
+        cell_width, cell_height = cell_sizes[item["master"]]
+        box = (x, y, x + round(cell_width * units), y + round(cell_height * units))
+        inside = next((tile for tile, halo_box in halos.items() if overlaps(box, halo_box)), None)
+        if inside:
+            cells_inside.append((name, inside))
+    for name, tile in cells_inside[:5]:
+        failures.append(f"keep-outs: cell {name} lies inside {tile} or its halo")
+    if len(cells_inside) > 5:
+        failures.append(f"keep-outs: {len(cells_inside) - 5} more cells inside a tile or its halo")
+    print(f"keep-outs: halo {halo / units:.3f} um, {len(design['placement_blockages'])} placement blockages, "
+          f"{len(rows_inside)} rows inside the {len(halos)} tiles' halos, and {len(cells_inside)} of "
+          f"{len(legal['components']) - len(halos)} legalized cells")
+
+
 # OUTLINE AND PIN EDGES
 
 def read_pin_shapes(path):
@@ -582,11 +672,13 @@ def main():
     parser.add_argument("--tile-lef", default="build/mimo_tile/mimo_tile.lef")
     parser.add_argument("--port-table", default="doc/interface.rst", help="the top's port table, with its edges")
     parser.add_argument("--spares", help="the spare listing, for a layout after a metal-only ECO")
+    parser.add_argument("--settings", help="the flow's settings of the level (flow/LEVEL.mk)")
+    parser.add_argument("--legal-def", help="the layout after legalization, for the cells around the top's tiles")
     arguments = parser.parse_args()
 
     failures = []
     limits = tomllib.load(open(f"signoff/{arguments.level}.limits.toml", "rb"))
-    settings = read_settings(f"flow/{arguments.level}.mk")
+    settings = read_settings(arguments.settings or f"flow/{arguments.level}.mk")
     design = read_def(arguments.placed_def)
     listing = read_listing(arguments.listing)
     unplaced = [name for name, item in design["components"].items() if item["location"] is None]
@@ -616,6 +708,11 @@ def main():
         if tile_size is None:
             raise CheckError(f"{arguments.tile_lef}: no size for mimo_tile")
         check_tiles(design, "mimo_tile", tile_size, failures)
+        if not arguments.legal_def:
+            raise CheckError("the top needs --legal-def for the cells around its tiles")
+        legal = read_def(arguments.legal_def)
+        cell_sizes = read_macro_sizes(sorted(glob.glob(os.path.join(PLATFORM_LEF, "asap7sc7p5t_28_*_1x_*.lef"))))
+        check_keep_outs(design, legal, "mimo_tile", tile_size, settings, cell_sizes, failures)
         spares = set()
         if arguments.spares:
             spares = {line.split()[2] for line in open(arguments.spares)
