@@ -830,10 +830,12 @@ check-spares-faults:
 	  echo "$$fault: fails on $$reason"; done
 
 # LANDING CHECKS
-# The sign-off's source, bench, coverage and mutant checks; the tile through
-# global placement and its chain, with the placed checks and equivalence, and
-# through routing with the spare check and its spoiled layouts; the early
-# checks of both levels. The model's own unit tests come first.
+# The model's own unit tests, then the sign-off's source, bench, coverage and
+# mutant checks. The tile is taken through global placement and its chain,
+# with the placed checks, equivalence, the floorplan check and the early
+# sign-off, and through routing with the spare check and its spoiled layouts.
+# The top is placed on the tile's views through legalization, with the placed
+# checks, the floorplan check and its spoiled copies, and the early sign-off.
 ci:
 	python3 tests/test_model.py
 	signoff run signoff/satinwood_mimo.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench -j 6
@@ -843,9 +845,11 @@ ci:
 	$(MAKE) LEVEL=mimo_tile check-placed equiv-placed floorplan-check early
 	$(MAKE) LEVEL=mimo_tile final
 	$(MAKE) LEVEL=mimo_tile check-spares check-spares-faults
-	$(MAKE) LEVEL=satinwood_mimo synth
-	$(MAKE) LEVEL=satinwood_mimo early EARLY_INPUT=build/satinwood_mimo/synth.v
+	$(MAKE) LEVEL=mimo_tile $(BUILD_TILE)/mimo_tile.lef $(BUILD_TILE)/mimo_tile_SS.lib $(BUILD_TILE)/mimo_tile_FF.lib
+	$(MAKE) LEVEL=satinwood_mimo $(BUILD_TOP)/8_detail_place.odb
+	$(MAKE) LEVEL=satinwood_mimo check-placed floorplan-check floorplan-check-faults early
 BUILD_TILE := build/mimo_tile
+BUILD_TOP := build/satinwood_mimo
 
 # TILE SUPPLY LANDINGS
 # The tile's IR run is fed where the top's M7 straps land on its M6 supply pins.
