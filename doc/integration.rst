@@ -385,8 +385,8 @@ specification, section "Configuration ring".
 Limits of this release
 ----------------------
 
-- The size is below the requirements' estimate: 223,863 placed cells in all against about 416,000,
-  3,220 of them spares (660 at the top and 160 in each tile). The top's own logic is 34,499 cells at
+- The size is below the requirements' estimate: 227,590 placed cells in all against about 416,000,
+  3,240 of them spares (680 at the top and 160 in each tile). The top's own logic is 35,962 cells at
   synthesis, buffers and ties aside, against the 16,000 planned, within the specification's limit of
   48,000 (1.5 times its 32,000).
 - The hand-off folders were read with OpenROAD's timer on the views and with OpenSTA flat. No other
