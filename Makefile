@@ -833,7 +833,8 @@ check-spares-faults:
 # The model's own unit tests, then the sign-off's source, bench, coverage and
 # mutant checks. The tile is taken through global placement and its chain,
 # with the placed checks, equivalence, the floorplan check and the early
-# sign-off, and through routing with the spare check and its spoiled layouts.
+# sign-off, and through routing with the spare check and its spoiled layouts
+# to its LEF and its timing views at the three corners.
 # The top is placed on the tile's views through legalization, with the placed
 # checks, the floorplan check and its spoiled copies, and the early sign-off.
 ci:
@@ -845,7 +846,7 @@ ci:
 	$(MAKE) LEVEL=mimo_tile check-placed equiv-placed floorplan-check early
 	$(MAKE) LEVEL=mimo_tile final
 	$(MAKE) LEVEL=mimo_tile check-spares check-spares-faults
-	$(MAKE) LEVEL=mimo_tile $(BUILD_TILE)/mimo_tile.lef $(BUILD_TILE)/mimo_tile_SS.lib $(BUILD_TILE)/mimo_tile_FF.lib
+	$(MAKE) LEVEL=mimo_tile views
 	$(MAKE) LEVEL=satinwood_mimo $(BUILD_TOP)/8_detail_place.odb
 	$(MAKE) LEVEL=satinwood_mimo check-placed floorplan-check floorplan-check-faults early
 BUILD_TILE := build/mimo_tile
