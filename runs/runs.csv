@@ -107,3 +107,6 @@ release_1_7,mimo_tile,signoff,94.6,0.0,2.4,,0,11482,1656.6,"the same layout at 9
 release_1_7,satinwood_mimo_1200,signoff,18.4,0.0,3.1,,0,43878,6704.1,"SIGNOFF PASS with --record and --release at 833 ps; power 167.26 mW; IR 1.32%; mutants 28/30 and 20/20; flat +18.2, +1.8; views within 3.1 ps of flat; edge budgets >= 12.0 ps above"
 release_1_7,satinwood_mimo,signoff,94.4,0.0,3.1,,0,43878,6704.1,"the same layout at 909 ps: SIGNOFF PASS with --record and --release; power 154.06 mW; IR 1.21%; flat +94.2, +1.8"
 make_signoff_1_7,satinwood_mimo_1200,signoff,18.4,0.0,3.1,,0,227590,,"fresh clone of 040c17f: make in 9 min 57 s, layouts equal the working build's; make signoff exits 0 in 51 min 1 s, all four configurations SIGNOFF PASS and every own check passes"
+landing_top_floorplan,satinwood_mimo,8_detail_place,,,,,,,,"release 1.7's top: floorplan check PASS with the keep-outs (0 rows and 0 of 44189 legalized cells in a halo); eleven spoiled inputs each fail with their expected message"
+landing_top_floorplan,satinwood_mimo,8_detail_place,,,,,,,,"TILE_CHANNEL 12.096 um in a copy of the settings: outline 423.072 x 205.200 um; floorplan check FAIL on all 14 channels"
+landing_top_floorplan,both,ci,,,,,,,,".ci/run on a fresh clone of a1a478d with an empty HOME: pass in 16 min 21 s; the run of 832792e stopped at the top's early sign-off on a missing tile TT view"
